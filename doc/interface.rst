@@ -205,7 +205,7 @@ code    command             length    payload
 0x01    register write      8         address[7:0], data[31:0]
 0x02    register read       4         address[7:0]
 0x10    first-stride write  13        80 bits: {6'b0, word address[9:0], data[63:0]}
-0x11    leaf write          13        80 bits: {3'b0, level[1:0], word address[8:0], data[63:0]}
+0x11    leaf write          13        80 bits: {5'b0, level[1:0], word address[8:0], data[63:0]}
 0x12    route write         13        80 bits: {6'b0, word address[9:0], data[63:0]}
 0x13    node insert         13        80 bits: {level[1:0], tag[26:0], bitmap[31:0], leaf base[10:0], 8'b0}
 0x14    node delete         13        80 bits: as node insert, bitmap and leaf base ignored
