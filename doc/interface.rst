@@ -474,5 +474,7 @@ Scan
 ``scan_en`` (input) enables shift in every chain. ``scan_in[31:0]`` and
 ``scan_out[31:0]`` are the 32 chains: chains 0 to 7 are the top level's own,
 and chain 8 + 6(k-1) + c is chain c of level k. In the RTL the chains are not
-yet stitched and each scan output is driven low. Every flop has a synchronous
-reset and no flop has an asynchronous one.
+yet stitched and each scan output is driven low. Flops that hold control state
+have a synchronous reset, and no flop has an asynchronous one, because the
+kit's scan flops have none. Data registers that are always written before
+they are read have no reset.

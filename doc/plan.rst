@@ -1,0 +1,520 @@
+Rhyolite-MRL plan
+=================
+
+Rhyolite-MRL looks up the multicast route of one packet per core cycle for one
+ingress pipeline of an 800 GbE router. A request carries a VRF, the 28 group
+bits below 224/4, the ingress port and a handle. The engine finds the longest
+matching group prefix through a first stride on the VRF and the top 8 group
+bits and four trie levels of 5 bits each. It then reads the route entry,
+compares the ingress port with the route's expected RPF port and returns the
+result in order, 12 cycles after acceptance.
+
+The engine is built in ASAP7 for SS, 0.63 V, 100 C at 1.25 GHz. The top level
+``mrl_top`` holds the spine logic and eight SRAMs. Four copies of one hardened
+level partition, ``mrl_level`` (instances ``u_level1`` to ``u_level4``), hold
+the trie levels with six SRAMs each. Ports, registers, frames and the update
+and BIST protocols are given in the interface specification (Rhyolite-MRL
+interface). Here we lay out the structure behind them and derive its sizes and
+margins. Figures in this document are first-cut estimates unless a run is
+named. Every SRAM timing figure rests on the kit's typical-only SRAM view, so
+it is an estimate too.
+
+Units
+-----
+
+==================  ==============  ======================  ==================================
+unit                level           SRAMs                   content
+==================  ==============  ======================  ==================================
+first stride        spine           4 x fakeram_256x64      4,096 entries by {vrf,
+                                                            group[27:20]}, prefixes /0 to /8
+level k (1 to 4)    ``u_levelk``    4 x fakeram7_64x256,    node buckets, stash, 2,048 leaves,
+                                    2 x fakeram_256x64      prefixes /4+5k to /8+5k
+longest-match       spine                                   takes the deepest matching level
+route table         spine           4 x fakeram_256x64      2,048 {group_index, rpf_port}
+RPF compare         spine
+update engine       spine and                               decode, bubble slots and status in
+                    partition                               the spine, bucket merge in the
+                                                            partition
+BIST                spine and       all 32                  controller in the spine, one
+                    partition                               engine per partition and one for
+                                                            the spine
+ring node           spine                                   on ``ring_clk``
+==================  ==============  ======================  ==================================
+
+The cell estimates are 13,000 for the spine and 22,000 per partition, about
+101,000 in all. The stash depth moves the partition's size most. It is planned
+at 8 entries and may end anywhere from 4 to 16 after the first synthesis. One
+entry costs 71 flops and a 27-bit compare, roughly 150 cells.
+
+Pipeline
+--------
+
+The pipeline never stalls after acceptance and the east port has no
+back-pressure, so every accepted request leaves a fixed number of cycles
+later. The table shows what is registered at each clock edge, counting from
+the edge at which ``w_req_valid`` is sampled.
+
+=====  ===================================================  =========================
+edge   registered                                           place
+=====  ===================================================  =========================
+0      request at the west input flops (acceptance)         spine, west edge
+1      input buffer head, bypassed when the buffer is       spine, west
+       empty
+2      first-stride address at its SRAMs, key station       spine, west to centre
+3      partition input flops, first-stride lane select      partition pin field, spine
+4      four hash indices at the subtable SRAMs              partition
+5      twelve slot compares and the stash compare, node     partition
+       select
+6      masked popcount                                      partition
+7      leaf index at the leaf SRAMs                         partition
+8      leaf lane select, partition output flops             partition
+9      result station                                       spine, centre
+10     longest-match select, route index at the route-      spine, centre to east
+       table SRAMs
+11     route half select, RPF compare                       spine, east
+12     east output flops                                    spine, east edge
+=====  ===================================================  =========================
+
+The result is valid in the cycle that starts at edge 12, so the latency is 12
+cycles against the bound of 14. The two spare cycles are kept for a second key
+station or result station, should the wires between the west edge, the
+partition pin fields and the east edge need them after placement.
+
+Why the popcount has its own edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's critical path runs from the bucket read to the leaf address.
+At SS the cycle leaves 800 - 24 = 776 ps after setup uncertainty. The table
+gives our estimates at SS with RVT cells, in ps. The SRAM access is the kit's
+218 ps with the 10% derate on its typical-only view, and its setup is 50 ps.
+The clock-to-Q is the kit's SS figure for a DFFHQNx1 at a few fF of load.
+
+=====================  ========  ========  ========  ==================
+item                   4 to 5    5 to 6    6 to 7    5 to 7, no edge 6
+=====================  ========  ========  ========  ==================
+launch                 240       95        95        95
+27-bit tag compare     160
+node select, 13-way    160
+mask                             30                  30
+32-bit popcount                  490                 490
+11-bit add                                 220       220
+BIST mux                                   50        50
+wire                   40        40        40        40
+setup                  25        25        50        50
+total                  625       680       455       975
+slack                  +151      +96       +321      -199
+slack, 5% derate       +133      +63       +301      -245
+=====================  ========  ========  ========  ==================
+
+Count, add and mux in one cycle miss by about 200 ps at RVT, a quarter of the
+cycle, and we do not plan on SLVT to recover that because its share is capped
+at 35%. With the count registered on its own, the tightest segment keeps about
+60 ps after derating at RVT. The extra register costs one cycle of latency.
+
+Throughput and updates
+----------------------
+
+Updates reach the SRAMs in bubbles. A bubble is a cycle in which the input
+buffer is not popped, so the slot travels down the pipeline beside the lookups
+and each SRAM it passes is free for a read or write. A limiter allows one
+bubble in any 32 consecutive cycles.
+
+=================================================  ======================
+item                                               value
+=================================================  ======================
+lookup slots                                       31 of 32
+lookups per 1,000 cycles                           968.75
+lookup rate at 1.25 GHz                            1.211 G/s
+800 GbE at 64-byte frames (84 bytes with           1.190 G/s
+preamble and gap, 672 bits)
+margin                                             1.7%
+ring cycles for one operation frame (13 bytes)     13, or 65 core cycles
+bubbles for a word write                           1
+bubbles for a node insert or delete                3, at least 64 cycles
+                                                   from first to last
+=================================================  ======================
+
+A word write needs one bubble and so stays within the limiter at the ring's
+full rate. A node operation needs three, which take 96 cycles of the limiter's
+budget against 65 cycles for its frame on the ring. Back-to-back node
+operations therefore fill the queue of 4, and the ring master paces them by
+reading ``QUEUE_LEVEL``. Lookups keep 31 of 32 slots whatever the update rate,
+and the workload run reports the figure as ``lookups_per_kcycle`` (at least
+968).
+
+Input buffer and credits
+------------------------
+
+The input buffer holds 8 requests. Its depth must cover the credit round trip,
+the time from freeing an entry to the request sent on that credit being ready
+to pop. Both west budgets are 520 ps, so the credit and the request each take
+one full cycle across the parser's side, and we assume one cycle of logic in
+the parser between them.
+
+=====  ==================================================
+edge   event
+=====  ==================================================
+p      head popped, entry owed to the parser
+p+1    ``w_req_credit`` high from its output flop
+p+2    parser samples the credit
+p+3    parser launches a request
+p+4    west input flops sample the request
+p+5    request written into the buffer
+p+6    request popped
+=====  ==================================================
+
+An entry is out of service for 6 cycles, so 8 entries sustain one request per
+cycle with 2 cycles to spare for a deeper parser.
+
+Level partition
+---------------
+
+Area
+~~~~
+
+A partition holds four subtable SRAMs and two leaf SRAMs. We count cells at
+0.12 um2 each, taps included, as a first cut to be replaced by the first
+synthesis.
+
+=================================  ======  ===============  ==========
+item                               count   size (um)        area (um2)
+=================================  ======  ===============  ==========
+fakeram7_64x256 (subtable)         4       33.25 x 46.8     6,224
+fakeram_256x64 (leaves)            2       16.72 x 42.0     1,404
+cells and taps                     22,000  0.12 um2 each    2,640
+total                                                       10,269
+core needed at 53%                                          19,375
+outline 148 x 131                                           19,388
+=================================  ======  ===============  ==========
+
+At 148 x 131 um the first cut sits at 53.0%, on the limit, so the outline is
+derived again from the first synthesis's cell count. Each stash entry moves
+the utilisation by about 0.1%.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every pin of both SRAM types lies on the macro's left edge in M4, and a
+subtable has 521 of them on its 46.8 um edge. The four subtables stand on the
+south edge in two columns of two, along the west and east sides, with their
+pin edges facing a central logic channel about 75 um wide, so the west column
+is mirrored. The two columns take 2 x 33.25 + 75 = 141.5 um of the 148 um
+width and 93.6 um of the 131 um height. The leaf SRAMs sit flush with the
+north edge at the far end of the channel, facing each other across a gap of
+about 24 um that holds the leaf address and lane select logic. Each macro has
+a keep-out of 1.08 um, narrow enough that the BIST mux on each input can sit
+within 10 um of its pin.
+
+The subtable pins come about one per 0.09 um, close to every second M4 track.
+Their wires turn onto M3 and M5 in the channel, which offers about 2,080 M3
+and 1,560 M5 tracks for the 2,084 subtable signals.
+
+Pin field
+~~~~~~~~~
+
+The partition's pins lie on its south edge within 60 um of its east corner.
+The east subtable column covers the last 33.25 um, so the field takes the
+channel's south mouth, from 60 um to 36 um from the corner. Pins on that edge
+use a vertical layer, M3 (pitch 0.036 um) or M5 (pitch 0.048 um) in the
+technology LEF. We put them all on M5 at a step of three tracks (0.144 um),
+which leaves the spine's wires two free tracks between pins.
+
+==============================================  ============
+item                                            value
+==============================================  ============
+inputs (interface specification, section        120
+Partition interface)
+outputs                                         31
+pins                                            151
+length at 0.144 um                              21.7 um
+field                                           24 um
+places in the field on M5                       166
+M3 tracks in the field, unused                  666
+places at this step in the whole 60 um          416
+==============================================  ============
+
+The field is 91% full on M5. Should the port list grow, M3 or more of the 60
+um can take the rest. The stash depth does not change the pin count.
+
+Top level
+---------
+
+Die and spine band
+~~~~~~~~~~~~~~~~~~
+
+The die is square. The partitions fill its four quadrants, and a spine band
+runs from the west edge to the east edge between the two partition rows. The
+gaps between the partition columns, north and south of the band, are plain
+channels.
+
+==========================  ===============================  ============
+item                        derivation                       um
+==========================  ===============================  ============
+width                       148 + 12 + 148                   308
+height                      131 + 46 + 131                   308
+spine band                  308 x 46                         14,168 um2
+plain channels              2 x 12 x 131                     3,144 um2
+partitions                  4 x 148 x 131                    77,552 um2
+==========================  ===============================  ============
+
+The band is 46 um high because its SRAMs are 42 um high, with 2 um above and
+below. From west to east it holds the input flops and buffer with the four
+first-stride SRAMs, then the key and result stations, the longest-match
+select, the update engine, the BIST controller and the ring node in the
+centre, then the four route-table SRAMs, the RPF compare and the east output
+flops. Each row of four SRAMs takes 66.9 um of the band's length.
+
+Each partition is oriented so that its pin field faces the band, between 42
+and 66 um from the die's vertical centre line (its 36 to 60 um from the corner
+plus half the 12 um channel).
+
+=============  ==============  ===========  ===================================
+instance       quadrant        orientation  pin field
+=============  ==============  ===========  ===================================
+``u_level1``   north-west      R0           south edge, next to the east corner
+``u_level2``   north-east      MY           south edge, next to the west corner
+``u_level3``   south-west      MX           north edge, next to the east corner
+``u_level4``   south-east      R180         north edge, next to the west corner
+=============  ==============  ===========  ===================================
+
+Utilisation
+~~~~~~~~~~~
+
+Top utilisation counts the top's own cells, taps and SRAMs over the core less
+the partitions and the plain channels, which is the band.
+
+=====================================  ============
+item                                   um2
+=====================================  ============
+8 x fakeram_256x64                     5,618
+13,000 cells at 0.12 um2               1,560
+total                                  7,178
+band                                   14,168
+utilisation                            50.7%
+=====================================  ============
+
+The band's height is set by the SRAMs and its length by the partitions, so the
+band cannot shrink. The top stays within its 52% limit up to about 14,600
+cells.
+
+Pins
+~~~~
+
+Top pins use M3 and M5 on the south edge and M4 and M6 on the west and east
+edges, at a step of 0.144 um on each layer on the south edge and 0.192 um on
+the others.
+
+=====  ===========================================  ======  ================
+edge   ports                                        pins    room
+=====  ===========================================  ======  ================
+west   ``w_req_valid``, ``w_req_data``,             58      46 um, about 470
+       ``w_req_credit``
+east   ``e_res_valid``, ``e_res_data``              35      46 um, about 470
+south  ``s_ring_in``, ``s_ring_out``, ``scan_en``,  87      12 um, 166
+       ``scan_in``, ``scan_out``, ``clk``,
+       ``ring_clk``, ``rst_n``, ``ring_rst_n``
+=====  ===========================================  ======  ================
+
+The south pins sit at the mouth of the south channel and use 52% of the places
+there. Their wires run 131 um up the channel to the band. At 12 um the channel
+holds about 330 M3, 250 M5 and 190 M7 tracks, so the 87 wires take about 11%
+of them.
+
+Clocks, resets and modes
+------------------------
+
+============  ==============  ==========================  ===========
+clock         port            func and bist               shift
+============  ==============  ==========================  ===========
+``clk``       ``clk``         0.8 ns (1.25 GHz)           5.0 ns
+``ring_clk``  ``ring_clk``    4.0 ns (250 MHz)            5.0 ns
+============  ==============  ==========================  ===========
+
+The two clocks are asynchronous. The partitions have ``clk`` only. Both clock
+pins are on the south edge, and ``clk`` is routed up the south channel to the
+centre of the band, where the top's tree starts. The four partition clock pins
+are all within 66 um of the die's vertical centre line and next to the band,
+so they see nearly the same insertion delay from the top. That is what lets
+one partition constraint set hold in all four positions, and sign-off checks
+the skew at the port registers.
+
+=====  ===========  ============  ==========================================
+mode   ``scan_en``  BIST muxes    use
+=====  ===========  ============  ==========================================
+func   0            function      lookups and updates
+bist   0            test          March C- at 1.25 GHz
+shift  1            not held      scan load and unload, both clocks 5.0 ns
+=====  ===========  ============  ==========================================
+
+Only the ring node's handshake and the reset levels cross between ``clk`` and
+``ring_clk``. Each direction holds its data in the source domain and
+synchronises req and ack with two flops each. We constrain these paths, and
+those from the reset pins to their first synchroniser flop, with a maximum
+delay of 0.8 ns that ignores clock latency, and cut their hold checks. The
+held data then settles within one core period, well before the synchronised
+req can arrive.
+
+Each reset pin is active low and asynchronous, and is synchronised by two
+flops in its own domain. Behind it the flops that hold control state have a
+synchronous reset, and none has an asynchronous one, because the kit's scan
+flops have none. What a reset of one domain alone does is set out in the
+interface specification (section Resets of one domain alone).
+
+Port budgets
+------------
+
+Port delays are given against the mean clock arrival. The internal share is
+the period less the external delay and the 24 ps setup uncertainty.
+
+==================================  ========  ========  ==========
+ports                               period    outside   inside
+==================================  ========  ========  ==========
+west inputs and ``w_req_credit``    800 ps    520 ps    256 ps
+east outputs                        800 ps    360 ps    416 ps
+ring in and out                     4.0 ns    1.6 ns    2,376 ps
+scan pins in shift (40%)            5.0 ns    2.0 ns    2,976 ps
+partition ports, each side          800 ps    388 ps    388 ps
+==================================  ========  ========  ==========
+
+With 256 ps inside, the west input flops must sit at the west edge, and the
+east output flops at the east edge for the same reason. Every partition port
+is registered on both sides of the boundary, so each side gets half of 776 ps.
+The partition's constraint set gives every input and output an external delay
+of 388 ps, which holds in all four positions. All minimum delays are 0. Every
+input is driven by a BUFx4_ASAP7_75t_R and every output carries 10 fF.
+
+Power grid and IR drop
+----------------------
+
+=============  ==============  ==============  ==================================
+level          rails           straps          supply
+=============  ==============  ==============  ==================================
+partition      M1, M2          M5, M6          power pins on M6
+top band       M1, M2          M5, M6          via stacks to M8
+top die                        M8, M9 mesh     M9 bump array, VDD and VSS
+                                               alternating
+=============  ==============  ==============  ==================================
+
+The partitions' M5 straps cross the SRAMs' M4 supply stripes. Via stacks
+through M7 join the mesh to the partitions' M6 pins and the band's straps.
+Signals use M1 to M6 in a partition and M1 to M7 at the top.
+
+The static drop of 3% per rail is shared out between the two levels, because
+their drops add. Each SRAM is assumed to draw 2 mW.
+
+=============  ======  ==================  ===============================
+level          share   at 0.63 V           SRAM current
+=============  ======  ==================  ===============================
+partition      1.0%    6.3 mV              6 x 3.2 mA = 19 mA
+top            2.0%    12.6 mV             32 x 3.2 mA = 102 mA
+total          3.0%    18.9 mV
+=============  ======  ==================  ===============================
+
+The top's share carries the current of all 32 SRAMs, because its mesh also
+feeds the partitions. The cell current comes from the workload run's activity
+and is not yet measured. The SRAM columns concentrate the load, so the straps
+over them are where the drop will be worst.
+
+Memory BIST
+-----------
+
+Each partition has its own BIST for its six SRAMs, with one March sequencer
+for the four subtables and one for the two leaf SRAMs, and the spine has one
+sequencer for its eight SRAMs. All SRAMs are tested at once, with a comparator
+per SRAM. The controller in the spine runs the sequence of the interface
+specification (section Memory BIST). It stops lookups and credits, finishes
+the operation in flight, waits for the last lookup to leave, and then raises
+``bist_start`` in the four partitions and the spine together. Only
+``bist_start``, ``bist_done``, ``bist_fail`` and ``bist_status`` cross the
+partition boundary, and the six fail bits of a partition come back in series
+on ``bist_status``.
+
+The BIST mux is the only test logic on an SRAM input. It is one cell stage,
+placed within 10 um of the macro's pins.
+
+March C- makes 10 accesses per word (10N), and each SRAM is tested over four
+data backgrounds.
+
+==================================================  ==============
+item                                                cycles
+==================================================  ==============
+256-word SRAM, 10 x 256 x 4                         10,240
+64-word subtable, 10 x 64 x 4                       2,560
+start to ``BIST_DONE``, all engines in parallel     about 10,300
+start frame to the first reply with ``BIST_DONE``   about 10,600
+bound                                               50,000
+one engine testing the spine's SRAMs in turn        81,920
+==================================================  ==============
+
+The run as measured on the ring adds the crossing into the core, the wait for
+the pipeline and an operation in flight (up to about 80 cycles) and the
+polling interval of about 36 ring cycles. It stays far below the bound, which
+a serial engine would miss.
+
+Scan
+----
+
+There are 32 chains: six in each partition and eight at the top, each of at
+most 700 flops and each within one clock domain.
+
+==============  ======  ==============  ==================
+level           chains  flops at most   domain
+==============  ======  ==============  ==================
+partition       6       4,200           ``clk``
+top             7       4,900           ``clk``
+top             1       700             ``ring_clk``
+==============  ======  ==============  ==================
+
+A partition needs roughly 1,500 to 2,500 flops (the stash takes 568 at 8
+entries and 1,136 at 16), so its chains run about half full. The ring node's
+frame, CRC, counters and held transfer need well under 700 flops, so one chain
+(chain 7) serves the ring domain.
+
+Flops are swapped for scan flops after the floorplan, and the chains are
+stitched by location after a first global placement. No chain ends on the
+first stage of a synchroniser. The clock gates are ICG cells whose test enable
+is ``scan_en``, and ``scan_en`` is distributed by a buffer tree. The scan
+ports are in the RTL, and the chain numbering is given in the interface
+specification (section Scan).
+
+Threshold voltage
+-----------------
+
+At most 35% of the cells may be SLVT. The pipeline above closes its critical
+segments at RVT in the estimates, so SLVT is left to the timing repair, which
+uses it only where RVT and LVT cannot meet a path. The SLVT share is counted
+by a project script.
+
+Figures from synthesis and placement
+------------------------------------
+
+The planned values below come from the first cut in this document. The
+measured column is filled from the runs as they are made.
+
+====================================  ===================  ====================  =====
+figure                                planned              measured              run
+====================================  ===================  ====================  =====
+partition cells                       22,000               not yet measured
+top cells, own                        13,000               not yet measured
+partition utilisation, placed         53% (limit 53%)      not yet measured
+top utilisation, placed               50.7% (limit 52%)    not yet measured
+partition flops, largest chain        at most 700          not yet measured
+top flops, largest chain              at most 700          not yet measured
+SLVT share                            at most 35%          not yet measured
+partition WNS, SS, edges 5 to 6       +63 ps (estimate)    not yet measured
+top WNS, all modes                    at least 0           not yet measured
+IR drop, partition                    at most 1.0%         not yet measured
+IR drop, top                          at most 2.0%         not yet measured
+====================================  ===================  ====================  =====
+
+The testbench reports three more of the figures derived here.
+
+====================================  ===================  ====================  =====
+figure                                planned              measured              run
+====================================  ===================  ====================  =====
+``lookup_latency_cycles``             12 (bound 14)        not yet measured
+``lookups_per_kcycle``                968.75 (at least     not yet measured
+                                      968)
+``bist_cycles``                       about 10,600         not yet measured
+                                      (under 50,000)
+====================================  ===================  ====================  =====
