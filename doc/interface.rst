@@ -248,7 +248,10 @@ leaves the engine within 24 ring cycles of the read's check byte, and a read
 of a core register while the core is in reset gets no reply.
 
 Writes and operations are not acknowledged. The master paces them by reading
-``STATUS``. Operation frames may follow one another back to back.
+``STATUS``. The check bytes of two frames taken by one engine must be at
+least 8 ring cycles apart, so operation frames and register writes may follow
+one another back to back, while a register read right behind another frame
+for the same engine needs four idle bytes in front of it.
 
 Crossing to the core
 ~~~~~~~~~~~~~~~~~~~~
@@ -260,7 +263,9 @@ ring side holds one transfer at a time. A taken frame that finds the handshake
 still busy is dropped and counted in ``CORE_DROPS``.
 
 While the ring side sees the core in reset, it drops a transfer that it holds
-for the core and frames for the core, and counts each in ``CORE_DROPS``. It
+for the core and frames for the core, and counts each in ``CORE_DROPS``. A
+transfer that the core had already taken when its reset began is counted
+too, so the count is an upper bound on what was lost. It
 starts a new transfer only once both resets have ended. Ring-side registers
 (0x40 and above) stay readable throughout. While the core sees the ring in
 reset, it drops a read reply that it holds for the ring, and it takes only a
