@@ -34,12 +34,19 @@ module mrl_ctrl_handshake_src #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_q <= 1'b0;
-      data_q <= '0;
     end else if (send && ready) begin
       req_q <= 1'b1;
-      data_q <= send_data;
     end else if (ack_sync || peer_in_reset) begin
       req_q <= 1'b0;
+    end
+  end
+
+  // The held word has no reset. The far side may already have seen req and
+  // take the word in the cycles before it learns of our reset, so clearing it
+  // here would hand over a word that was never sent.
+  always_ff @(posedge clk) begin
+    if (send && ready) begin
+      data_q <= send_data;
     end
   end
 
