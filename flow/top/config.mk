@@ -1,0 +1,41 @@
+# Top level (mrl_top) in ASAP7, for the flow's stages up to placement
+export DESIGN_NAME = mrl_top
+export DESIGN_NICKNAME = mrl_top
+export PLATFORM = asap7
+
+# Libraries: SS corner, three threshold voltages, the SRAM's typical-only view
+# and the partition's abstract
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LEVEL_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL_LIB)
+
+# Outline
+# The die is square: two partitions and a plain channel of at most 12 um
+# across, two partitions and the spine band up, whichever is larger. The band
+# holds the 42 um SRAMs with 2.16 um of rows above and below. The core is the
+# whole die, since the partitions reach its edges, and rows are kept only in
+# the band.
+export TOP_CHANNEL = 12.0
+export TOP_BAND_CLEARANCE = 2.16
+TOP_OUTLINE := $(shell python3 $(TOP_FLOW)/outline.py $(LEVEL_LEF) \
+  $(FLOW_HOME)/platforms/$(PLATFORM)/lef/fakeram_256x64.lef \
+  --channel $(TOP_CHANNEL) --clearance $(TOP_BAND_CLEARANCE) --core-margin 0)
+export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
+
+# Floorplan
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# Routing layers: signals on M1 to M7, M8 and M9 for power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_report.tcl

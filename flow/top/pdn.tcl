@@ -1,0 +1,32 @@
+# Power grid of the top: band rails and straps, M8 and M9 mesh over the die
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Band and mesh, with the supply pins on M9 where the bumps land
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 4.48 -offset 1.12
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Via stacks through M7 join the mesh to the band's M6 straps. The deck
+# wants V6 cuts further apart than the default arrays and M9 vias at
+# 0.114 um, so the stacks use that pitch throughout.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs: the band's M5 straps down to their M4 stripes
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo 1.08
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# Partitions: the mesh's M9 straps down to their M6 pins
+define_pdn_grid -name partition -macro -cells mrl_level -voltage_domains CORE
+add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch 0.114
