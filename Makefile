@@ -1,0 +1,164 @@
+# Rhyolite-MRL build entry points; tool commands are in tools/flow.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+LEVEL ?= $(BUILD)/level
+
+include tools/flow.mk
+
+# Partition sources and flow files; each can point at a copy
+LEVEL_RTL := rtl/mrl_pkg.sv rtl/mrl_clock_gate.sv rtl/mrl_sram_64x256.sv rtl/mrl_sram_256x64.sv \
+             rtl/mrl_bist_engine.sv $(sort $(wildcard rtl/mrl_level_*.sv)) rtl/mrl_level.sv
+LEVEL_SDC_DIR ?= constraints/mrl_level
+LEVEL_FLOW ?= flow/level
+LEVEL_PARAMETERS ?=
+
+# Each SRAM wrapper is kept whole in synthesis, so that every SRAM has its own
+# BIST muxes, which the floorplan then holds next to its pins.
+SRAM_WRAPPERS := mrl_sram_64x256 mrl_sram_256x64
+
+ORFS_RESULTS = $(LEVEL)/orfs/results/asap7/mrl_level/base
+ORFS_REPORTS = $(LEVEL)/orfs/reports/asap7/mrl_level/base
+
+# Content stamps: $(call stamp,FILE,INPUT_FILES,SETTINGS) rewrites FILE only
+# when the hash of the inputs' content and the settings changes. A stage
+# depends on its stamp alone, so it runs again when what it reads changes,
+# not when a date does.
+define stamp
+	@mkdir -p $(dir $1)
+	@{ sha256sum $2 | cut -c1-64; echo '$3'; } | sha256sum > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "$(notdir $1): inputs changed"; fi
+endef
+
+.PHONY: FORCE synth-level floorplan-level place-level synth-top equivalence-level ci-flow \
+        stash-sweep picture-level check-level
+FORCE:
+
+.PRECIOUS: $(LEVEL)/stash/%/inputs.sha
+
+# Synthesis of the partition
+
+synth-level: $(LEVEL)/synth/mrl_level.v
+
+$(LEVEL)/synth/inputs.sha: FORCE
+	$(call stamp,$@,$(LEVEL_RTL) $(LEVEL_SDC_DIR)/func.sdc tools/synth.tcl tools/flow.mk,$(LEVEL_PARAMETERS) $(SRAM_WRAPPERS))
+
+$(LEVEL)/synth/mrl_level.v: $(LEVEL)/synth/inputs.sha
+	@mkdir -p $(dir $@)
+	printf '%s\n' $(LEVEL_RTL) > $(dir $@)files.f
+	$(call synthesize,mrl_level,$(dir $@),$(LEVEL_SDC_DIR)/func.sdc,$(dir $@)files.f,$(LEVEL_PARAMETERS),,$(SRAM_WRAPPERS))
+
+# Stash depth study: scratch syntheses, one per depth
+
+STASH_DEPTHS := 4 8 12 16
+
+stash-sweep: $(foreach depth,$(STASH_DEPTHS),$(LEVEL)/stash/$(depth)/mrl_level.v)
+	@for depth in $(STASH_DEPTHS); do \
+	  printf 'STASH_DEPTH %2s: ' $$depth; grep -o '[0-9]* cells, [0-9]* of them registers' $(LEVEL)/stash/$$depth/synth.log; \
+	done
+
+$(LEVEL)/stash/%/inputs.sha: FORCE
+	$(call stamp,$@,$(LEVEL_RTL) $(LEVEL_SDC_DIR)/func.sdc tools/synth.tcl tools/flow.mk,STASH_DEPTH=$* $(SRAM_WRAPPERS))
+
+$(LEVEL)/stash/%/mrl_level.v: $(LEVEL)/stash/%/inputs.sha
+	printf '%s\n' $(LEVEL_RTL) > $(dir $@)files.f
+	$(call synthesize,mrl_level,$(dir $@),$(LEVEL_SDC_DIR)/func.sdc,$(dir $@)files.f,STASH_DEPTH=$*,,$(SRAM_WRAPPERS))
+
+# Floorplan: macros, pins, taps, power grid, scan flop swap
+
+floorplan-level: $(LEVEL)/floorplan/floorplan.def
+
+$(LEVEL)/floorplan/inputs.sha: $(LEVEL)/synth/mrl_level.v FORCE
+	$(call stamp,$@,$< $(LEVEL_SDC_DIR)/func.sdc tools/flow.mk \
+	  $(wildcard $(LEVEL_FLOW)/*.tcl $(LEVEL_FLOW)/*.mk) flow/common/scan_swap.tcl)
+
+$(LEVEL)/floorplan/floorplan.def: $(LEVEL)/floorplan/inputs.sha
+	rm -rf $(LEVEL)/orfs && mkdir -p $(ORFS_RESULTS)
+	cp $(LEVEL)/synth/mrl_level.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(LEVEL_SDC_DIR)/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_SDC_DIR)/func.sdc,do-1_synth do-floorplan)
+	$(call layout_script,flow/common/export.tcl,$(dir $@)export.log,EXPORT_ODB=$(ORFS_RESULTS)/2_floorplan.odb EXPORT_DEF=$@)
+
+# Placement: global placement, chains stitched, timing at SS
+
+place-level: $(LEVEL)/place/place.def
+
+$(LEVEL)/place/inputs.sha: $(LEVEL)/floorplan/floorplan.def FORCE
+	$(call stamp,$@,$< $(LEVEL)/floorplan/inputs.sha flow/common/scan_stitch.tcl flow/common/place_report.tcl flow/common/export.tcl)
+
+$(LEVEL)/place/place.def: $(LEVEL)/place/inputs.sha
+	@mkdir -p $(dir $@)
+	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_SDC_DIR)/func.sdc,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call layout_script,flow/common/export.tcl,$(dir $@)export.log,\
+	  EXPORT_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(dir $@)mrl_level.v)
+	cp $(ORFS_REPORTS)/place_*.rpt $(dir $@)
+	cat $(dir $@)place_wns.rpt $(dir $@)place_cells.rpt
+
+picture-level: $(LEVEL)/place/place.png
+
+$(LEVEL)/place/picture.sha: $(LEVEL)/place/place.def FORCE
+	$(call stamp,$@,$< flow/common/picture.tcl)
+
+$(LEVEL)/place/place.png: $(LEVEL)/place/picture.sha
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" PICTURE_DEF=$(LEVEL)/place/place.def PICTURE_PNG=$(abspath $@) \
+	  openroad -no_splash -exit flow/common/picture.tcl > $(dir $@)picture.log 2>&1
+
+# Checks of the placed partition: macros, supply pins, and the constraints of
+# every mode
+
+check-level: $(LEVEL)/place/checks.done
+
+$(LEVEL)/place/checks.sha: $(LEVEL)/place/place.def FORCE
+	$(call stamp,$@,$< flow/common/check_layout.tcl flow/common/check_constraints.tcl \
+	  $(LEVEL_SDC_DIR)/func.sdc $(LEVEL_SDC_DIR)/bist.sdc $(LEVEL_SDC_DIR)/shift.sdc)
+
+$(LEVEL)/place/checks.done: $(LEVEL)/place/checks.sha
+	$(call layout_script,flow/common/check_layout.tcl,$(dir $@)check_layout.log,\
+	  CHECK_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb CHECK_LIBS="$(SS_LIBS) $(SRAM_LIBS)")
+	tail -3 $(dir $@)check_layout.log
+	for mode in func bist shift; do \
+	  $(call layout_script,flow/common/check_constraints.tcl,$(dir $@)check_$$mode.log,\
+	    CHECK_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb CHECK_LIBS="$(SS_LIBS) $(SRAM_LIBS)" CHECK_SDC=$(LEVEL_SDC_DIR)/$$mode.sdc); \
+	  $(call check_constraint_log,$(dir $@)check_$$mode.log); \
+	done
+	touch $@
+
+# Equivalence of the placed netlist with the RTL
+
+equivalence-level: $(LEVEL)/equivalence/proved
+
+$(LEVEL)/equivalence/inputs.sha: $(LEVEL)/place/place.def FORCE
+	$(call stamp,$@,$(LEVEL)/place/mrl_level.v $(LEVEL_RTL) tools/flow.mk)
+
+$(LEVEL)/equivalence/proved: $(LEVEL)/equivalence/inputs.sha
+	printf '%s\n' $(LEVEL_RTL) > $(dir $@)files.f
+	$(call prove,$(dir $@),$(LEVEL)/place/mrl_level.v,$(dir $@)files.f,$(LEVEL)/synth/stages)
+	touch $@
+
+# Continuous integration: the partition through global placement, its
+# checks, and the proof of that netlist
+
+ci-flow: check-level equivalence-level
+	@echo "ci-flow passed"
+
+# Synthesis of the top, with the partition as a black box and the spine's
+# SRAM wrappers kept whole
+
+TOP_RTL := rtl/mrl_pkg.sv $(filter-out rtl/mrl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SDC ?= constraints/mrl_top/func.sdc
+
+synth-top: $(BUILD)/synth_top/mrl_top.v
+
+$(BUILD)/synth_top/inputs.sha: FORCE
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/flow.mk)
+
+$(BUILD)/synth_top/mrl_top.v: $(BUILD)/synth_top/inputs.sha
+	@mkdir -p $(dir $@)
+	printf '%s\n' $(TOP_RTL) > $(dir $@)files.f
+	$(call synthesize,mrl_top,$(dir $@),$(TOP_SDC),$(dir $@)files.f,,mrl_level,mrl_sram_256x64)
+
+-include flow/top/top.mk

@@ -1,0 +1,40 @@
+# Level partition (mrl_level) in ASAP7, for the flow's stages up to placement
+export DESIGN_NAME = mrl_level
+export DESIGN_NICKNAME = mrl_level
+export PLATFORM = asap7
+
+# Libraries: SS corner, three threshold voltages, the SRAMs' typical-only views
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Floorplan
+# Cells, taps and macros came to 8,900 um2 at global placement (7,629 of it
+# SRAMs), so 53% needs 16,790 um2 of core. We take 17,286 um2 (51.5%) to
+# leave room for the clock tree and hold buffers. The top is square when a
+# partition is 17 um wider than tall (two partitions and a 12 um channel
+# across, two and the 46 um spine band down), so the core is 140.4 x 123.12
+# um: multiples of 0.432 um (8 sites, 9 M5 tracks) and of 2.16 um (rows and
+# M4 tracks line up at the macros). That leaves a 73.9 um channel between the
+# subtable columns. The core is 2.16 um inside the die.
+export DIE_AREA = 0 0 144.72 127.44
+export CORE_AREA = 2.16 2.16 142.56 125.28
+
+# Floorplan hooks
+export FOOTPRINT_TCL = $(DESIGN_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(DESIGN_FLOW)/bist_muxes.tcl
+export TAPCELL_TCL = $(DESIGN_FLOW)/tapcell.tcl
+export PDN_TCL = $(DESIGN_FLOW)/pdn.tcl
+
+# Routing layers: signals on M1 to M6 in the partition
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW)/place.tcl
