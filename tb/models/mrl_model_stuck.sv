@@ -1,43 +1,80 @@
 // Stuck-bit selection for the SRAM models, from plusargs
+//
+// +stuck=IN/AT[,IN/AT...] selects every instance whose path holds both names
+// (IN may be empty, as in /u_route1), and +stuck_in=IN +stuck_at=AT selects
+// one pair the same way. +stuck_row and +stuck_bit place the bit, and
+// +stuck_until_ns ends the fault at that time, so that a later BIST run sees
+// a good SRAM.
 module mrl_model_stuck #(
   parameter int ROWS = 256,
   parameter int BITS = 64
 ) (
   output logic stuck,
   output int   stuck_row,
-  output int   stuck_bit
+  output int   stuck_bit,
+  output real  stuck_until_ns
 );
+
+  string path;
 
   function automatic logic contains(string text, string part);
     if (part.len() == 0) begin
       return 1'b1;
     end
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) begin
+    for (int position = 0; position + part.len() <= text.len(); position++) begin
+      if (text.substr(position, position + part.len() - 1) == part) begin
         return 1'b1;
       end
     end
     return 1'b0;
   endfunction
 
+  function automatic logic pair_matches(string text, string pair);
+    int slash;
+    slash = -1;
+    for (int position = 0; position < pair.len(); position++) begin
+      if (pair[position] == "/") begin
+        slash = position;
+      end
+    end
+    if (slash < 0) begin
+      return contains(text, {pair, "."});
+    end
+    return contains(text, {pair.substr(slash + 1, pair.len() - 1), "."}) &&
+           (slash == 0 || contains(text, pair.substr(0, slash - 1)));
+  endfunction
+
   initial begin
-    string path;
     string at_name;
     string in_name;
+    string list;
+    string pair;
     path = $sformatf("%m");
-    at_name = "";
-    in_name = "";
     stuck = 1'b0;
     stuck_row = 0;
     stuck_bit = 0;
+    stuck_until_ns = 0.0;
     if ($value$plusargs("stuck_at=%s", at_name)) begin
+      in_name = "";
       void'($value$plusargs("stuck_in=%s", in_name));
-      void'($value$plusargs("stuck_row=%d", stuck_row));
-      void'($value$plusargs("stuck_bit=%d", stuck_bit));
-      stuck_row = stuck_row % ROWS;
-      stuck_bit = stuck_bit % BITS;
-      stuck = contains(path, {at_name, "."}) && contains(path, in_name);
+      stuck = pair_matches(path, {in_name, "/", at_name});
     end
+    if ($value$plusargs("stuck=%s", list)) begin
+      pair = "";
+      for (int position = 0; position <= list.len(); position++) begin
+        if (position == list.len() || list[position] == ",") begin
+          stuck = stuck | pair_matches(path, pair);
+          pair = "";
+        end else begin
+          pair = {pair, string'(list[position])};
+        end
+      end
+    end
+    void'($value$plusargs("stuck_row=%d", stuck_row));
+    void'($value$plusargs("stuck_bit=%d", stuck_bit));
+    void'($value$plusargs("stuck_until_ns=%f", stuck_until_ns));
+    stuck_row = stuck_row % ROWS;
+    stuck_bit = stuck_bit % BITS;
   end
 
 endmodule
