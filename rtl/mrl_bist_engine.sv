@@ -1,0 +1,187 @@
+// March C- engine for a group of SRAMs that share address and write data
+//
+// A run starts on the rise of start and applies up(w0), up(r0,w1), up(r1,w0),
+// down(r0,w1), down(r1,w0), up(r0) once for each data background 0x55, 0x33,
+// 0x0F and solid 0, one operation per cycle, so every word is zero at the end.
+// Read data is compared one edge after the read, with a sticky fail bit per
+// SRAM. Done rises with the last compare and stays high while start does.
+module mrl_bist_engine #(
+  parameter int ADDR_BITS = 8,
+  parameter int DATA_BITS = 64,
+  parameter int MACROS = 2
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic start,
+  output logic test_ce,
+  output logic test_we,
+  output logic [ADDR_BITS-1:0] test_addr,
+  output logic [DATA_BITS-1:0] test_wdata,
+  input  logic [MACROS*DATA_BITS-1:0] rdata,
+  output logic done,
+  output logic [MACROS-1:0] fail
+);
+
+  // Elements of March C-
+  localparam logic [2:0] W0_UP = 3'd0;
+  localparam logic [2:0] R0_W1_UP = 3'd1;
+  localparam logic [2:0] R1_W0_UP = 3'd2;
+  localparam logic [2:0] R0_W1_DOWN = 3'd3;
+  localparam logic [2:0] R1_W0_DOWN = 3'd4;
+  localparam logic [2:0] R0_UP = 3'd5;
+
+  localparam logic [1:0] LAST_BACKGROUND = 2'd3;
+
+  logic start_last;
+  logic launch;
+
+  logic [1:0] background;
+  logic [2:0] element;
+  logic second;
+  logic [7:0] pattern;
+  logic finishing;
+
+  logic two_operations;
+  logic descending;
+  logic last_address;
+  logic last_operation;
+  logic [1:0] next_background;
+  logic [2:0] next_element;
+  logic next_second;
+  logic [ADDR_BITS-1:0] next_addr;
+  logic next_write;
+  logic next_invert;
+  logic [7:0] next_pattern;
+
+  logic compare;
+  logic [7:0] expected;
+  logic [DATA_BITS-1:0] expected_word;
+  logic [MACROS-1:0] mismatch;
+
+  // Data backgrounds repeat every eight bits
+  function automatic logic [7:0] background_pattern(input logic [1:0] index);
+    case (index)
+      2'd0: background_pattern = 8'h55;
+      2'd1: background_pattern = 8'h33;
+      2'd2: background_pattern = 8'h0f;
+      default: background_pattern = 8'h00;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_last <= 1'b0;
+    end else begin
+      start_last <= start;
+    end
+  end
+
+  assign launch = start && !start_last;
+
+  // Next operation
+  assign two_operations = element inside {R0_W1_UP, R1_W0_UP, R0_W1_DOWN, R1_W0_DOWN};
+  assign descending = element == R0_W1_DOWN || element == R1_W0_DOWN;
+  assign last_address = descending ? test_addr == '0 : test_addr == '1;
+
+  always_comb begin
+    next_background = background;
+    next_element = element;
+    next_second = 1'b0;
+    next_addr = test_addr;
+    last_operation = 1'b0;
+    if (two_operations && !second) begin
+      next_second = 1'b1;
+    end else if (!last_address) begin
+      next_addr = descending ? test_addr - 1'b1 : test_addr + 1'b1;
+    end else if (element != R0_UP) begin
+      next_element = element + 3'd1;
+      next_addr = (element == R1_W0_UP || element == R0_W1_DOWN) ? '1 : '0;
+    end else if (background != LAST_BACKGROUND) begin
+      next_background = background + 2'd1;
+      next_element = W0_UP;
+      next_addr = '0;
+    end else begin
+      last_operation = 1'b1;
+    end
+  end
+
+  assign next_write = next_element == W0_UP || next_second;
+  assign next_invert = next_second ^ (next_element == R1_W0_UP || next_element == R1_W0_DOWN);
+  assign next_pattern = background_pattern(next_background) ^ {8{next_invert}};
+
+  // Operation registers
+  always_ff @(posedge clk) begin
+    if (!rst_n || !start) begin
+      test_ce <= 1'b0;
+      test_we <= 1'b0;
+      finishing <= 1'b0;
+      done <= 1'b0;
+    end else if (launch) begin
+      test_ce <= 1'b1;
+      test_we <= 1'b1;
+      finishing <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      test_ce <= test_ce && !last_operation;
+      test_we <= test_ce && !last_operation && next_write;
+      finishing <= test_ce && last_operation;
+      done <= done || finishing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      background <= '0;
+      element <= W0_UP;
+      second <= 1'b0;
+      test_addr <= '0;
+      pattern <= background_pattern(2'd0);
+    end else if (test_ce) begin
+      background <= next_background;
+      element <= next_element;
+      second <= next_second;
+      test_addr <= next_addr;
+      pattern <= next_pattern;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DATA_BITS; i++) begin
+      test_wdata[i] = pattern[i % 8];
+    end
+  end
+
+  // Read compare, one edge after the SRAM samples the read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare <= 1'b0;
+    end else begin
+      compare <= test_ce && !test_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    expected <= pattern;
+  end
+
+  always_comb begin
+    for (int i = 0; i < DATA_BITS; i++) begin
+      expected_word[i] = expected[i % 8];
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      mismatch[m] = |(rdata[m*DATA_BITS +: DATA_BITS] ^ expected_word);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !start) begin
+      fail <= '0;
+    end else begin
+      fail <= fail | ({MACROS{compare}} & mismatch);
+    end
+  end
+
+endmodule
