@@ -91,3 +91,10 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# Every tool that the Makefile calls through this file
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr eqcheck poppy openroad; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
