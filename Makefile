@@ -162,3 +162,35 @@ $(BUILD)/synth_top/mrl_top.v: $(BUILD)/synth_top/inputs.sha
 	$(call synthesize,mrl_top,$(dir $@),$(TOP_SDC),$(dir $@)files.f,,mrl_level,mrl_sram_256x64)
 
 -include flow/top/top.mk
+
+# Continuous integration, as .ci/run calls it: the specification's checks of
+# the RTL and bench at both levels, the reference model's self-tests, the
+# project's own checks on bad inputs, the partition's flow through global
+# placement with its proof, the floorplan and scan targets, and the early
+# constraint check of every level.
+
+SIGNOFF_CORES ?= 6
+
+.PHONY: ci ci-function ci-mutants ci-model ci-early bench
+
+bench:
+	sh tests/run_bench.sh
+
+ci-model:
+	python3 -m unittest model.test_mrl_model
+
+ci-function:
+	signoff lock
+	signoff run signoff/mrl_level.toml --only lock,design,bench --out $(BUILD)/ci/level_function -j $(SIGNOFF_CORES)
+	signoff run signoff/mrl_top.toml --only lock,design,bench --out $(BUILD)/ci/top_function -j $(SIGNOFF_CORES)
+
+ci-mutants:
+	signoff run signoff/mrl_level.toml --only mutants --out $(BUILD)/ci/level_mutants -j $(SIGNOFF_CORES)
+	signoff run signoff/mrl_top.toml --only mutants --out $(BUILD)/ci/top_mutants -j $(SIGNOFF_CORES)
+
+ci-early: $(LEVEL)/place/place.def $(BUILD)/synth_top/mrl_top.v
+	signoff run signoff/mrl_level.toml --early $(LEVEL)/place/place.def --out $(BUILD)/ci/level_early -j $(SIGNOFF_CORES)
+	signoff run signoff/mrl_top.toml --early $(BUILD)/synth_top/mrl_top.v --out $(BUILD)/ci/top_early -j $(SIGNOFF_CORES)
+
+ci: tools-present ci-model test-checks ci-function ci-mutants ci-flow check-targets ci-early
+	@echo "ci passed"

@@ -1,0 +1,64 @@
+# Sign-off configuration of the level partition (mrl_level)
+include = "signoff/mrl_level.limits.toml"
+design = "designs/mrl_level.json"
+
+[files]
+synth = "build/level/synth/mrl_level.v"
+def = "build/level/final/mrl_level.def"
+gds = "build/level/final/mrl_level.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mrl_level/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/mrl_level/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrl_level/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv", "tb/models/mrl_model_stuck.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv", "tb/models/mrl_model_stuck.sv"]
+
+# Port budgets of the partition, one set for all four positions. Both sides
+# register every port, and each side gets half of the period less the setup
+# uncertainty: (0.8 - 0.024) / 2 = 0.388 ns.
+[[timing.port]]
+name = ["lk_*", "rst_n", "bist_start"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.388]
+
+[[timing.port]]
+name = ["lr_*", "bist_done", "bist_fail", "bist_status"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.388]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "bist", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"

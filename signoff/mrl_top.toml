@@ -1,0 +1,49 @@
+# Sign-off configuration of the top level (mrl_top)
+include = "signoff/mrl_top.limits.toml"
+design = "designs/mrl_top.json"
+
+[files]
+synth = "build/synth_top/mrl_top.v"
+def = "build/top/final/mrl_top.def"
+gds = "build/top/final/mrl_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mrl_top/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/mrl_top/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrl_top/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv", "tb/models/mrl_model_stuck.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv", "tb/models/mrl_model_stuck.sv"]
+
+# The hardened level partition, from its own build
+[[macro]]
+name = "mrl_level"
+lef = "build/level/final/mrl_level.lef"
+gds = "build/level/final/mrl_level.gds"
+lib = { slow = "build/level/final/mrl_level_SS.lib", typical = "build/level/final/mrl_level_TT.lib", fast = "build/level/final/mrl_level_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Ring-side inputs are sampled by two-flop synchronisers in the ring domain;
+# the resets by their own synchronisers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "reset pins, asynchronous at the pins, each synchronised in its own domain by two flops"
+modes = ["func", "bist"]
