@@ -5,8 +5,9 @@
 // head is taken. The head feeds the first-stride address and the key station
 // straight from a flop, and a request that finds the buffer empty reaches it
 // at once. We count a credit as held by the parser two cycles after its
-// pulse, when the earliest request that uses it can arrive, and the credits on
-// the wire in between are still counted against the buffer.
+// pulse, when the earliest request that uses it can arrive, and keep the
+// credits still owed as a thermometer code, so that no adder sits in front of
+// the credit flop.
 module mrl_spine_input (
   input  logic        clk,
   input  logic        rst_n,
@@ -133,27 +134,40 @@ module mrl_spine_input (
     .gated_clk (head_clk)
   );
 
+  // The gate opens only for a refill or a bypass, and a refill is exactly a
+  // load with the store not empty. Selecting on the store count keeps the pop,
+  // and the bubble behind it, off the 56 data mux selects.
   always_ff @(posedge head_clk) begin
-    head_q <= refill ? store_data[read_slot_q] : in_data_q;
+    head_q <= stored_q != 3'd0 ? store_data[read_slot_q] : in_data_q;
   end
 
   assign head = head_q;
 
   // Credits
-  logic       credit_q;
-  logic       credit_late_q;
-  logic [4:0] committed;
-  logic       issue;
+  //
+  // Bit k of owed_q is set while more than k buffer entries are neither
+  // occupied nor promised to the parser. A pop frees one entry and an issued
+  // credit promises one, while an accepted request only moves an entry from
+  // promised to occupied, so the code shifts by at most one place a cycle.
+  logic [ENTRIES-1:0] owed_q;
+  logic               credit_q;
+  logic               credit_late_q;
+  logic               issue;
 
-  assign committed = 5'(head_valid_q) + 5'(stored_q) + 5'(held_q) + 5'(credit_q) + 5'(credit_late_q);
-  assign issue = lookup_en && committed < 5'(ENTRIES);
+  assign issue = lookup_en && owed_q[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      owed_q <= '1;
       credit_q <= 1'b0;
       credit_late_q <= 1'b0;
       held_q <= '0;
     end else begin
+      if (pop && !issue) begin
+        owed_q <= {owed_q[ENTRIES-2:0], 1'b1};
+      end else if (issue && !pop) begin
+        owed_q <= {1'b0, owed_q[ENTRIES-1:1]};
+      end
       credit_q <= issue;
       credit_late_q <= credit_q;
       if (credit_late_q && !accept) begin

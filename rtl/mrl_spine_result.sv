@@ -3,8 +3,10 @@
 // The partitions' results are registered at edge 9 beside the delayed
 // first-stride entry. The deepest level that matched, or else the first
 // stride, gives the route index, which goes straight to the route-table SRAMs
-// for edge 10. Entry select and the RPF compare are registered at edge 11 and
-// the result leaves through the east output flops at edge 12.
+// for edge 10, together with a one-hot select of the SRAM and half that hold
+// the entry. All eight candidate entries are compared with in_port at once,
+// and the select then picks the group index and the match bit for edge 11, so
+// the compare never waits for the select. The result leaves at edge 12.
 module mrl_spine_result (
   input  logic             clk,
   input  logic             rst_n,
@@ -109,8 +111,7 @@ module mrl_spine_result (
   // Edge 10
   logic        valid_10_q;
   logic        hit_10_q;
-  logic [1:0]  sram_10_q;
-  logic        half_10_q;
+  logic [7:0]  entry_select_10_q;
   logic [15:0] handle_10_q;
   logic [7:0]  in_port_10_q;
 
@@ -122,28 +123,42 @@ module mrl_spine_result (
     end
   end
 
+  // Entry e is half e[0] of SRAM e[2:1], and none is selected without a hit
   always_ff @(posedge clk) begin
     hit_10_q <= hit;
-    sram_10_q <= route_index[10:9];
-    half_10_q <= route_index[0];
+    for (int e = 0; e < 8; e++) begin
+      entry_select_10_q[e] <= hit && {route_index[10:9], route_index[0]} == 3'(e);
+    end
     handle_10_q <= station_handle;
     in_port_10_q <= station_in_port;
   end
 
-  // Entry select and RPF compare
-  logic [63:0] route_word;
-  logic [31:0] route_entry;
-  logic [15:0] group_index;
-  logic [7:0]  rpf_port;
-  logic        rpf_pass;
-  logic [7:0]  route_entry_unused;
+  // RPF compare on every candidate entry
+  logic [7:0]       port_match;
+  logic [7:0][15:0] candidate_group;
 
-  assign route_word = route_rdata[sram_10_q];
-  assign route_entry = route_word[32 * half_10_q +: 32];
-  assign group_index = hit_10_q ? route_entry[23:8] : '0;
-  assign rpf_port = route_entry[7:0];
-  assign rpf_pass = hit_10_q && in_port_10_q == rpf_port;
-  assign route_entry_unused = route_entry[31:24];
+  for (genvar e = 0; e < 8; e++) begin : g_candidate
+    logic [31:0] entry;
+    logic [7:0]  entry_unused;
+
+    assign entry = route_rdata[e / 2][32 * (e % 2) +: 32];
+    assign port_match[e] = entry[7:0] == in_port_10_q;
+    assign candidate_group[e] = entry[23:8];
+    assign entry_unused = entry[31:24];
+  end
+
+  // Entry select
+  logic [15:0] group_index;
+  logic        rpf_pass;
+
+  always_comb begin
+    group_index = '0;
+    for (int e = 0; e < 8; e++) begin
+      group_index = group_index | (entry_select_10_q[e] ? candidate_group[e] : '0);
+    end
+  end
+
+  assign rpf_pass = |(entry_select_10_q & port_match);
 
   // Edge 11, zero outside a valid slot
   logic        valid_11_q;
