@@ -3,8 +3,10 @@
 // A run starts on the rise of start and applies up(w0), up(r0,w1), up(r1,w0),
 // down(r0,w1), down(r1,w0), up(r0) once for each data background 0x55, 0x33,
 // 0x0F and solid 0, one operation per cycle, so every word is zero at the end.
-// Read data is compared one edge after the read, with a sticky fail bit per
-// SRAM. Done rises with the last compare and stays high while start does.
+// Read data is compared in two steps: each byte of a read word against the
+// expected pattern at the edge after the read, then the bytes of each SRAM
+// into its sticky fail bit one edge later. Done rises with the last fail
+// update and stays high while start does.
 module mrl_bist_engine #(
   parameter int ADDR_BITS = 8,
   parameter int DATA_BITS = 64,
@@ -53,9 +55,13 @@ module mrl_bist_engine #(
   logic next_invert;
   logic [7:0] next_pattern;
 
+  localparam int BYTES = DATA_BITS / 8;
+
   logic compare;
+  logic compare_late;
+  logic finishing_late;
   logic [7:0] expected;
-  logic [DATA_BITS-1:0] expected_word;
+  logic [MACROS*BYTES-1:0] byte_mismatch_q;
   logic [MACROS-1:0] mismatch;
 
   // Data backgrounds repeat every eight bits
@@ -115,17 +121,20 @@ module mrl_bist_engine #(
       test_ce <= 1'b0;
       test_we <= 1'b0;
       finishing <= 1'b0;
+      finishing_late <= 1'b0;
       done <= 1'b0;
     end else if (launch) begin
       test_ce <= 1'b1;
       test_we <= 1'b1;
       finishing <= 1'b0;
+      finishing_late <= 1'b0;
       done <= 1'b0;
     end else begin
       test_ce <= test_ce && !last_operation;
       test_we <= test_ce && !last_operation && next_write;
       finishing <= test_ce && last_operation;
-      done <= done || finishing;
+      finishing_late <= finishing;
+      done <= done || finishing_late;
     end
   end
 
@@ -155,8 +164,10 @@ module mrl_bist_engine #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare <= 1'b0;
+      compare_late <= 1'b0;
     end else begin
       compare <= test_ce && !test_we;
+      compare_late <= compare;
     end
   end
 
@@ -164,15 +175,19 @@ module mrl_bist_engine #(
     expected <= pattern;
   end
 
-  always_comb begin
-    for (int i = 0; i < DATA_BITS; i++) begin
-      expected_word[i] = expected[i % 8];
+  // Byte compare, registered, so that the SRAM's access time and the wide OR
+  // fall in different cycles
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MACROS; m++) begin
+      for (int b = 0; b < BYTES; b++) begin
+        byte_mismatch_q[m*BYTES + b] <= |(rdata[m*DATA_BITS + 8*b +: 8] ^ expected);
+      end
     end
   end
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      mismatch[m] = |(rdata[m*DATA_BITS +: DATA_BITS] ^ expected_word);
+      mismatch[m] = |byte_mismatch_q[m*BYTES +: BYTES];
     end
   end
 
@@ -180,7 +195,7 @@ module mrl_bist_engine #(
     if (!rst_n || !start) begin
       fail <= '0;
     end else begin
-      fail <= fail | ({MACROS{compare}} & mismatch);
+      fail <= fail | ({MACROS{compare_late}} & mismatch);
     end
   end
 
