@@ -11,8 +11,7 @@ module mrl_spine_delay (
   // Key station
   input  logic            key_valid,
   input  logic            key_route_write,
-  input  logic [1:0]      key_fs_sram,
-  input  logic [1:0]      key_fs_lane,
+  input  logic [15:0]     key_fs_select,
   input  logic [15:0]     key_handle,
   input  logic [7:0]      key_in_port,
   input  logic [3:0][63:0] fs_rdata,
@@ -31,13 +30,18 @@ module mrl_spine_delay (
   // Stage 0 is loaded at edge 3 and stage 6 at edge 9.
   localparam int STAGES = 7;
 
-  // Lane select
-  logic [63:0] fs_word;
+  // Lane select, one-hot over the four SRAMs' four lanes, so that the select
+  // register's fanout does not sit behind the SRAM access
   logic [15:0] fs_entry;
   logic [3:0]  fs_entry_unused;
 
-  assign fs_word = fs_rdata[key_fs_sram];
-  assign fs_entry = fs_word[16 * key_fs_lane +: 16];
+  always_comb begin
+    fs_entry = '0;
+    for (int i = 0; i < 16; i++) begin
+      fs_entry = fs_entry | ({16{key_fs_select[i]}} & fs_rdata[i / 4][16 * (i % 4) +: 16]);
+    end
+  end
+
   assign fs_entry_unused = fs_entry[14:11];
 
   // Slot kind

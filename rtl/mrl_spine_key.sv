@@ -32,8 +32,7 @@ module mrl_spine_key (
   // Key station to the delay registers and the route table
   output logic               key_valid,
   output logic               key_route_write,
-  output logic [1:0]         key_fs_sram,
-  output logic [1:0]         key_fs_lane,
+  output logic [15:0]        key_fs_select,
   output logic [15:0]        key_handle,
   output logic [7:0]         key_in_port,
   output logic [9:0]         bubble_addr,
@@ -113,8 +112,7 @@ module mrl_spine_key (
   end
 
   always_ff @(posedge clk) begin
-    key_fs_sram <= vrf[3:2];
-    key_fs_lane <= group[21:20];
+    key_fs_select <= 16'd1 << {vrf[3:2], group[21:20]};
     key_handle <= handle;
     key_in_port <= in_port;
     for (int k = 1; k <= 4; k++) begin

@@ -97,8 +97,7 @@ module mrl_top (
   logic             fs_write;
   logic             key_valid;
   logic             key_route_write;
-  logic [1:0]       key_fs_sram;
-  logic [1:0]       key_fs_lane;
+  logic [15:0]      key_fs_select;
   logic [15:0]      key_handle;
   logic [7:0]       key_in_port;
   logic [9:0]       bubble_addr;
@@ -132,8 +131,7 @@ module mrl_top (
     .fs_write        (fs_write),
     .key_valid       (key_valid),
     .key_route_write (key_route_write),
-    .key_fs_sram     (key_fs_sram),
-    .key_fs_lane     (key_fs_lane),
+    .key_fs_select   (key_fs_select),
     .key_handle      (key_handle),
     .key_in_port     (key_in_port),
     .bubble_addr     (bubble_addr),
@@ -252,8 +250,7 @@ module mrl_top (
     .rst_n               (core_rst_n),
     .key_valid           (key_valid),
     .key_route_write     (key_route_write),
-    .key_fs_sram         (key_fs_sram),
-    .key_fs_lane         (key_fs_lane),
+    .key_fs_select       (key_fs_select),
     .key_handle          (key_handle),
     .key_in_port         (key_in_port),
     .fs_rdata            (fs_rdata),
