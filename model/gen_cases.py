@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench case scripts in tests/cases from the reference model."""
 
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -10,8 +11,10 @@ if str(ROOT) not in sys.path:
     sys.path.insert(0, str(ROOT))
 
 from model.mrl_model import (  # noqa: E402
-    HASH_ROWS, Engine, FsWrite, LeafWrite, NodeDelete, NodeInsert, Route, RouteWrite,
-    compile_routes, frame, leaf_index, pack_request, reg_read_frame, reg_write_frame, reply_frame,
+    HASH_ROWS, LEVELS, OP_BUCKET_DELETE, OP_BUCKET_INSERT, OP_BUCKET_REPLACE, OP_DELETE_ABSENT,
+    OP_INSERT_FAIL, OP_STASH_DELETE, OP_STASH_INSERT, OP_STASH_REPLACE, Engine, FsWrite, LeafWrite,
+    NodeDelete, NodeInsert, Route, RouteWrite, bucket_slots, compile_routes, frame, leaf_index,
+    pack_request, reg_read_frame, reg_write_frame, reply_frame,
 )
 
 CASES = ROOT / "tests" / "cases"
@@ -58,6 +61,8 @@ class Case:
         self.snapshots = {}
         self.keys = []
         self.key_ids = {}
+        self.key_floor = {}
+        self.floor = 0
         self.debt = 0
         self.limit = 300000
 
@@ -67,11 +72,14 @@ class Case:
     def note(self, text):
         self.line(f"note {text}")
 
-    def key(self, vrf, group, in_port):
+    def key(self, vrf, group, in_port, scoped=False):
+        """A lookup key. A scoped key is first sent after the current floor, so earlier states need no result."""
         data = pack_request(vrf, group, in_port, 0) >> 16
         if data not in self.key_ids:
             self.key_ids[data] = len(self.keys)
             self.keys.append(data)
+            if scoped:
+                self.key_floor[self.key_ids[data]] = self.floor
         return self.key_ids[data]
 
     def route_keys(self, routes, per_route=2):
@@ -117,6 +125,18 @@ class Case:
         self.line(f"op {self.advance()} {words_text(operation.frame())}")
         return code
 
+    def checked(self, operation, expect=None):
+        """An operation followed by a STATUS poll that checks its LAST_OP code once it has finished."""
+        code = self.engine.apply(operation)
+        if expect is not None and code != expect:
+            raise AssertionError(f"{self.name}: {operation} gives code {code}, the case needs {expect}")
+        self.line(f"op {self.advance()} {words_text(operation.frame())}")
+        self.line(f"done {code}")
+        self.line(f"floor {self.state}")
+        self.floor = self.state
+        self.debt = 0
+        return code
+
     def raw(self, words, operation):
         """Sends words as they are, straight followed by the frame of an operation that must be taken."""
         self.engine.apply(operation)
@@ -131,6 +151,7 @@ class Case:
         """Waits for OP_BUSY low, after which every result must show the state reached."""
         self.line("poll 03 00000001 00000000 400")
         self.line(f"floor {self.state}")
+        self.floor = self.state
         self.debt = 0
         if check:
             self.read(STATUS, 0xF0F, self.engine.last_op << 8)
@@ -191,7 +212,11 @@ class Case:
         observable = sorted(self.snapshots)
         for key_id, data in enumerate(self.keys):
             segments = []
-            for state in observable:
+            floor = self.key_floor.get(key_id)
+            first = 0
+            if floor is not None:
+                first = max([n for n, state in enumerate(observable) if state <= floor], default=0)
+            for state in observable[first:]:
                 result = self.snapshots[state].lookup(data << 16) & 0x3FFFF
                 if not segments or segments[-1][1] != result:
                     segments.append((state, result))
@@ -228,11 +253,12 @@ def used_extent(operations):
 
 # Level-4 tags that share candidate buckets
 
-def solve_tags(targets):
-    """Every 27-bit tag whose hash in subtable j is targets[j], for all four subtables."""
+def solve_tags(targets, width=27):
+    """Every tag below 2^width whose hash in subtable j is targets[j], for all four subtables."""
     pivots = []
     for j, target in enumerate(targets):
         for bit, row in enumerate(HASH_ROWS[j]):
+            row &= (1 << width) - 1
             value = target >> bit & 1
             for pivot_bit, pivot_row, pivot_value in pivots:
                 if row >> pivot_bit & 1:
@@ -251,7 +277,7 @@ def solve_tags(targets):
                 reduced.append((pivot_bit, pivot_row, pivot_value))
             pivots = reduced + [(top, row, value)]
     fixed = {pivot_bit for pivot_bit, _, _ in pivots}
-    free = [bit for bit in range(27) if bit not in fixed]
+    free = [bit for bit in range(width) if bit not in fixed]
     tags = []
     for combination in range(1 << len(free)):
         tag = 0
@@ -344,6 +370,305 @@ def stash_some(case, nodes, tags, wanted):
         if sum(code == 3 for _, code in placed) == wanted:
             return placed
     raise AssertionError(f"{case.name}: the stash did not fill")
+
+
+# Update stress at every level
+
+TAG_WIDTH = {1: 12, 2: 17, 3: 22, 4: 27}
+
+# Stress nodes point into leaves 2016 to 2047 and 0 to 31 of their level, so a
+# base of up to 2047 wraps, and the leaves point to routes 1024 to 1087.
+STRESS_LEAF_FIRST = 2016
+STRESS_LEAVES = 64
+STRESS_ROUTE_FIRST = 1024
+
+# Every bitmap bit is set in one stashed node and clear in another, and so is every leaf base bit
+STASH_BITMAPS = (0xFFFFFFFF, 0x55555555, 0xAAAAAAAB, 0x0000FFFF, 0xFFFF0001, 0x33333333, 0xCCCCCCCD, 0x0F0F0F0F)
+STASH_BASES = (0x7FF, 0x000, 0x7E0, 0x7EA, 0x7F5, 0x7E7, 0x7F8, 0x7E3)
+BUCKET_BITMAPS = STASH_BITMAPS + (0xF0F0F0F1, 0x80000001, 0x00000001, 0x01010101, 0x7FFFFFFF, 0xFFFFFFFD)
+
+# Base rows of the bucket stars, one per subtable and level
+STAR_BASES = {4: (0, 63, 21, 42), 3: (63, 0, 42, 21)}
+
+
+def star_rows(base):
+    """A bucket row and the six rows that differ from it in one index bit."""
+    return [base] + [base ^ 1 << bit for bit in range(6)]
+
+
+def star_tags(level, bases):
+    """Tags of the level whose four candidate buckets all lie in the stars around the base rows."""
+    tags = []
+    for rows in itertools.product(*(star_rows(base) for base in bases)):
+        tags += solve_tags(list(rows), TAG_WIDTH[level])
+    return tags
+
+
+def bucket_load(engine, level, subtable, row):
+    return sum(slot >> 84 & 1 for slot in bucket_slots(engine.subtable[level][subtable][row]))
+
+
+class StuckIndex(Engine):
+    """The model with one bucket index bit of one subtable stuck at a value."""
+
+    def __init__(self, subtable, bit, value):
+        super().__init__(stash_depth=STASH_DEPTH)
+        self.stuck = (subtable, bit, value)
+
+    def hash(self, j, tag):
+        index = super().hash(j, tag)
+        subtable, bit, value = self.stuck
+        if j == subtable:
+            index = index | 1 << bit if value else index & ~(1 << bit)
+        return index
+
+
+class Filler:
+    """Inserts into one level of an empty model, with every tag's bucket rows at hand.
+
+    A node lands in a bucket only when its candidates to the left are fuller and those to the right
+    at least as full. To fill a bucket we therefore load those first, recursively, through the feeder
+    that needs the fewest nodes. Each insert goes to the model and to the models with a stuck index
+    bit, and a stuck bit counts as seen once one of its codes differs.
+    """
+
+    def __init__(self, level, tags, rng):
+        self.level = level
+        self.rng = rng
+        self.engine = Engine(stash_depth=STASH_DEPTH)
+        self.rows = {tag: tuple(self.engine.hash(j, tag) for j in range(4)) for tag in tags}
+        self.feeders = {}
+        for tag, rows in self.rows.items():
+            for j, row in enumerate(rows):
+                self.feeders.setdefault((j, row), []).append(tag)
+        self.faults = [StuckIndex(j, bit, value) for j in range(4) for bit in range(6) for value in (0, 1)]
+        self.order = []
+        self.codes = []
+        self.used = set()
+
+    def load(self, j, row):
+        return bucket_load(self.engine, self.level, j, row)
+
+    def insert(self, tag):
+        operation = NodeInsert(self.level, tag, 1, 0)
+        code = self.engine.apply(operation)
+        self.faults = [fault for fault in self.faults if fault.apply(operation) == code]
+        self.used.add(tag)
+        self.order.append(tag)
+        self.codes.append(code)
+        return code
+
+    def shortfall(self, tag, j, current):
+        return sum(max(0, (current + 1 if i < j else current) - self.load(i, self.rows[tag][i]))
+                   for i in range(4) if i != j)
+
+    def push(self, j, row, wanted):
+        while self.load(j, row) < wanted:
+            current = self.load(j, row)
+            feeders = [tag for tag in self.feeders.get((j, row), []) if tag not in self.used]
+            if not feeders:
+                return
+            feeder = min(feeders, key=lambda tag: (self.shortfall(tag, j, current), self.rng.random()))
+            for i in range(4):
+                if i != j:
+                    self.push(i, self.rows[feeder][i], current + 1 if i < j else current)
+                    if self.load(j, row) != current:
+                        break
+            if self.load(j, row) == current and feeder not in self.used:
+                self.insert(feeder)
+
+    def fill(self, pool=None):
+        """Inserts the pool in its order until one fails, or else fills the buckets of the fullest tags."""
+        if pool is not None:
+            for tag in pool:
+                if self.insert(tag) == OP_INSERT_FAIL:
+                    return
+            raise AssertionError(f"level {self.level}: the pool did not fill the stash")
+        touched = [(0, self.rng.randrange(64))]
+        while True:
+            candidates = {tag for bucket in touched for tag in self.feeders[bucket] if tag not in self.used}
+            target = max(candidates, key=lambda tag: (sum(self.load(j, row) for j, row in
+                                                          enumerate(self.rows[tag])), self.rng.random()))
+            for j, row in enumerate(self.rows[target]):
+                self.push(j, row, 3)
+            if self.insert(target) == OP_INSERT_FAIL:
+                return
+            touched = sorted({(j, self.rows[tag][j]) for tag in self.order for j in range(4)
+                              if self.load(j, self.rows[tag][j]) == 3})
+
+    def separate(self, limit=200):
+        """Inserts next to merged rows until every stuck index bit has changed a code.
+
+        A stuck bit merges a full bucket with its partner row, so a node that the model puts into the
+        partner finds the merged bucket full. We prefer nodes whose other buckets are already full, so
+        that they have no other place to go, and whose partner rows are full for many index bits.
+        """
+        start = len(self.order)
+        while self.faults and len(self.order) - start < limit:
+            open_bits = {fault.stuck[:2] for fault in self.faults}
+            best = None
+            for j, bit in sorted(open_bits):
+                for row in range(64):
+                    if self.load(j, row) < 3 or self.load(j, row ^ 1 << bit) == 3:
+                        continue
+                    feeders = self.feeders.get((j, row ^ 1 << bit), [])
+                    for tag in self.rng.sample(feeders, min(48, len(feeders))):
+                        if tag in self.used:
+                            continue
+                        own = self.rows[tag][j]
+                        gain = sum((j, other) in open_bits and self.load(j, own ^ 1 << other) == 3
+                                   for other in range(6))
+                        need = sum(3 - self.load(i, self.rows[tag][i]) for i in range(4) if i != j)
+                        score = (gain / (need + 1), self.rng.random())
+                        if best is None or score > best[0]:
+                            best = (score, j, tag)
+            if best is None:
+                break
+            _, j, tag = best
+            for i in range(4):
+                if i != j:
+                    self.push(i, self.rows[tag][i], 3)
+            if tag not in self.used:
+                self.insert(tag)
+        if self.faults:
+            raise AssertionError(f"level {self.level}: no insert tells apart "
+                                 f"{[fault.stuck for fault in self.faults]}")
+
+
+def stress_plan(level, rng):
+    """Insert order for one level and its LAST_OP codes, in which every stuck index bit changes a code.
+
+    At levels 3 and 4 the tags are long enough that many of them have all four candidate buckets in a
+    star of seven rows per subtable, and filling the stars merges two full buckets under any stuck bit.
+    The short tags of levels 1 and 2 are pushed into the buckets of a few targets instead.
+    """
+    if level in STAR_BASES:
+        pool = star_tags(level, STAR_BASES[level])
+        rng.shuffle(pool)
+        filler = Filler(level, pool, rng)
+        filler.fill(pool)
+    else:
+        filler = Filler(level, range(1 << TAG_WIDTH[level]), rng)
+        filler.fill()
+    filler.separate()
+    return filler.order, filler.codes
+
+
+def route_entry(engine, vrf, group):
+    """Route entry that a lookup of the key reads, or None for a miss."""
+    entry = engine.read_fs(vrf << 8 | group >> 20)
+    for level in (4, 3, 2, 1):
+        node = engine.probe(level, engine.tag_of(level, vrf, group))
+        if node is not None:
+            entry = engine.read_leaf(level, leaf_index(*node, engine.stride_of(level, group)))
+            break
+    return engine.read_route(entry & 0x7FF) if entry & 0x8000 else None
+
+
+def node_key(case, level, tag, stride):
+    """A key that reaches the node at the stride value, with no deeper node, mostly with the RPF port."""
+    rng = case.rng
+    width = 8 + 5 * (level - 1)
+    vrf, bits = tag >> width, tag & ((1 << width) - 1)
+    low = 15 - 5 * (level - 1)
+    for _ in range(16):
+        group = (bits << 5 | stride) << low | (rng.randrange(1 << low) if low else 0)
+        if all(case.engine.probe(deeper, case.engine.tag_of(deeper, vrf, group)) is None
+               for deeper in range(level + 1, 5)):
+            break
+    route = route_entry(case.engine, vrf, group)
+    port = route & 0xFF if route is not None and rng.random() < 0.75 else rng.randrange(256)
+    return case.key(vrf, group, port, scoped=True)
+
+
+def load_stress_tables(case):
+    """Routes 1024 to 1087 and the stress leaves of every level, all valid and all different."""
+    rng = case.rng
+    values = rng.sample(range(1, 1 << 16), STRESS_LEAVES)
+    for first in range(STRESS_ROUTE_FIRST, STRESS_ROUTE_FIRST + STRESS_LEAVES, 2):
+        low = values[first - STRESS_ROUTE_FIRST] << 8 | rng.randrange(256)
+        high = values[first + 1 - STRESS_ROUTE_FIRST] << 8 | rng.randrange(256)
+        case.op(RouteWrite(first >> 1, high << 32 | low))
+    for level in LEVELS:
+        words = {}
+        for position in range(STRESS_LEAVES):
+            index = (STRESS_LEAF_FIRST + position) % 2048
+            route = STRESS_ROUTE_FIRST + (position * 5 + level * 11) % STRESS_LEAVES
+            words[index >> 2] = words.get(index >> 2, 0) | (0x8000 | route) << (16 * (index & 3))
+        for address, word in sorted(words.items()):
+            case.op(LeafWrite(level, address, word))
+    case.sync()
+
+
+def stress_level(case, level):
+    """Fills a level's buckets and stash until an insert fails, then deletes, replaces and inserts again."""
+    rng = case.rng
+    engine = case.engine
+    order, codes = stress_plan(level, rng)
+    stash_order = [tag for tag, code in zip(order, codes) if code == OP_STASH_INSERT]
+    data = {}
+    for tag in order:
+        data[tag] = (rng.choice(BUCKET_BITMAPS), rng.choice((0x000,) + tuple(range(0x7E0, 0x800))))
+    for entry, tag in enumerate(stash_order):
+        data[tag] = (STASH_BITMAPS[entry], STASH_BASES[entry])
+    case.note(f"level {level}: {len(order)} inserts, {codes.count(OP_BUCKET_INSERT)} into buckets, "
+              f"{codes.count(OP_STASH_INSERT)} into the stash, {codes.count(OP_INSERT_FAIL)} failed")
+    for tag, code in zip(order, codes):
+        case.checked(NodeInsert(level, tag, *data[tag]), expect=code)
+    case.read(STICKY, 0xF, INSERT_FAIL)
+    case.write(STICKY, INSERT_FAIL)
+    engine.sticky = 0
+
+    # Deletes, replacements and inserts again, in buckets and in the stash
+    stashed = [node[0] for node in engine.stash[level]]
+    in_buckets = [tag for tag, code in zip(order, codes) if code == OP_BUCKET_INSERT]
+    failed = [tag for tag, code in zip(order, codes) if code == OP_INSERT_FAIL]
+    absent = next(tag for tag in star_tags(level, STAR_BASES[level]) if tag not in data) \
+        if level in STAR_BASES else next(tag for tag in range(1 << TAG_WIDTH[level]) if tag not in data)
+    case.checked(NodeDelete(level, absent), expect=OP_DELETE_ABSENT)
+    case.checked(NodeInsert(level, stashed[0], STASH_BITMAPS[2], STASH_BASES[5]), expect=OP_STASH_REPLACE)
+    case.checked(NodeInsert(level, in_buckets[0], STASH_BITMAPS[0], STASH_BASES[1]), expect=OP_BUCKET_REPLACE)
+    case.checked(NodeDelete(level, stashed[5]), expect=OP_STASH_DELETE)
+    case.checked(NodeInsert(level, failed[0], STASH_BITMAPS[0], STASH_BASES[0]), expect=OP_STASH_INSERT)
+    case.checked(NodeDelete(level, stashed[2]), expect=OP_STASH_DELETE)
+    case.checked(NodeDelete(level, stashed[6]), expect=OP_STASH_DELETE)
+    case.checked(NodeInsert(level, stashed[6], STASH_BITMAPS[6], STASH_BASES[6]), expect=OP_STASH_INSERT)
+    case.checked(NodeInsert(level, stashed[2], STASH_BITMAPS[2], STASH_BASES[2]), expect=OP_STASH_INSERT)
+    case.checked(NodeInsert(level, stashed[5], STASH_BITMAPS[5], STASH_BASES[5]), expect=OP_INSERT_FAIL)
+    case.checked(NodeDelete(level, in_buckets[1]), expect=OP_BUCKET_DELETE)
+    case.checked(NodeInsert(level, in_buckets[1], STASH_BITMAPS[3], STASH_BASES[3]), expect=OP_BUCKET_INSERT)
+    case.read(STICKY, 0xF, INSERT_FAIL)
+    case.write(STICKY, INSERT_FAIL)
+    engine.sticky = 0
+    case.read(STICKY, 0xF, 0)
+
+    # Every stashed node at every stride value, and some strides of every bucket node
+    ids = []
+    for node in engine.stash[level]:
+        ids += [node_key(case, level, node[0], stride) for stride in range(32)]
+    for tag in in_buckets:
+        if engine.find(level, tag) is not None:
+            ids += [node_key(case, level, tag, stride) for stride in rng.sample(range(32), 2)]
+    return ids
+
+
+def stress_levels(case):
+    """Update stress at every level from empty tables, with lookups after each level's changes."""
+    case.disable()
+    case.bist()
+    load_stress_tables(case)
+    every = []
+    for level in (4, 3, 2, 1):
+        ids = stress_level(case, level)
+        case.enable()
+        case.queue(ids)
+        case.line("drain")
+        case.disable()
+        every += ids
+    case.enable()
+    case.traffic(every)
+    case.line("wait 3000")
+    case.finish()
 
 
 # Cases
@@ -531,7 +856,7 @@ def check_neighbours(case, ids, fs_index, leaf_at, route_at):
 def ops_case():
     case = Case("ops", 31)
     rng = case.rng
-    case.limit = 200000
+    case.limit = 800000
     nodes = NodeSet(case, 16, 16, routes=24)
     tags = crowded_tags(rng)
 
@@ -614,6 +939,8 @@ def ops_case():
     case.line("drain")
     case.read(STICKY, 0xF, 0)
     case.line("credits 8")
+
+    stress_levels(case)
     return case
 
 
@@ -923,10 +1250,120 @@ def ring_reset_case():
     return case
 
 
+# Table contents that set and clear every data bit of every SRAM
+
+TOGGLE_ROWS = (0x00, 0x55, 0xAA, 0xFF)
+EMPTY_ROW = 0x33
+
+
+def toggle_routes():
+    """Route indexes in rows 0x55 and 0xAA of every route SRAM and half.
+
+    Index n + 8 is the complement of index n, so every index bit is set in one and clear in the other.
+    """
+    first = [sram << 9 | 0x55 << 1 | half for sram in range(4) for half in (0, 1)]
+    return first + [0x7FF ^ index for index in first]
+
+
+def load_toggle_tables(case):
+    """Route, leaf and first-stride words whose entries toggle every bit, and nodes that reach them."""
+    rng = case.rng
+    engine = case.engine
+    routes = toggle_routes()
+
+    # Route table: the entries of rows 0x55 and 0xAA of one SRAM and half are complements
+    values = rng.sample(range(1, 0xFFFF), 8)
+    entries = {}
+    for n, index in enumerate(routes[:8]):
+        group_index, port = values[n], rng.randrange(1, 255)
+        entries[index] = group_index << 8 | port
+        entries[0x7FF ^ index] = (group_index ^ 0xFFFF) << 8 | port ^ 0xFF
+    for row in (0x55, 0xAA):
+        for sram in range(4):
+            address = sram << 8 | row
+            case.op(RouteWrite(address, entries[address << 1 | 1] << 32 | entries[address << 1]))
+
+    # Leaves: in each SRAM and lane of a level two rows hold complementary route indexes. Rows 0x00 and
+    # 0x55 are written in SRAM 1 before SRAM 0 and the others the other way round, so a write that
+    # also reached the other SRAM would show.
+    ids = []
+    for level in LEVELS:
+        words = {}
+        for sram in (0, 1):
+            for n, row in enumerate(TOGGLE_ROWS):
+                word = 0
+                for lane in range(4):
+                    pick = (4 * sram + lane + 3 * level) % 8 + (n >> 1)
+                    word |= (0x8000 | routes[pick % 8 + 8 * (n & 1)]) << (16 * lane)
+                words[(sram, row)] = word
+        for row in TOGGLE_ROWS:
+            for sram in ((1, 0) if row in (0x00, 0x55) else (0, 1)):
+                case.op(LeafWrite(level, sram << 8 | row, words[(sram, row)]))
+
+        # One node per leaf word, with a new leaf every eight stride values, and one more whose base
+        # of 2047 wraps to leaf 0
+        width = TAG_WIDTH[level]
+        tags = rng.sample(range(1 << width), 11)
+        nodes = []
+        for n, (sram, row) in enumerate([(sram, row) for sram in (0, 1) for row in TOGGLE_ROWS + (EMPTY_ROW,)]):
+            nodes.append((tags[n], 0x01010101, (sram << 8 | row) << 2))
+        nodes.append((tags[10], 0xFFFFFFFF, 0x7FF))
+        for tag, bitmap, base in nodes:
+            case.op(NodeInsert(level, tag, bitmap, base))
+        for tag, bitmap, _ in nodes:
+            strides = range(32) if bitmap == 0xFFFFFFFF else (0, 7, 8, 15, 16, 23, 24, 31)
+            ids += [(level, tag, stride) for stride in strides]
+
+    # First stride: rows 0x55 and 0xAA of every SRAM, complementary per lane, and row 0x33 empty
+    for row in (0x55, 0xAA):
+        for sram in range(4):
+            word = 0
+            for lane in range(4):
+                word |= (0x8000 | routes[(4 * sram + lane) % 8 + (8 if row == 0xAA else 0)]) << (16 * lane)
+            case.op(FsWrite(sram << 8 | row, word))
+    case.sync(check=True)
+
+    keys = [node_key(case, level, tag, stride) for level, tag, stride in ids]
+    for sram in range(4):
+        for row in (0x55, 0xAA, EMPTY_ROW):
+            for lane in range(4):
+                vrf = sram << 2 | row >> 6
+                for _ in range(16):
+                    group = (row & 0x3F) << 22 | lane << 20 | rng.randrange(1 << 20)
+                    if all(engine.probe(level, engine.tag_of(level, vrf, group)) is None for level in LEVELS):
+                        break
+                route = route_entry(engine, vrf, group)
+                port = route & 0xFF if route is not None else rng.randrange(256)
+                keys.append(case.key(vrf, group, port, scoped=True))
+    return keys
+
+
 def bist_stuck_case():
+    """BIST with the stuck bits that the plusargs place, again once they have ended, then the tables."""
     case = Case("bist_stuck", 81)
-    case.limit = 40000
+    case.limit = 150000
     case.start()
+
+    # A core reset clears BIST_RESULT and the BIST status bits along with every core register
+    case.engine.core_reset()
+    case.advance()
+    case.line("core_reset_assert 0")
+    case.line("wait 30")
+    case.line("core_reset_release 0")
+    case.line("poll 40 00000001 00000000 50")
+    case.read(STATUS, 0xFFF, 0)
+    case.read(0x05, 0xFFFFFFFF, 0)
+    case.read(0x01, 0x1, 0)
+
+    case.line("fault_end")
+    case.bist()
+    ids = load_toggle_tables(case)
+    case.enable()
+    case.queue(ids)
+    case.line("drain")
+    case.traffic(ids)
+    case.line("wait 1500")
+    case.finish()
     return case
 
 

@@ -12,6 +12,7 @@ module mrl_tb;
   localparam int BUFFER_DEPTH = 8;
   localparam int LATENCY = 12;
   localparam int LATENCY_BOUND = 14;
+  localparam int BUBBLE_GAP = 32;
   localparam int BIST_BOUND = 50000;
   localparam int NO_STATE = 32'h7fffffff;
   localparam int REPLY_WAIT = 256;
@@ -35,6 +36,7 @@ module mrl_tb;
   real   ring_period_ns;
   real   ring_offset_ns;
   longint cycle_limit;
+  real   stuck_until_ns;
 
   // Design ports
   logic        clk;
@@ -203,7 +205,9 @@ module mrl_tb;
     return text;
   endfunction
 
-  // BIST result that the stuck-bit plusargs of the SRAM models call for
+  // BIST result that the stuck-bit plusargs of the SRAM models call for. An
+  // empty instance name stands for every instance of that SRAM name, as in the
+  // models: the spine's own SRAMs, or that SRAM in all four levels.
   function automatic int name_index(string name, string prefix);
     if (name.len() <= prefix.len()) begin
       return -1;
@@ -214,38 +218,73 @@ module mrl_tb;
     return name.substr(prefix.len(), name.len() - 1).atoi();
   endfunction
 
-  function automatic logic [31:0] stuck_expectation();
-    string at_name;
-    string in_name;
-    int    level;
-    int    index;
-    if (!$value$plusargs("stuck_at=%s", at_name)) begin
-      return 32'h0;
+  function automatic logic [31:0] sram_bits(string in_name, string at_name);
+    logic [31:0] bits;
+    int          level;
+    int          index;
+    bits = 32'h0;
+    index = name_index(at_name, "u_fs");
+    if (index >= 0 && index < 4 && in_name.len() == 0) begin
+      return 32'h1 << index;
     end
-    in_name = "";
-    void'($value$plusargs("stuck_in=%s", in_name));
-    level = name_index(in_name, "u_level");
-    if (in_name.len() == 0) begin
-      index = name_index(at_name, "u_fs");
-      if (index >= 0 && index < 4) begin
-        return 32'h1 << index;
-      end
-      index = name_index(at_name, "u_route");
-      if (index >= 0 && index < 4) begin
-        return 32'h1 << (4 + index);
-      end
-    end else if (level >= 1 && level <= 4) begin
-      index = name_index(at_name, "u_subtable");
-      if (index >= 0 && index < 4) begin
-        return 32'h1 << (8 + 6 * (level - 1) + index);
-      end
+    index = name_index(at_name, "u_route");
+    if (index >= 0 && index < 4 && in_name.len() == 0) begin
+      return 32'h1 << (4 + index);
+    end
+    index = name_index(at_name, "u_subtable");
+    if (index < 0 || index > 3) begin
       index = name_index(at_name, "u_leaf");
-      if (index >= 0 && index < 2) begin
-        return 32'h1 << (8 + 6 * (level - 1) + 4 + index);
+      index = (index >= 0 && index < 2) ? 4 + index : -1;
+    end
+    level = name_index(in_name, "u_level");
+    if (index >= 0 && in_name.len() == 0) begin
+      for (int k = 1; k <= 4; k++) begin
+        bits |= 32'h1 << (8 + 6 * (k - 1) + index);
+      end
+      return bits;
+    end
+    if (index >= 0 && level >= 1 && level <= 4) begin
+      return 32'h1 << (8 + 6 * (level - 1) + index);
+    end
+    fail($sformatf("no SRAM is named by %s/%s in the stuck-bit plusargs", in_name, at_name));
+    return 32'h0;
+  endfunction
+
+  function automatic logic [31:0] stuck_expectation();
+    logic [31:0] bits;
+    string       at_name;
+    string       in_name;
+    string       list;
+    string       pair;
+    int          slash;
+    bits = 32'h0;
+    if ($value$plusargs("stuck_at=%s", at_name)) begin
+      in_name = "";
+      void'($value$plusargs("stuck_in=%s", in_name));
+      bits |= sram_bits(in_name, at_name);
+    end
+    if ($value$plusargs("stuck=%s", list)) begin
+      pair = "";
+      for (int position = 0; position <= list.len(); position++) begin
+        if (position == list.len() || list[position] == ",") begin
+          slash = -1;
+          for (int i = 0; i < pair.len(); i++) begin
+            if (pair[i] == "/") begin
+              slash = i;
+            end
+          end
+          if (slash < 0) begin
+            bits |= sram_bits("", pair);
+          end else begin
+            bits |= sram_bits(slash == 0 ? "" : pair.substr(0, slash - 1), pair.substr(slash + 1, pair.len() - 1));
+          end
+          pair = "";
+        end else begin
+          pair = {pair, string'(list[position])};
+        end
       end
     end
-    fail($sformatf("no SRAM is named by +stuck_in=%s +stuck_at=%s", in_name, at_name));
-    return 32'h0;
+    return bits;
   endfunction
 
   // Clocks
@@ -668,6 +707,24 @@ module mrl_tb;
                    address, data, limit, value, mask));
   endtask
 
+  // Waits for OP_BUSY low and checks the LAST_OP code of the operation that finished last.
+  // Bubbles are at least 32 cycles apart, so no node operation ends sooner than 64
+  // cycles after its frame, and we poll only from then on.
+  task automatic operation_done(int code);
+    logic [31:0] status;
+    wait_core(2 * BUBBLE_GAP);
+    for (int i = 0; i < 400; i++) begin
+      register_read(REG_STATUS, status);
+      if (status[0] === 1'b0) begin
+        if (status[11:8] !== 4'(code)) begin
+          fail($sformatf("LAST_OP %0d, expected %0d (STATUS %08h)", status[11:8], code, status));
+        end
+        return;
+      end
+    end
+    fail("OP_BUSY still set after 400 reads of STATUS");
+  endtask
+
   task automatic wait_core(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -693,14 +750,17 @@ module mrl_tb;
     longint      start;
     longint      cycles;
     int          reads;
+    bit          faulty;
 
-    expected = stuck_expectation();
+    faulty = stuck_until_ns == 0.0 || $realtime < stuck_until_ns;
+    expected = faulty ? stuck_expectation() : 32'h0;
     unbounded = 1'b1;
     register_write(REG_BIST_CMD, 32'h1, -1);
     start = cycle;
     register_read(REG_STATUS, status);
-    if (status[4] !== 1'b1 || status[5] !== 1'b0) begin
-      fail($sformatf("STATUS %08h after the BIST start, expected BIST_BUSY set and BIST_DONE clear", status));
+    if (status[4] !== 1'b1 || status[5] !== 1'b0 || status[6] !== 1'b0) begin
+      fail($sformatf("STATUS %08h after the BIST start, expected BIST_BUSY set, BIST_DONE and BIST_FAIL clear",
+                     status));
     end
     quiet = 1'b1;
     if (during.size() > 0) begin
@@ -715,6 +775,9 @@ module mrl_tb;
       end
     end
     cycles = cycle - start;
+    if (faulty && stuck_until_ns != 0.0 && $realtime >= stuck_until_ns) begin
+      fail($sformatf("the stuck bits end at %0.0f ns, inside a BIST run", stuck_until_ns));
+    end
     if (cycles > bist_cycles_max) begin
       bist_cycles_max = cycles;
     end
@@ -935,7 +998,8 @@ module mrl_tb;
   //   op S WORDS                  an operation frame that makes table state S
   //   frame, raw WORDS, rawop S WORDS / FRAME, pass WORDS / PASSED
   //   write A D, read A MASK V, range A MASK LOW HIGH, poll A MASK V TRIES, noreply A, show A
-  //   bist [WORDS], enable S, floor S, quiet on|off, wait N, limit N
+  //   done CODE                   STATUS polled until OP_BUSY is low, then LAST_OP checked
+  //   bist [WORDS], fault_end, enable S, floor S, quiet on|off, wait N, limit N
   //   measure on|off, latency on|off, figure NAME, note TEXT
   //   core_reset_assert V, core_reset_read V A, core_reset_release PROBE, ring_reset V
   //   ring_reset_frame V WORDS, ring_reset_op V S WORDS, ring_reset_read V A,
@@ -1076,6 +1140,12 @@ module mrl_tb;
       register_poll(8'(hex(tokens[1])), 32'(hex(tokens[2])), 32'(hex(tokens[3])), number(tokens[4]));
     end else if (command == "wait") begin
       wait_core(number(tokens[1]));
+    end else if (command == "done") begin
+      operation_done(number(tokens[1]));
+    end else if (command == "fault_end") begin
+      while (stuck_until_ns != 0.0 && $realtime < stuck_until_ns) begin
+        @(posedge clk);
+      end
     end else if (command == "bist") begin
       words_from(tokens, 1, words);
       if (words.size() > 0) begin
@@ -1186,6 +1256,8 @@ module mrl_tb;
     ring_period_ns = 4.0 + 0.0007 * real'(1 + seed % 3);
     ring_offset_ns = 0.173 + 0.311 * real'(seed % 11);
     cycle_limit = 400000;
+    stuck_until_ns = 0.0;
+    void'($value$plusargs("stuck_until_ns=%f", stuck_until_ns));
     ring_trace = $test$plusargs("ring_trace");
     script_trace = $test$plusargs("script_trace");
     void'($urandom(seed));
