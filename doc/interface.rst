@@ -162,7 +162,8 @@ j      H[j][0]    H[j][1]    H[j][2]    H[j][3]    H[j][4]    H[j][5]
 3      5576611    6c6c8b3    094e1d2    16b6d42    370562d    17dbccd
 =====  =========  =========  =========  =========  =========  =========
 
-Each level also has a stash of ``STASH_DEPTH`` node entries in flops. A probe
+Each level also has a stash of ``STASH_DEPTH`` node entries in flops, 16 in
+this design. A probe
 compares the tag with the twelve slots of its four candidate buckets and with
 every valid stash entry. The update engine never writes a tag twice into one
 level, so at most one entry matches.

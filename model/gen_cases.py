@@ -31,7 +31,7 @@ QUEUE_FULL = 2
 REQ_OVERRUN = 4
 BIST_DROP = 8
 
-STASH_DEPTH = 8
+STASH_DEPTH = 16
 
 
 def words_text(words):
@@ -297,7 +297,7 @@ def crowded_tags(rng):
     for vector in range(16):
         targets = [choices[j][vector >> j & 1] for j in range(4)]
         tags += solve_tags(targets)
-    engine = Engine()
+    engine = Engine(stash_depth=STASH_DEPTH)
     for tag in tags:
         buckets = [engine.hash(j, tag) for j in range(4)]
         assert all(buckets[j] in choices[j] for j in range(4))
@@ -610,7 +610,7 @@ def stress_level(case, level):
     for tag in order:
         data[tag] = (rng.choice(BUCKET_BITMAPS), rng.choice((0x000,) + tuple(range(0x7E0, 0x800))))
     for entry, tag in enumerate(stash_order):
-        data[tag] = (STASH_BITMAPS[entry], STASH_BASES[entry])
+        data[tag] = (STASH_BITMAPS[entry % len(STASH_BITMAPS)], STASH_BASES[(entry + entry // len(STASH_BASES)) % len(STASH_BASES)])
     case.note(f"level {level}: {len(order)} inserts, {codes.count(OP_BUCKET_INSERT)} into buckets, "
               f"{codes.count(OP_STASH_INSERT)} into the stash, {codes.count(OP_INSERT_FAIL)} failed")
     for tag, code in zip(order, codes):

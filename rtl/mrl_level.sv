@@ -8,7 +8,7 @@
 // edge, and the three node steps of an insert or delete at the subtable edges.
 // Two March C- engines test the six SRAMs through the muxes in the wrappers.
 module mrl_level #(
-  parameter int STASH_DEPTH = 8
+  parameter int STASH_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

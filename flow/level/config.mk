@@ -12,16 +12,17 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Floorplan
-# Cells, taps and macros came to 8,900 um2 at global placement (7,629 of it
-# SRAMs), so 53% needs 16,790 um2 of core. We take 17,286 um2 (51.5%) to
-# leave room for the clock tree and hold buffers. The top is square when a
-# partition is 17 um wider than tall (two partitions and a 12 um channel
-# across, two and the 46 um spine band down), so the core is 140.4 x 123.12
-# um: multiples of 0.432 um (8 sites, 9 M5 tracks) and of 2.16 um (rows and
-# M4 tracks line up at the macros). That leaves a 73.9 um channel between the
-# subtable columns. The core is 2.16 um inside the die.
-export DIE_AREA = 0 0 144.72 127.44
-export CORE_AREA = 2.16 2.16 142.56 125.28
+# With a stash of 16 entries, cells, taps and macros came to 9,259 um2 at
+# global placement (7,629 of it SRAMs), so 53% needs 17,470 um2 of core. We
+# take 17,860 um2 (51.8%) to leave room for the clock tree and hold buffers.
+# The top is square when a partition is 17.28 um wider than tall (two
+# partitions and a 12 um channel across, two and the 46 um spine band down),
+# so the core is 142.56 x 125.28 um: multiples of 0.432 um (8 sites, 9 M5
+# tracks) and of 2.16 um (rows and M4 tracks line up at the macros). That
+# leaves a 76.1 um channel between the subtable columns. The core is 2.16 um
+# inside the die.
+export DIE_AREA = 0 0 146.88 129.6
+export CORE_AREA = 2.16 2.16 144.72 127.44
 
 # Floorplan hooks
 export FOOTPRINT_TCL = $(DESIGN_FLOW)/pins.tcl
