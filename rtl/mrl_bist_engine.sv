@@ -40,6 +40,7 @@ module mrl_bist_engine #(
   logic [1:0] background;
   logic [2:0] element;
   logic second;
+  logic invert;
   logic [7:0] pattern;
   logic finishing;
 
@@ -52,8 +53,6 @@ module mrl_bist_engine #(
   logic next_second;
   logic [ADDR_BITS-1:0] next_addr;
   logic next_write;
-  logic next_invert;
-  logic [7:0] next_pattern;
 
   localparam int BYTES = DATA_BITS / 8;
 
@@ -112,8 +111,6 @@ module mrl_bist_engine #(
   end
 
   assign next_write = next_element == W0_UP || next_second;
-  assign next_invert = next_second ^ (next_element == R1_W0_UP || next_element == R1_W0_DOWN);
-  assign next_pattern = background_pattern(next_background) ^ {8{next_invert}};
 
   // Operation registers
   always_ff @(posedge clk) begin
@@ -144,15 +141,18 @@ module mrl_bist_engine #(
       element <= W0_UP;
       second <= 1'b0;
       test_addr <= '0;
-      pattern <= background_pattern(2'd0);
     end else if (test_ce) begin
       background <= next_background;
       element <= next_element;
       second <= next_second;
       test_addr <= next_addr;
-      pattern <= next_pattern;
     end
   end
+
+  // Data of the current operation, decoded from the registered state so that
+  // the next-state logic ends at the state registers
+  assign invert = second ^ (element == R1_W0_UP || element == R1_W0_DOWN);
+  assign pattern = background_pattern(background) ^ {8{invert}};
 
   always_comb begin
     for (int i = 0; i < DATA_BITS; i++) begin
