@@ -3,7 +3,8 @@
 // A run starts on the rise of start and applies up(w0), up(r0,w1), up(r1,w0),
 // down(r0,w1), down(r1,w0), up(r0) once for each data background 0x55, 0x33,
 // 0x0F and solid 0, one operation per cycle, so every word is zero at the end.
-// Read data is compared in two steps: each byte of a read word against the
+// The operations leave through one stage of output registers, and read data
+// is compared in two steps: each byte of a read word against the
 // expected pattern at the edge after the read, then the bytes of each SRAM
 // into its sticky fail bit one edge later. Done rises with the last fail
 // update and stays high while start does.
@@ -42,7 +43,12 @@ module mrl_bist_engine #(
   logic second;
   logic invert;
   logic [7:0] pattern;
+  logic [7:0] test_pattern;
+  logic op_ce;
+  logic op_we;
+  logic [ADDR_BITS-1:0] op_addr;
   logic finishing;
+  logic finishing_out;
 
   logic two_operations;
   logic descending;
@@ -86,18 +92,18 @@ module mrl_bist_engine #(
   // Next operation
   assign two_operations = element inside {R0_W1_UP, R1_W0_UP, R0_W1_DOWN, R1_W0_DOWN};
   assign descending = element == R0_W1_DOWN || element == R1_W0_DOWN;
-  assign last_address = descending ? test_addr == '0 : test_addr == '1;
+  assign last_address = descending ? op_addr == '0 : op_addr == '1;
 
   always_comb begin
     next_background = background;
     next_element = element;
     next_second = 1'b0;
-    next_addr = test_addr;
+    next_addr = op_addr;
     last_operation = 1'b0;
     if (two_operations && !second) begin
       next_second = 1'b1;
     end else if (!last_address) begin
-      next_addr = descending ? test_addr - 1'b1 : test_addr + 1'b1;
+      next_addr = descending ? op_addr - 1'b1 : op_addr + 1'b1;
     end else if (element != R0_UP) begin
       next_element = element + 3'd1;
       next_addr = (element == R1_W0_UP || element == R0_W1_DOWN) ? '1 : '0;
@@ -115,22 +121,25 @@ module mrl_bist_engine #(
   // Operation registers
   always_ff @(posedge clk) begin
     if (!rst_n || !start) begin
-      test_ce <= 1'b0;
-      test_we <= 1'b0;
+      op_ce <= 1'b0;
+      op_we <= 1'b0;
       finishing <= 1'b0;
+      finishing_out <= 1'b0;
       finishing_late <= 1'b0;
       done <= 1'b0;
     end else if (launch) begin
-      test_ce <= 1'b1;
-      test_we <= 1'b1;
+      op_ce <= 1'b1;
+      op_we <= 1'b1;
       finishing <= 1'b0;
+      finishing_out <= 1'b0;
       finishing_late <= 1'b0;
       done <= 1'b0;
     end else begin
-      test_ce <= test_ce && !last_operation;
-      test_we <= test_ce && !last_operation && next_write;
-      finishing <= test_ce && last_operation;
-      finishing_late <= finishing;
+      op_ce <= op_ce && !last_operation;
+      op_we <= op_ce && !last_operation && next_write;
+      finishing <= op_ce && last_operation;
+      finishing_out <= finishing;
+      finishing_late <= finishing_out;
       done <= done || finishing_late;
     end
   end
@@ -140,23 +149,40 @@ module mrl_bist_engine #(
       background <= '0;
       element <= W0_UP;
       second <= 1'b0;
-      test_addr <= '0;
-    end else if (test_ce) begin
+      op_addr <= '0;
+    end else if (op_ce) begin
       background <= next_background;
       element <= next_element;
       second <= next_second;
-      test_addr <= next_addr;
+      op_addr <= next_addr;
     end
   end
 
-  // Data of the current operation, decoded from the registered state so that
-  // the next-state logic ends at the state registers
+  // Data of the current operation, decoded from the registered state
   assign invert = second ^ (element == R1_W0_UP || element == R1_W0_DOWN);
   assign pattern = background_pattern(background) ^ {8{invert}};
 
+  // Output registers. The SRAMs of a group can sit far apart, so their test
+  // inputs leave flops with nothing but the buffer tree and the BIST mux
+  // behind them.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !start) begin
+      test_ce <= 1'b0;
+      test_we <= 1'b0;
+    end else begin
+      test_ce <= op_ce;
+      test_we <= op_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    test_addr <= op_addr;
+    test_pattern <= pattern;
+  end
+
   always_comb begin
     for (int i = 0; i < DATA_BITS; i++) begin
-      test_wdata[i] = pattern[i % 8];
+      test_wdata[i] = test_pattern[i % 8];
     end
   end
 
@@ -172,7 +198,7 @@ module mrl_bist_engine #(
   end
 
   always_ff @(posedge clk) begin
-    expected <= pattern;
+    expected <= test_pattern;
   end
 
   // Byte compare, registered, so that the SRAM's access time and the wide OR
