@@ -5,8 +5,11 @@ set dbu [$block getDbUnitsPerMicron]
 set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
 
 # One field on the south edge, in the channel's mouth and clear of the east
-# subtable column, so every pin is within 60 um of the east corner.
-set field_start [expr {$die_right - 59.0}]
+# subtable column. It ends 53.5 um from the east corner, so that at the top,
+# with half of the 12 um channel added, every pin lies within 60 um of the
+# die's vertical centre line. 151 pins at two M5 tracks (0.096 um) take
+# 14.5 um of the 17 um field.
+set field_start [expr {$die_right - 53.5}]
 set field_end [expr {$die_right - 36.5}]
 
 # Probe inputs, clock, results, with scan at both ends
@@ -29,4 +32,4 @@ if {[lsort -dictionary $names] ne $ports} {
 }
 
 set_io_pin_constraint -pin_names $names -region bottom:$field_start-$field_end -group -order
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
