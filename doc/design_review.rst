@@ -13,8 +13,8 @@ the table marks them as the second review.
 
 The last column names the check that covers each fix: a testbench run (by its
 ``+test=`` name), a self-test of the reference model, or a layout run or
-project script. The table names the check but does not say whether it passes
-at this point.
+project script. Every bench run named here passes in ``make bench`` at the
+commit that the README's figures come from.
 
 .. list-table::
    :header-rows: 1
@@ -132,9 +132,11 @@ at this point.
      - The popcount is registered at its own edge (latency 12). An insert
        takes three bubbles: read the four candidates, read the chosen
        bucket into a holding register, write it back.
-     - Placed timing of the partition at SS in all modes with OCV and
-       uncertainty, and the SLVT share from ``scripts/check_slvt.py``: not
-       yet run. The three bubbles are exercised by ``ops``.
+     - Placed timing of the partition at SS with scan flops, clock gates,
+       OCV and uncertainty (run 14 in ``runs/runs.rst``: +38.7 ps, func
+       mode, placement estimate), and the SLVT share from
+       ``scripts/check_slvt.py`` (4.9%). The three bubbles are exercised by
+       ``ops``.
    * - 10
      - first
      - One address counter and comparator stepping through the spine's eight
@@ -193,6 +195,26 @@ at this point.
        a read until the reply is back or 256 ring cycles have passed.
      - ``ring`` (a frame sent into a reply is lost and counted), and the
        testbench's ring master keeps the 256-cycle rule in every run
+   * - 16
+     - project
+     - The core is reset while a register read's reply crosses to the ring.
+       The core's side clears its held word, but the ring side has already
+       seen req and takes the cleared word, so it sends a well-formed reply
+       for address 0 with data 0.
+     - medium
+     - The held word of each handshake has no reset and is loaded only
+       with req, so the far side takes the whole word or nothing.
+     - ``core_reset`` seed 2 (failed before the fix), and seeds 3, 7, 10 and
+       11 run by hand
+   * - 17
+     - project
+     - A register read sent right behind another frame for the same engine
+       finds the ring side's handshake still busy and is dropped.
+     - low
+     - The interface specification requires the check bytes of two frames
+       taken by one engine to be at least 8 ring cycles apart.
+     - The testbench's ring master keeps 13 ring cycles. No run sends a
+       closer pair, so the drop itself is not yet covered.
 
 Later findings
 --------------
@@ -205,3 +227,6 @@ table above.
 * Second review, case 13: requests held in the buffer through BIST.
 * Second review, case 14: the check byte and the hop count.
 * Second review, case 15: a read reply colliding with a forwarded frame.
+* Found by the bench, case 16: a core reset while a read reply crosses.
+* Found in the unit checks of the ring node, case 17: frames for one engine
+  closer than the handshake allows.

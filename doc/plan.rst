@@ -191,6 +191,15 @@ At 148 x 131 um the first cut sits at 53.0%, on the limit, so the outline is
 derived again from the first synthesis's cell count. Each stash entry moves
 the utilisation by about 0.1%.
 
+Synthesis gave 9,042 cells at a stash of 16, and at global placement cells,
+taps and SRAMs fill 9,262 um2, so 53% needs a core of 17,470 um2. We take a
+core of 142.56 x 125.28 um (17,860 um2) inside a die of 146.88 x 129.6 um,
+which leaves about two points of utilisation for the clock tree and the hold
+buffers on the SRAM inputs. The partition stays 17.28 um wider than tall, so
+that two partitions and a 12 um channel across equal two partitions and the
+46 um band down, and the top stays square. The channel between the subtable
+columns is then 76.1 um wide.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -213,11 +222,13 @@ Pin field
 ~~~~~~~~~
 
 The partition's pins lie on its south edge within 60 um of its east corner.
-The east subtable column covers the last 33.25 um, so the field takes the
-channel's south mouth, from 60 um to 36 um from the corner. Pins on that edge
-use a vertical layer, M3 (pitch 0.036 um) or M5 (pitch 0.048 um) in the
-technology LEF. We put them all on M5 at a step of three tracks (0.144 um),
-which leaves the spine's wires two free tracks between pins.
+The east subtable column and its keep-out cover the last 36.5 um, so the
+field takes the channel's south mouth. It ends 53.5 um from the corner, so
+that at the top, with half of the 12 um channel added, every pin lies within
+60 um of the die's vertical centre line. Pins on that edge use a vertical
+layer, M3 (pitch 0.036 um) or M5 (pitch 0.048 um) in the technology LEF. We
+put them all on M5 at a step of two tracks (0.096 um), which leaves the
+spine's wires a free track between pins.
 
 ==============================================  ============
 item                                            value
@@ -226,14 +237,14 @@ inputs (interface specification, section        120
 Partition interface)
 outputs                                         31
 pins                                            151
-length at 0.144 um                              21.7 um
-field                                           24 um
-places in the field on M5                       166
-M3 tracks in the field, unused                  666
-places at this step in the whole 60 um          416
+length at 0.096 um                              14.5 um
+field                                           17 um
+places in the field on M5                       177
+M3 tracks in the field, unused                  472
+places at this step in the whole 60 um          625
 ==============================================  ============
 
-The field is 91% full on M5. Should the port list grow, M3 or more of the 60
+The field is 85% full on M5. Should the port list grow, M3 or more of the 60
 um can take the rest. The stash depth does not change the pin count.
 
 Top level
@@ -264,9 +275,9 @@ select, the update engine, the BIST controller and the ring node in the
 centre, then the four route-table SRAMs, the RPF compare and the east output
 flops. Each row of four SRAMs takes 66.9 um of the band's length.
 
-Each partition is oriented so that its pin field faces the band, between 42
-and 66 um from the die's vertical centre line (its 36 to 60 um from the corner
-plus half the 12 um channel).
+Each partition is oriented so that its pin field faces the band, between 42.5
+and 59.5 um from the die's vertical centre line (its 36.5 to 53.5 um from the
+corner plus half the 12 um channel).
 
 =============  ==============  ===========  ===================================
 instance       quadrant        orientation  pin field
@@ -488,33 +499,52 @@ by a project script.
 Figures from synthesis and placement
 ------------------------------------
 
-The planned values below come from the first cut in this document. The
-measured column is filled from the runs as they are made.
+The planned values come from the first cut in this document, the measured
+ones from the runs named (``runs/runs.rst``). Slacks are placement-stage
+estimates with ideal clocks, and the top's rest on an early abstract of the
+partition and the SRAMs' typical-only views.
 
-====================================  ===================  ====================  =====
+====================================  ===================  ====================  ==========
 figure                                planned              measured              run
-====================================  ===================  ====================  =====
-partition cells                       22,000               not yet measured
-top cells, own                        13,000               not yet measured
-partition utilisation, placed         53% (limit 53%)      not yet measured
-top utilisation, placed               50.7% (limit 52%)    not yet measured
-partition flops, largest chain        at most 700          not yet measured
-top flops, largest chain              at most 700          not yet measured
-SLVT share                            at most 35%          not yet measured
-partition WNS, SS, edges 5 to 6       +63 ps (estimate)    not yet measured
-top WNS, all modes                    at least 0           not yet measured
+====================================  ===================  ====================  ==========
+partition cells, synthesis            22,000               9,042 (stash 16)      synth-level
+partition cells, placed                                    10,212                14
+top cells, own, synthesis             13,000               7,916                 synth-top
+top cells, own, placed                                     9,266                 15
+partition outline (die)               148 x 131 um         146.88 x 129.6 um     14
+top die                               308 x 308 um         305.91 x 305.91 um    15
+partition utilisation, placed         53% (limit 53%)      51.9%                 14
+top utilisation, placed               50.7% (limit 52%)    50.7%                 15
+plain channels                        at most 12 um        11.93 um              15
+partition chains                      6, at most 700       6 x 312 to 313        14
+top chains                            8, at most 700       8 x 292 to 311        15
+SLVT share, partition and top         at most 35%          4.9%, 1.7%            14, 15
+farthest BIST mux from its pin        at most 10 um        8.2 um, 3.8 um        14, 15
+partition setup WNS, SS               +63 ps (estimate)    +38.7 ps              14
+top setup WNS, func and bist, SS      at least 0           +5.5 ps               15
+top setup WNS, shift, SS              at least 0           +445.0 ps             15
 IR drop, partition                    at most 1.0%         not yet measured
 IR drop, top                          at most 2.0%         not yet measured
-====================================  ===================  ====================  =====
+====================================  ===================  ====================  ==========
 
-The testbench reports three more of the figures derived here.
+The cell counts are far below the estimates at every stash depth, so the
+partition takes the largest depth allowed, 16, and its outline and the
+top's die were derived again from the placed area (``runs/level_size.rst``).
 
-====================================  ===================  ====================  =====
+The testbench reports three more of the figures derived here (runs of
+``make bench``, and the bench check of the sign-off command).
+
+====================================  ===================  ====================  ==============
 figure                                planned              measured              run
-====================================  ===================  ====================  =====
-``lookup_latency_cycles``             12 (bound 14)        not yet measured
-``lookups_per_kcycle``                968.75 (at least     not yet measured
+====================================  ===================  ====================  ==============
+``lookup_latency_cycles``             12 (bound 14)        12                    test=latency
+``lookups_per_kcycle``                968.75 (at least     977.3                 test=workload
                                       968)
-``bist_cycles``                       about 10,600         not yet measured
+``bist_cycles``                       about 10,600         10,420                test=bist
                                       (under 50,000)
-====================================  ===================  ====================  =====
+====================================  ===================  ====================  ==============
+
+The workload's figure lies above 968.75 because the ring delivers at most one
+operation frame every 13 ring cycles (65 core cycles), and a word write takes
+only one bubble, so fewer bubbles are taken than the limiter allows. A run of
+node operations alone would take one bubble every 32 cycles and give 968.75.
