@@ -98,3 +98,10 @@ tools-present:
 	@for tool in gatesyn laypnr eqcheck poppy openroad; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# One run of the testbench in the simulator, in four states:
+# $(call simulate,FILE_LIST,WORK_DIR,PLUSARGS,LOG)
+define simulate
+	poppy sim -f $1 --top mrl_tb --seed 1 --timescale 1ns/1ps --build-threads $(THREADS) \
+	  --cache $2/cache $3 > $4 2>&1
+endef
