@@ -127,6 +127,20 @@ $(LEVEL)/place/checks.done: $(LEVEL)/place/checks.sha
 	done
 	touch $@
 
+# Placed timing of each mode at SS, with placement parasitics
+
+.PHONY: timing-level
+timing-level: $(LEVEL)/place/timing.done
+
+$(LEVEL)/place/timing.done: $(LEVEL)/place/place.def
+	for mode in func bist shift; do \
+	  $(call layout_script,flow/common/timing.tcl,$(dir $@)timing_$$mode.log,\
+	    TIMING_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb TIMING_LIBS="$(SS_LIBS) $(SRAM_LIBS)" \
+	    TIMING_SDC=$(LEVEL_SDC_DIR)/$$mode.sdc TIMING_REPORTS=$(abspath $(dir $@))/timing_$$mode); \
+	done
+	grep -h '^mode' $(dir $@)timing_*.log
+	touch $@
+
 # Equivalence of the placed netlist with the RTL
 
 equivalence-level: $(LEVEL)/equivalence/proved

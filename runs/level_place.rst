@@ -59,7 +59,8 @@ tag compare and the stash and bucket choice into the insert decision
 (``u_update.target_slot[2]``).
 
 Run 14 is the current partition, with the pin field moved to end 53.5 um
-from the east corner and the BIST engine's output stage: setup +38.7 ps,
+from the east corner and the BIST engine's output stage: setup +38.7 ps in
+func, +67.5 ps in bist and +2,727.5 ps in shift (``make timing-level``),
 hold +20.6 ps (ideal clock), 9,042 cells at synthesis and 10,212 placed,
 51.9% utilisation, 4.9% SLVT, six chains of 312 and 313 flops, and the
 farthest BIST mux 8.2 um from its pin. The picture is

@@ -67,7 +67,7 @@ timing-top: $(TOP)/place/timing.done
 
 $(TOP)/place/timing.done: $(TOP)/place/place.def
 	for mode in func bist shift; do \
-	  $(call layout_script_top,$(TOP_FLOW)/timing.tcl,$(dir $@)timing_$$mode.log,\
+	  $(call layout_script_top,flow/common/timing.tcl,$(dir $@)timing_$$mode.log,\
 	    TIMING_ODB=$(TOP_RESULTS)/3_5_place_dp.odb TIMING_LIBS="$(SS_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL_LIB)" \
 	    TIMING_SDC=constraints/mrl_top/$$mode.sdc TIMING_REPORTS=$(abspath $(dir $@))/timing_$$mode); \
 	done
