@@ -1027,7 +1027,41 @@ def ring_case():
     case.read(0x3F, 0xFFFFFFFF, 0)
     case.read(0x7F, 0xFFFFFFFF, 0)
     case.read(0x02, 0xFFFFFFFF, 0)
+    drops = 0
+    case.read(CORE_DROPS, 0xFF, drops)
+
+    # A read right behind a write finds the handshake busy, four idle bytes in between leave it free
+    enable = reg_write_frame(0x01, 1)
+    case.line(f"behind_dropped 0 00 {words_text(enable)}")
+    drops += 1
+    case.read(CORE_DROPS, 0xFF, drops)
+    case.line(f"behind 4 00 ffffffff 4d524c01 {words_text(enable)}")
+    case.read(CORE_DROPS, 0xFF, drops)
+    case.read(FRAME_ERRORS, 0xFF, 0)
+
+    # Both counters stop at 255, and a zero write leaves them as they are
+    bad_read = reg_read_frame(0x00)
+    bad_read[-1] ^= 0x01
+    case.line(f"burst 255 4 {words_text(bad_read)}")
+    case.read(FRAME_ERRORS, 0xFF, 255)
+    case.line(f"burst 5 4 {words_text(bad_read)}")
+    case.read(FRAME_ERRORS, 0xFF, 255)
+    case.write(FRAME_ERRORS, 0)
+    case.read(FRAME_ERRORS, 0xFF, 255)
+    case.write(FRAME_ERRORS, 0x01)
+    case.read(FRAME_ERRORS, 0xFF, 0)
+
+    # Each write of the pair is taken and each read dropped
+    dropped_pair = enable + reg_read_frame(0x00)
+    case.line(f"burst {255 - drops} 0 {words_text(dropped_pair)}")
+    case.read(CORE_DROPS, 0xFF, 255)
+    case.line(f"burst 4 0 {words_text(dropped_pair)}")
+    case.read(CORE_DROPS, 0xFF, 255)
+    case.write(CORE_DROPS, 0)
+    case.read(CORE_DROPS, 0xFF, 255)
+    case.write(CORE_DROPS, 0x10)
     case.read(CORE_DROPS, 0xFF, 0)
+    case.read(FRAME_ERRORS, 0xFF, 0)
     case.finish()
     return case
 

@@ -648,17 +648,26 @@ module mrl_tb;
     ring_send(words, tag);
   endtask
 
-  task automatic read_start(logic [7:0] address);
-    logic [8:0] words[$];
+  function automatic void register_read_frame(logic [7:0] address, ref logic [8:0] words[$]);
+    words.delete();
     words.push_back(9'h100);
     words.push_back(9'h002);
     words.push_back({1'b0, address});
     words.push_back(9'h000);
     words[3] = {1'b0, frame_check(words)};
+  endfunction
+
+  function automatic void reply_expected(logic [7:0] address);
     read_address = address;
     reply_started = 1'b0;
     reply_done = 1'b0;
     read_pending = 1'b1;
+  endfunction
+
+  task automatic read_start(logic [7:0] address);
+    logic [8:0] words[$];
+    register_read_frame(address, words);
+    reply_expected(address);
     ring_send(words, -1);
   endtask
 
@@ -939,6 +948,54 @@ module mrl_tb;
     end
   endtask
 
+  // A register read GAP idle bytes behind a frame for the same engine. Only
+  // the first frame keeps the usual spacing from what went before.
+  task automatic read_behind(int gap, logic [7:0] address, logic [8:0] words[$], output bit received);
+    logic [8:0] idle[$];
+    logic [8:0] read[$];
+    register_read_frame(address, read);
+    repeat (gap) idle.push_back(9'h000);
+    ring_flush();
+    while (ring_cycle + words.size() < ring_last_end + FRAME_SPACING) begin
+      @(negedge ring_clk);
+    end
+    reply_expected(address);
+    ring_push(words, -1);
+    ring_push(idle, -1);
+    ring_push(read, -1);
+    ring_flush();
+    ring_last_end = ring_cycle;
+    read_finish(received);
+  endtask
+
+  // The read's check byte comes too soon after the frame's, so the engine must drop it
+  task automatic read_behind_dropped(int gap, logic [7:0] address, logic [8:0] words[$]);
+    bit received;
+    read_behind(gap, address, words, received);
+    if (received) begin
+      fail($sformatf("read of register %02h %0d idle bytes behind frame%s answered with %08h in ring cycle %0d (%0d after its last byte)",
+                     address, gap, words_text(words), reply_data, reply_start_ring_cycle,
+                     reply_start_ring_cycle - ring_last_end));
+    end
+  endtask
+
+  // Frames sent COUNT times over with GAP idle bytes after each, then the wait that a read needs
+  task automatic ring_burst(int count, int gap, logic [8:0] words[$]);
+    logic [8:0] idle[$];
+    repeat (gap) idle.push_back(9'h000);
+    ring_flush();
+    while (ring_cycle + words.size() < ring_last_end + FRAME_SPACING) begin
+      @(negedge ring_clk);
+    end
+    repeat (count) begin
+      ring_push(words, -1);
+      ring_push(idle, -1);
+    end
+    ring_flush();
+    ring_last_end = ring_cycle;
+    repeat (REPLY_WAIT) @(posedge ring_clk);
+  endtask
+
   // Script reading
   function automatic bit blank(byte character);
     return character == 8'h20 || character == 8'h09 || character == 8'h0a || character == 8'h0d;
@@ -1004,6 +1061,7 @@ module mrl_tb;
   //   core_reset_assert V, core_reset_read V A, core_reset_release PROBE, ring_reset V
   //   ring_reset_frame V WORDS, ring_reset_op V S WORDS, ring_reset_read V A,
   //   ring_reset_then OFFSET S WORDS, collide A MASK V WORDS
+  //   behind GAP A MASK V WORDS, behind_dropped GAP A WORDS, burst COUNT GAP WORDS
   task automatic run_line(string line, int line_number);
     string       tokens[$];
     string       command;
@@ -1012,6 +1070,7 @@ module mrl_tb;
     logic [31:0] data;
     int          marker;
     int          key;
+    bit          received;
 
     split(line, tokens);
     if (tokens.size() == 0 || tokens[0][0] == 8'h23) begin
@@ -1215,6 +1274,25 @@ module mrl_tb;
       words_from(tokens, 4, words);
       check_words(words);
       reply_collision(8'(hex(tokens[1])), 32'(hex(tokens[2])), 32'(hex(tokens[3])), words);
+    end else if (command == "behind") begin
+      words_from(tokens, 5, words);
+      check_words(words);
+      read_behind(number(tokens[1]), 8'(hex(tokens[2])), words, received);
+      if (!received) begin
+        fail($sformatf("no reply to the read of register %s %s idle bytes behind frame%s",
+                       tokens[2], tokens[1], words_text(words)));
+      end
+      if ((reply_data & 32'(hex(tokens[3]))) !== 32'(hex(tokens[4]))) begin
+        fail($sformatf("register %s reads %08h %s idle bytes behind frame%s, expected %s under mask %s",
+                       tokens[2], reply_data, tokens[1], words_text(words), tokens[4], tokens[3]));
+      end
+    end else if (command == "behind_dropped") begin
+      words_from(tokens, 3, words);
+      check_words(words);
+      read_behind_dropped(number(tokens[1]), 8'(hex(tokens[2])), words);
+    end else if (command == "burst") begin
+      words_from(tokens, 3, words);
+      ring_burst(number(tokens[1]), number(tokens[2]), words);
     end else if (command == "note") begin
       note(line.substr(5, line.len() - 1));
     end else begin
