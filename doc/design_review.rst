@@ -213,8 +213,9 @@ commit that the README's figures come from.
      - low
      - The interface specification requires the check bytes of two frames
        taken by one engine to be at least 8 ring cycles apart.
-     - The testbench's ring master keeps 13 ring cycles. No run sends a
-       closer pair, so the drop itself is not yet covered.
+     - ``ring`` (a read 4 ring cycles behind a write is dropped with no
+       reply and counted in ``CORE_DROPS``, and answered with four idle
+       bytes in front)
 
 Later findings
 --------------
