@@ -358,8 +358,11 @@ shift  1            not held      scan load and unload, both clocks 5.0 ns
 =====  ===========  ============  ==========================================
 
 Only the ring node's handshake and the reset levels cross between ``clk`` and
-``ring_clk``. Each direction holds its data in the source domain and
-synchronises req and ack with two flops each. We constrain these paths, and
+``ring_clk``, following the reference "Zweistufiger Synchronisierer vs.
+Toggle-Synchronisierer vs. Handshake vs. asynchrones FIFO" (its comparison
+table): occasional multi-bit words go through a four-phase handshake and
+one-bit levels through two flops. Each direction holds its data in the
+source domain and synchronises req and ack with two flops each. We constrain these paths, and
 those from the reset pins to their first synchroniser flop, with a maximum
 delay of 0.8 ns that ignores clock latency, and cut their hold checks. The
 held data then settles within one core period, well before the synchronised
