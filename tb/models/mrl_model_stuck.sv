@@ -4,7 +4,9 @@
 // (IN may be empty, as in /u_route1), and +stuck_in=IN +stuck_at=AT selects
 // one pair the same way. +stuck_row and +stuck_bit place the bit, and
 // +stuck_until_ns ends the fault at that time, so that a later BIST run sees
-// a good SRAM.
+// a good SRAM. With +stuck_spread each SRAM moves its bit by its own place
+// among SRAMs of its kind (level and index), so that SRAMs that share a BIST
+// engine carry their faults at different bits of a byte.
 module mrl_model_stuck #(
   parameter int ROWS = 256,
   parameter int BITS = 64
@@ -27,6 +29,36 @@ module mrl_model_stuck #(
       end
     end
     return 1'b0;
+  endfunction
+
+  // Digit that follows a name in the path, or -1
+  function automatic int digit_after(string text, string name);
+    for (int position = 0; position + name.len() < text.len(); position++) begin
+      if (text.substr(position, position + name.len() - 1) == name) begin
+        if (text[position + name.len()] >= "0" && text[position + name.len()] <= "9") begin
+          return text[position + name.len()] - "0";
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int place_of(string text);
+    int level;
+    level = digit_after(text, "u_level");
+    if (digit_after(text, "u_subtable") >= 0) begin
+      return 4 * (level - 1) + digit_after(text, "u_subtable");
+    end
+    if (digit_after(text, "u_leaf") >= 0) begin
+      return 2 * (level - 1) + digit_after(text, "u_leaf");
+    end
+    if (digit_after(text, "u_fs") >= 0) begin
+      return digit_after(text, "u_fs");
+    end
+    if (digit_after(text, "u_route") >= 0) begin
+      return 4 + digit_after(text, "u_route");
+    end
+    return 0;
   endfunction
 
   function automatic logic pair_matches(string text, string pair);
@@ -73,6 +105,9 @@ module mrl_model_stuck #(
     void'($value$plusargs("stuck_row=%d", stuck_row));
     void'($value$plusargs("stuck_bit=%d", stuck_bit));
     void'($value$plusargs("stuck_until_ns=%f", stuck_until_ns));
+    if ($test$plusargs("stuck_spread")) begin
+      stuck_bit = stuck_bit + place_of(path);
+    end
     stuck_row = stuck_row % ROWS;
     stuck_bit = stuck_bit % BITS;
   end
