@@ -48,30 +48,53 @@ then gained, without any change to the design:
   fault ends that must read clean;
 * table loads whose entries toggle every index bit in every SRAM and lane.
 
-The remaining survivors, and why no test catches them:
+The BIST engine has changed since (a registered byte compare, the pattern
+decoded from its state, an output stage), which moves part of the draw. A
+later draw showed one more survivor that a test could reach: one bit of the
+leaf engine's data pattern held at 1 hid a stuck-at-1 fault at that bit,
+because every stuck bit of the run sat at the same place in a byte. The
+SRAM models now take ``+stuck_spread``, which moves each selected SRAM's
+stuck bit by its place among SRAMs of its kind, and the run with faults in
+all 32 SRAMs uses it; a copy of that mutant made by hand fails the run
+(``BIST_RESULT`` 7fffff7f, expected ffffffff).
 
-=======================================  =================================================
-survivor                                 reason
-=======================================  =================================================
-BIST ``test_ce`` held after the last     re-reads the last row during BIST with the
-operation (partition)                    expected value 0; not visible at the ports
-leaf SRAM enable on an idle word write   adds idle leaf reads whose data is masked
-(partition)                              without a match
-read-reply accept held high (top)        needs two reads outstanding, which the ring
-                                         master must never send
-core reset hold counter, bit 3 (top)     shortens the hold to 8 cycles; the ring side
-                                         still sees every core reset, and the only
-                                         difference is a window under 1 ns that a
-                                         robust check cannot reach
-operation queue entry reset (top)        entries are always written before they are read
-=======================================  =================================================
+At commit f518a5e (stash 16) the draw gives 30 of 30 and 17 of 20 at the
+partition, and 28 of 30 and 18 of 20 at the top. The survivors, and why no
+test catches them:
+
+==========================================  ===============================================
+survivor                                    reason
+==========================================  ===============================================
+subtable BIST engine, ``finishing_out``     the subtable engine then reports done early,
+inverted (partition)                        but the partition's ``bist_done`` waits for the
+                                            leaf engine, which runs four times longer
+subtable BIST engine, one address bit       the descending elements skip some words; every
+inverted in the decrement (partition)       stuck-at fault is still found by the ascending
+                                            elements, and the SRAM models have no coupling
+                                            or address-decoder fault that would show it
+leaf SRAM enable on an idle word write      adds idle leaf reads whose data is masked
+(partition)                                 without a match
+read-reply accept held high (top)           needs two reads outstanding, which the ring
+                                            master must never send
+core reset hold counter, bit 3 (top)        shortens the hold to 8 cycles; the ring side
+                                            still sees every core reset, and the only
+                                            difference is a window under 1 ns that a
+                                            robust check cannot reach
+level 4 leaf engine, one pattern bit        the March test still writes and reads both
+inverted (top)                              values of that bit; only the leaf words after
+                                            BIST keep that bit set, with their valid bit
+                                            clear, and every leaf is written whole before
+                                            a node points to it
+level 3 leaf engine, ``op_ce`` held in      finishing is then raised by the final state
+the finishing term (top)                    alone, which happens in the same cycle
+operation queue entry reset (top)           entries are always written before they are read
+==========================================  ===============================================
 
 Stash depth 16
 --------------
 
 With the stash set to 16 entries, the generator's stash cases follow the
 new depth (the stress fills 16 entries per level before an insert fails),
-and all twelve runs pass. The mutant figures above were taken at a depth of
-8; ``make ci`` at commit 30f7966, with a depth of 16, gave the same counts
-(29 of 30 and 19 of 20 at the partition, 28 of 30 and 19 of 20 at the top)
-with the same survivors. CI measures them again at every landing.
+and all twelve runs pass. The first before-and-after figures were taken at a
+depth of 8; ``make ci`` at commit 30f7966, with a depth of 16, gave the same
+counts. CI measures them again at every landing.
