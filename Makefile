@@ -94,7 +94,7 @@ $(LEVEL)/place/place.def: $(LEVEL)/place/inputs.sha
 	@mkdir -p $(dir $@)
 	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_SDC_DIR)/func.sdc,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$(call layout_script,flow/common/export.tcl,$(dir $@)export.log,\
-	  EXPORT_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(dir $@)mrl_level.v)
+	  EXPORT_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(dir $@)mrl_level.v EXPORT_PROOF_NETLIST=$(dir $@)mrl_level_proof.v)
 	cp $(ORFS_REPORTS)/place_*.rpt $(dir $@)
 	cat $(dir $@)place_wns.rpt $(dir $@)place_cells.rpt
 
@@ -146,12 +146,91 @@ $(LEVEL)/place/timing.done: $(LEVEL)/place/place.def
 equivalence-level: $(LEVEL)/equivalence/proved
 
 $(LEVEL)/equivalence/inputs.sha: $(LEVEL)/place/place.def FORCE
-	$(call stamp,$@,$(LEVEL)/place/mrl_level.v $(LEVEL_RTL) tools/flow.mk)
+	$(call stamp,$@,$(LEVEL)/place/mrl_level_proof.v $(LEVEL_RTL) tools/flow.mk)
 
 $(LEVEL)/equivalence/proved: $(LEVEL)/equivalence/inputs.sha
 	printf '%s\n' $(LEVEL_RTL) > $(dir $@)files.f
-	$(call prove,$(dir $@),$(LEVEL)/place/mrl_level.v,$(dir $@)files.f,$(LEVEL)/synth/stages)
+	$(call prove,$(dir $@),$(LEVEL)/place/mrl_level_proof.v,$(dir $@)files.f,$(LEVEL)/synth/stages)
 	touch $@
+
+# Clock tree: repair and detailed placement after global placement, the
+# tree, and timing repair against the constraints with the tree built
+
+LEVEL_SDC_VIEWS := $(LEVEL_SDC_DIR)/views.sdc
+
+.PHONY: cts-level grt-level route-level final-level views-level
+
+cts-level: $(LEVEL)/cts/done
+
+$(LEVEL)/cts/inputs.sha: $(LEVEL)/place/place.def FORCE
+	$(call stamp,$@,$< $(LEVEL)/place/inputs.sha flow/common/cts_before.tcl flow/common/cts_after.tcl)
+
+$(LEVEL)/cts/done: $(LEVEL)/cts/inputs.sha
+	@mkdir -p $(dir $@)
+	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_SDC_DIR)/func.sdc,\
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts)
+	cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/4_1_cts.log $(dir $@)
+	touch $@
+
+# Global route, with repair on its parasitics
+
+grt-level: $(LEVEL)/grt/done
+
+$(LEVEL)/grt/inputs.sha: $(LEVEL)/cts/done FORCE
+	$(call stamp,$@,$(LEVEL)/cts/inputs.sha $(ORFS_RESULTS)/4_cts.odb)
+
+$(LEVEL)/grt/done: $(LEVEL)/grt/inputs.sha
+	@mkdir -p $(dir $@)
+	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_SDC_DIR)/func.sdc,do-5_1_grt)
+	cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/5_1_grt.log $(ORFS_REPORTS)/congestion.rpt $(dir $@) 2>/dev/null || \
+	  cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/5_1_grt.log $(dir $@)
+	touch $@
+
+# Detailed route with antenna repair, and fill cells
+
+route-level: $(LEVEL)/route/done
+
+$(LEVEL)/route/inputs.sha: $(LEVEL)/grt/done FORCE
+	$(call stamp,$@,$(LEVEL)/grt/inputs.sha $(ORFS_RESULTS)/5_1_grt.odb)
+
+$(LEVEL)/route/done: $(LEVEL)/route/inputs.sha
+	@mkdir -p $(dir $@)
+	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_SDC_DIR)/func.sdc,\
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/5_2_route.log $(dir $@)
+	touch $@
+
+# Final report, extraction and GDS; the hand-off files go to final/
+
+final-level: $(LEVEL)/final/mrl_level.def
+
+$(LEVEL)/final/inputs.sha: $(LEVEL)/route/done FORCE
+	$(call stamp,$@,$(LEVEL)/route/inputs.sha $(ORFS_RESULTS)/5_route.odb flow/common/export.tcl)
+
+$(LEVEL)/final/mrl_level.def: $(LEVEL)/final/inputs.sha
+	@mkdir -p $(dir $@)
+	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_SDC_DIR)/func.sdc,do-finish do-gds)
+	$(call layout_script,flow/common/export.tcl,$(dir $@)export.log,\
+	  EXPORT_ODB=$(ORFS_RESULTS)/6_final.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(dir $@)mrl_level.v \
+	  EXPORT_PROOF_NETLIST=$(dir $@)mrl_level_proof.v)
+	cp $(ORFS_RESULTS)/6_final.gds $(dir $@)mrl_level.gds
+	cp $(ORFS_RESULTS)/6_final.spef $(dir $@)mrl_level.spef
+	cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/6_report.log $(dir $@)
+
+# Timing views and abstract for the top. Each corner is written in a session
+# of its own, since with several corners loaded the fast view takes the slow
+# clock-to-output. The views' SDC has no port drive, which the model would
+# count into every arc.
+
+views-level: $(foreach corner,SS TT FF,$(LEVEL)/final/mrl_level_$(corner).lib)
+
+$(LEVEL)/final/mrl_level_%.lib: $(LEVEL)/final/mrl_level.def $(LEVEL_SDC_VIEWS) flow/common/views.tcl
+	$(call layout_script,flow/common/views.tcl,$(dir $@)views_$*.log,\
+	  VIEW_ODB=$(ORFS_RESULTS)/6_final.odb VIEW_LIBS="$($*_LIBS) $(SRAM_LIBS)" VIEW_SDC=$(LEVEL_SDC_VIEWS) \
+	  VIEW_SPEF=$(dir $@)mrl_level.spef VIEW_CORNER=$* VIEW_CELL=mrl_level VIEW_LIB=$@ \
+	  $(if $(filter SS,$*),VIEW_LEF=$(dir $@)mrl_level.lef))
+
+$(LEVEL)/final/mrl_level.lef: $(LEVEL)/final/mrl_level_SS.lib
 
 # Continuous integration: the partition through global placement, its
 # checks, and the proof of that netlist

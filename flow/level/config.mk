@@ -39,3 +39,25 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW)/place.tcl
+
+# Corners: repair sees the slow and the fast corner together
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Repair aims past zero: flat timing reads hold inside a partition a few ps
+# worse than the partition alone, and routing costs setup.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# Port delays count from the built tree, so timing is repaired after the SDC
+# is read again.
+export PRE_CTS_TCL = $(COMMON_FLOW)/cts_before.tcl
+export POST_CTS_TCL = $(COMMON_FLOW)/cts_after.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing and finishing
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export GDS_ALLOW_EMPTY = fakeram.*

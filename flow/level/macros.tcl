@@ -29,18 +29,21 @@ proc set_halo {block name halo} {
 # muxes and hold buffers can sit close to the pins.
 set halo 1.08
 
-# Subtables: a column of two on each side of the channel, pins facing it
+# Subtables: a column of two on each side of the channel, pins facing it.
+# The two of a column stand 2.16 um apart: abutted, the pins at their facing
+# corners are too close to the other SRAM's edge to be reached on M4.
 set subtables [macros_of $block fakeram7_64x256]
 if {[llength $subtables] != 4} {
   utl::error FLW 901 "expected four fakeram7_64x256 subtables, found [llength $subtables]"
 }
 set subtable_width 33.25
 set subtable_height 46.8
+set subtable_gap 2.16
 set east_x [expr {$core_right - $subtable_width}]
 foreach name $subtables index {0 1 2 3} {
   set column [expr {$index / 2}]
   set row [expr {$index % 2}]
-  set y [expr {$core_bottom + $row * $subtable_height}]
+  set y [expr {$core_bottom + $row * ($subtable_height + $subtable_gap)}]
   if {$column == 0} {
     place_macro -macro_name $name -location [list $core_left $y] -orientation MY -exact
   } else {
