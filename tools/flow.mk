@@ -8,12 +8,15 @@ SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NL
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SS_LIBS := $(foreach vt,RVT LVT SLVT,\
-             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+corner_libs = $(foreach vt,RVT LVT SLVT,\
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$1_nldm_211120.lib.gz \
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$1_nldm_220122.lib.gz \
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$1_nldm_211120.lib.gz \
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$1_nldm_211120.lib.gz \
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$1_nldm_220123.lib)
+SS_LIBS := $(call corner_libs,SS)
+TT_LIBS := $(call corner_libs,TT)
+FF_LIBS := $(call corner_libs,FF)
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command
 # line. DFFHQx4 has no scan twin, and SDF and ICG cells come only from the
@@ -38,7 +41,7 @@ define layout
 	  COMMON_FLOW=$(CURDIR)/flow/common \
 	  WORK_HOME=$(abspath $2) FLOW_HOME=$(FLOW_HOME) \
 	  OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(THREADS) \
-	  SDC_FILE=$(abspath $3) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  SDC_FILE=$(abspath $3) REPAIR_SDC=$(abspath $3) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	  SKIP_REPORT_METRICS=1 \
 	  $4
 endef
