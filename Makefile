@@ -9,11 +9,14 @@ BUILD := build
 LEVEL ?= $(BUILD)/level
 
 include tools/flow.mk
+include tools/xsim.mk
+include tests/scan_shift.mk
 
 # Partition sources and flow files; each can point at a copy
 LEVEL_RTL := rtl/mrl_pkg.sv rtl/mrl_clock_gate.sv rtl/mrl_sram_64x256.sv rtl/mrl_sram_256x64.sv \
              rtl/mrl_bist_engine.sv $(sort $(wildcard rtl/mrl_level_*.sv)) rtl/mrl_level.sv
 LEVEL_SDC_DIR ?= constraints/mrl_level
+LEVEL_FLOW_SDC = $(LEVEL_SDC_DIR)/flow.sdc
 LEVEL_FLOW ?= flow/level
 LEVEL_PARAMETERS ?=
 
@@ -73,14 +76,14 @@ $(LEVEL)/stash/%/mrl_level.v: $(LEVEL)/stash/%/inputs.sha
 floorplan-level: $(LEVEL)/floorplan/floorplan.def
 
 $(LEVEL)/floorplan/inputs.sha: $(LEVEL)/synth/mrl_level.v FORCE
-	$(call stamp,$@,$< $(LEVEL_SDC_DIR)/func.sdc tools/flow.mk \
+	$(call stamp,$@,$< $(LEVEL_SDC_DIR)/func.sdc $(LEVEL_FLOW_SDC) tools/flow.mk \
 	  $(wildcard $(LEVEL_FLOW)/*.tcl $(LEVEL_FLOW)/*.mk) flow/common/scan_swap.tcl)
 
 $(LEVEL)/floorplan/floorplan.def: $(LEVEL)/floorplan/inputs.sha
 	rm -rf $(LEVEL)/orfs && mkdir -p $(ORFS_RESULTS)
 	cp $(LEVEL)/synth/mrl_level.v $(ORFS_RESULTS)/1_2_yosys.v
-	cp $(LEVEL_SDC_DIR)/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
-	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_SDC_DIR)/func.sdc,do-1_synth do-floorplan)
+	echo 'source $(abspath $(LEVEL_FLOW_SDC))' > $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),do-1_synth do-floorplan)
 	$(call layout_script,flow/common/export.tcl,$(dir $@)export.log,EXPORT_ODB=$(ORFS_RESULTS)/2_floorplan.odb EXPORT_DEF=$@)
 
 # Placement: global placement, chains stitched, timing at SS
@@ -92,7 +95,7 @@ $(LEVEL)/place/inputs.sha: $(LEVEL)/floorplan/floorplan.def FORCE
 
 $(LEVEL)/place/place.def: $(LEVEL)/place/inputs.sha
 	@mkdir -p $(dir $@)
-	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_SDC_DIR)/func.sdc,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$(call layout_script,flow/common/export.tcl,$(dir $@)export.log,\
 	  EXPORT_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(dir $@)mrl_level.v EXPORT_PROOF_NETLIST=$(dir $@)mrl_level_proof.v)
 	cp $(ORFS_REPORTS)/place_*.rpt $(dir $@)
@@ -167,7 +170,7 @@ $(LEVEL)/cts/inputs.sha: $(LEVEL)/place/place.def FORCE
 
 $(LEVEL)/cts/done: $(LEVEL)/cts/inputs.sha
 	@mkdir -p $(dir $@)
-	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_SDC_DIR)/func.sdc,\
+	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),\
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts)
 	cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/4_1_cts.log $(dir $@)
 	touch $@
@@ -181,7 +184,7 @@ $(LEVEL)/grt/inputs.sha: $(LEVEL)/cts/done FORCE
 
 $(LEVEL)/grt/done: $(LEVEL)/grt/inputs.sha
 	@mkdir -p $(dir $@)
-	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_SDC_DIR)/func.sdc,do-5_1_grt)
+	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),do-5_1_grt)
 	cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/5_1_grt.log $(ORFS_REPORTS)/congestion.rpt $(dir $@) 2>/dev/null || \
 	  cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/5_1_grt.log $(dir $@)
 	touch $@
@@ -195,7 +198,7 @@ $(LEVEL)/route/inputs.sha: $(LEVEL)/grt/done FORCE
 
 $(LEVEL)/route/done: $(LEVEL)/route/inputs.sha
 	@mkdir -p $(dir $@)
-	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_SDC_DIR)/func.sdc,\
+	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),\
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/5_2_route.log $(dir $@)
 	touch $@
@@ -209,7 +212,7 @@ $(LEVEL)/final/inputs.sha: $(LEVEL)/route/done FORCE
 
 $(LEVEL)/final/mrl_level.def: $(LEVEL)/final/inputs.sha
 	@mkdir -p $(dir $@)
-	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_SDC_DIR)/func.sdc,do-finish do-gds)
+	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),do-finish do-gds)
 	$(call layout_script,flow/common/export.tcl,$(dir $@)export.log,\
 	  EXPORT_ODB=$(ORFS_RESULTS)/6_final.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(dir $@)mrl_level.v \
 	  EXPORT_PROOF_NETLIST=$(dir $@)mrl_level_proof.v)
@@ -255,6 +258,30 @@ $(BUILD)/synth_top/mrl_top.v: $(BUILD)/synth_top/inputs.sha
 	$(call synthesize,mrl_top,$(dir $@),$(TOP_SDC),$(dir $@)files.f,,mrl_level,mrl_sram_256x64)
 
 -include flow/top/top.mk
+
+# Flat timing of the top with the four partition copies in place, from the
+# netlists and parasitics that the sign-off runs of both levels extracted,
+# in every mode at SS and FF
+
+FLAT := $(BUILD)/flat
+FLAT_TOP ?= $(BUILD)/signoff/mrl_top
+FLAT_LEVEL ?= $(BUILD)/signoff/mrl_level
+
+.PHONY: flat-timing
+
+flat-timing:
+	@mkdir -p $(FLAT)
+	for corner in SS FF; do \
+	  for mode in func bist shift; do \
+	    $(call layout_script,flow/common/flat_timing.tcl,$(FLAT)/$${mode}_$$corner.log,\
+	      FLAT_LIBS="$$(if [ $$corner = SS ]; then echo $(SS_LIBS); else echo $(FF_LIBS); fi) $(SRAM_LIBS)" \
+	      FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_LEVEL_NETLIST=$(FLAT_LEVEL)/layout/final.v \
+	      FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$$corner.spef FLAT_LEVEL_SPEF=$(FLAT_LEVEL)/parasitics/$$corner.spef \
+	      FLAT_SDC=constraints/mrl_top/$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      FLAT_REPORT=$(abspath $(FLAT))/$${mode}_$$corner); \
+	  done; \
+	done
+	cat $(FLAT)/*.txt
 
 # Continuous integration, as .ci/run calls it: the specification's checks of
 # the RTL and bench at both levels, the reference model's self-tests, the

@@ -2,10 +2,14 @@
 include = "signoff/mrl_level.limits.toml"
 design = "designs/mrl_level.json"
 
+# The layout under judgement; -D layout=FOLDER points at a trial build
+[vars]
+layout = "build/level"
+
 [files]
-synth = "build/level/synth/mrl_level.v"
-def = "build/level/final/mrl_level.def"
-gds = "build/level/final/mrl_level.gds"
+synth = "$layout/synth/mrl_level.v"
+def = "$layout/final/mrl_level.def"
+gds = "$layout/final/mrl_level.gds"
 
 [[mode]]
 name = "func"

@@ -21,7 +21,10 @@ proc tree_root {net} {
   }
 }
 
-# Each SRAM joins the leaf net of its nearest register on the same root
+# Each SRAM gets a buffer of its own beside the leaf buffer of its nearest
+# register, driven from that buffer's input, so that it is clocked as that
+# register is without loading the leaf. On the leaf net itself, two SRAM clock
+# pins slowed a leaf's edge to 156 ps at TT.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -37,10 +40,10 @@ foreach inst [$block getInsts] {
   lappend leaves [list $x $y $net]
 }
 
+set count 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name root_name
   set pin [[$block findInst $inst_name] findITerm clk]
-  set root_net [$block findNet $root_name]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e12
@@ -55,9 +58,21 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     utl::error FLW 961 "no leaf of $root_name for $inst_name"
   }
-  $pin connect $best
-  utl::info FLW 962 "$inst_name clock on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its register"
+
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clkbuf_$count"]
+  set clock_net [odb::dbNet_create $block "sram_clknet_$count"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  $buffer setLocation [[$leaf_buffer getBBox] xMin] [[$leaf_buffer getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 962 "$inst_name clocked by sram_clkbuf_$count from [$parent getName], beside [$leaf_buffer getName]"
+  incr count
 }
+detailed_placement
 
 # The constraints again, so that port delays count from the built tree
 set ::clock_tree_built 1
