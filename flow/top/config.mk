@@ -9,6 +9,14 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LEVEL_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL_LIB)
+export ADDITIONAL_GDS = $(LEVEL_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# Corners: repair sees the slow and the fast corner together, each with the
+# partition's own view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL_LIB_FAST)
 
 # Outline
 # The die is square: two partitions and a plain channel of at most 12 um
@@ -39,3 +47,19 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_report.tcl
+
+# Repair margins, as in the partition
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# The partitions' views carry their own tree's delay, which the tree builder
+# allows for at their clock pins. SRAM clock pins join the register tree.
+export PRE_CTS_TCL = $(COMMON_FLOW)/cts_before.tcl
+export POST_CTS_TCL = $(COMMON_FLOW)/cts_after.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing and finishing
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

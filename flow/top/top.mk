@@ -9,39 +9,31 @@ TOP_FLOW := flow/top
 TOP_RESULTS = $(TOP)/orfs/results/asap7/mrl_top/base
 TOP_REPORTS = $(TOP)/orfs/reports/asap7/mrl_top/base
 
-# The partition's abstract. Until the partition flow writes its own views,
-# the top takes an early one made from the partition's placed database.
-LEVEL_LEF ?= $(TOP)/level_abstract/mrl_level.lef
-LEVEL_LIB ?= $(TOP)/level_abstract/mrl_level.lib
+# The partition's hand-off views: abstract, GDS, and a timing view at each
+# corner
+LEVEL_LEF ?= $(LEVEL)/final/mrl_level.lef
+LEVEL_LIB ?= $(LEVEL)/final/mrl_level_SS.lib
+LEVEL_LIB_FAST ?= $(LEVEL)/final/mrl_level_FF.lib
+LEVEL_GDS ?= $(LEVEL)/final/mrl_level.gds
 TOP_NETLIST ?= $(BUILD)/synth_top/mrl_top.v
+TOP_FLOW_SDC := constraints/mrl_top/flow.sdc
 
-.PHONY: floorplan-top place-top timing-top level-abstract check-targets check-targets-top test-checks
-
-# Early abstract of the partition, at SS, from its global placement
-
-level-abstract: $(TOP)/level_abstract/mrl_level.lef
-
-$(TOP)/level_abstract/mrl_level.lib: $(TOP)/level_abstract/mrl_level.lef
-
-$(TOP)/level_abstract/mrl_level.lef: $(LEVEL)/place/place.def $(TOP_FLOW)/level_abstract.tcl
-	@mkdir -p $(dir $@)
-	$(call layout_script_top,$(TOP_FLOW)/level_abstract.tcl,$(dir $@)abstract.log,\
-	  ABSTRACT_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb ABSTRACT_LIBS="$(SS_LIBS) $(SRAM_LIBS)" \
-	  ABSTRACT_SDC=$(LEVEL_SDC_DIR)/func.sdc ABSTRACT_LEF=$@ ABSTRACT_LIB=$(dir $@)mrl_level.lib)
+.PHONY: floorplan-top place-top timing-top check-targets check-targets-top test-checks \
+        cts-top grt-top route-top final-top
 
 # Floorplan: partitions, SRAMs, pins, rows, taps, power grid, scan flop swap
 
 floorplan-top: $(TOP)/floorplan/floorplan.def
 
-$(TOP)/floorplan/inputs.sha: $(TOP_NETLIST) $(LEVEL_LEF) $(LEVEL_LIB) FORCE
-	$(call stamp,$@,$< $(LEVEL_LEF) $(LEVEL_LIB) $(TOP_SDC) \
+$(TOP)/floorplan/inputs.sha: $(TOP_NETLIST) $(LEVEL_LEF) $(LEVEL_LIB) $(LEVEL_LIB_FAST) FORCE
+	$(call stamp,$@,$< $(LEVEL_LEF) $(LEVEL_LIB) $(LEVEL_LIB_FAST) $(TOP_SDC) $(TOP_FLOW_SDC) \
 	  $(wildcard $(TOP_FLOW)/*.tcl $(TOP_FLOW)/*.mk $(TOP_FLOW)/*.py) flow/common/scan_swap.tcl)
 
 $(TOP)/floorplan/floorplan.def: $(TOP)/floorplan/inputs.sha
 	rm -rf $(TOP)/orfs && mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
-	$(call layout_top,$(TOP)/orfs,$(TOP_SDC),do-1_synth do-floorplan)
+	echo 'source $(abspath $(TOP_FLOW_SDC))' > $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call layout_top,$(TOP)/orfs,$(TOP_FLOW_SDC),do-1_synth do-floorplan)
 	$(call layout_script_top,flow/common/export.tcl,$(dir $@)export.log,EXPORT_ODB=$(TOP_RESULTS)/2_floorplan.odb EXPORT_DEF=$@)
 
 # Placement: global placement, BIST muxes at their pins, chains stitched,
@@ -54,10 +46,10 @@ $(TOP)/place/inputs.sha: $(TOP)/floorplan/floorplan.def FORCE
 
 $(TOP)/place/place.def: $(TOP)/place/inputs.sha
 	@mkdir -p $(dir $@)
-	$(call layout_top,$(TOP)/orfs,$(TOP_SDC),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	$(call layout_top,$(TOP)/orfs,$(TOP_FLOW_SDC),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp)
 	$(call layout_script_top,flow/common/export.tcl,$(dir $@)export.log,\
-	  EXPORT_ODB=$(TOP_RESULTS)/3_5_place_dp.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(dir $@)mrl_top.v)
+	  EXPORT_ODB=$(TOP_RESULTS)/3_5_place_dp.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(dir $@)mrl_top.v EXPORT_PROOF_NETLIST=$(dir $@)mrl_top_proof.v)
 	cp $(TOP_REPORTS)/place_*.rpt $(dir $@)
 	cat $(dir $@)place_wns.rpt $(dir $@)place_cells.rpt
 
@@ -73,6 +65,62 @@ $(TOP)/place/timing.done: $(TOP)/place/place.def
 	done
 	grep -h '^mode' $(dir $@)timing_*.log
 	touch $@
+
+# Clock tree, with timing repair against the constraints with the tree built
+
+cts-top: $(TOP)/cts/done
+
+$(TOP)/cts/inputs.sha: $(TOP)/place/place.def FORCE
+	$(call stamp,$@,$< $(TOP)/place/inputs.sha flow/common/cts_before.tcl flow/common/cts_after.tcl)
+
+$(TOP)/cts/done: $(TOP)/cts/inputs.sha
+	@mkdir -p $(dir $@)
+	$(call layout_top,$(TOP)/orfs,$(TOP_FLOW_SDC),do-3_place do-3_place.sdc do-cts)
+	cp $(TOP)/orfs/logs/asap7/mrl_top/base/4_1_cts.log $(dir $@)
+	touch $@
+
+# Global route, with repair on its parasitics
+
+grt-top: $(TOP)/grt/done
+
+$(TOP)/grt/inputs.sha: $(TOP)/cts/done FORCE
+	$(call stamp,$@,$(TOP)/cts/inputs.sha $(TOP_RESULTS)/4_cts.odb)
+
+$(TOP)/grt/done: $(TOP)/grt/inputs.sha
+	@mkdir -p $(dir $@)
+	$(call layout_top,$(TOP)/orfs,$(TOP_FLOW_SDC),do-5_1_grt)
+	cp $(TOP)/orfs/logs/asap7/mrl_top/base/5_1_grt.log $(dir $@)
+	touch $@
+
+# Detailed route with antenna repair, and fill cells
+
+route-top: $(TOP)/route/done
+
+$(TOP)/route/inputs.sha: $(TOP)/grt/done FORCE
+	$(call stamp,$@,$(TOP)/grt/inputs.sha $(TOP_RESULTS)/5_1_grt.odb)
+
+$(TOP)/route/done: $(TOP)/route/inputs.sha
+	@mkdir -p $(dir $@)
+	$(call layout_top,$(TOP)/orfs,$(TOP_FLOW_SDC),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(TOP)/orfs/logs/asap7/mrl_top/base/5_2_route.log $(dir $@)
+	touch $@
+
+# Final report, extraction and GDS with the partitions merged in
+
+final-top: $(TOP)/final/mrl_top.def
+
+$(TOP)/final/inputs.sha: $(TOP)/route/done FORCE
+	$(call stamp,$@,$(TOP)/route/inputs.sha $(TOP_RESULTS)/5_route.odb $(LEVEL_GDS) flow/common/export.tcl $(TOP_FLOW)/final_rc.tcl)
+
+$(TOP)/final/mrl_top.def: $(TOP)/final/inputs.sha
+	@mkdir -p $(dir $@)
+	$(call layout_top,$(TOP)/orfs,$(TOP_FLOW_SDC),do-finish do-gds)
+	$(call layout_script_top,flow/common/export.tcl,$(dir $@)export.log,\
+	  EXPORT_ODB=$(TOP_RESULTS)/6_final.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(dir $@)mrl_top.v \
+	  EXPORT_PROOF_NETLIST=$(dir $@)mrl_top_proof.v)
+	cp $(TOP_RESULTS)/6_final.gds $(dir $@)mrl_top.gds
+	cp $(TOP_RESULTS)/6_final.spef $(dir $@)mrl_top.spef
+	cp $(TOP)/orfs/logs/asap7/mrl_top/base/6_report.log $(dir $@)
 
 # Floorplan and scan targets of the placed levels. CI places the partition
 # only, so check-targets holds that one; check-targets-top holds the top.
