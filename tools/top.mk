@@ -7,7 +7,8 @@ define layout_top
 	  OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
 	  TOP_FLOW=$(CURDIR)/flow/top COMMON_FLOW=$(CURDIR)/flow/common \
 	  LEVEL_LEF=$(abspath $(LEVEL_LEF)) LEVEL_LIB=$(abspath $(LEVEL_LIB)) \
-	  SDC_FILE=$(abspath $2) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  LEVEL_LIB_FAST=$(abspath $(LEVEL_LIB_FAST)) LEVEL_GDS=$(abspath $(LEVEL_GDS)) \
+	  SDC_FILE=$(abspath $2) REPAIR_SDC=$(abspath $2) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	  SKIP_REPORT_METRICS=1 \
 	  $3
 endef
