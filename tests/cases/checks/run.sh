@@ -51,6 +51,10 @@ expect_failure unreadable-input "no DIEAREA" \
   python3 scripts/check_utilisation.py $cases/no_diearea.def $lefs --level partition --limit 53
 expect_failure missing-input "unreadable input" \
   python3 scripts/check_slvt.py $cases/does_not_exist.v
+expect_failure ir-over "= 3.192 % of the supply (at most 3.0) FAIL" \
+  python3 scripts/ir_sum.py $cases/ir_top_over.json $cases/ir_level.json
+expect_failure ir-unread "unread ir item drop/VSS" \
+  python3 scripts/ir_sum.py $cases/ir_unread.json $cases/ir_level.json
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
