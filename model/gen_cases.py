@@ -1206,10 +1206,26 @@ def core_reset_case():
     case.read(0x01, 0x1, 0)
     case.write(CORE_DROPS, 0xFF)
 
-    # No credit until BIST, reload and LOOKUP_EN
+    # Core reset in mid-BIST: the run stops and leaves no status behind
+    case.write(0x02, 1)
+    case.read(STATUS, 0x70, 0x10)
+    case.line("wait 2000")
+    case.read(STATUS, 0x70, 0x10)
+    case.engine.core_reset()
+    case.advance()
+    case.line("core_reset_assert 3")
+    case.line("wait 30")
+    case.line("core_reset_release 0")
+    case.line("poll 40 00000001 00000000 50")
+    case.read(STATUS, 0xFFF, 0)
+    case.read(0x05, 0xFFFFFFFF, 0)
+    case.read(0x01, 0x1, 0)
+
+    # No credit until BIST, reload and LOOKUP_EN. A LOOKUP_EN write during the
+    # run is ignored, and the run after the aborted one must pass.
     case.line("wait 800")
     case.line("credits 0")
-    case.bist()
+    case.bist(during=reg_write_frame(0x01, 1))
     case.load(load)
     place_nodes(case, nodes, [tag for tag, _ in placed], 2)
     case.enable()

@@ -14,6 +14,7 @@ module mrl_tb;
   localparam int LATENCY_BOUND = 14;
   localparam int BUBBLE_GAP = 32;
   localparam int BIST_BOUND = 50000;
+  localparam int BIST_MARCH = 10240;
   localparam int NO_STATE = 32'h7fffffff;
   localparam int REPLY_WAIT = 256;
   localparam int FRAME_SPACING = 13;
@@ -793,6 +794,12 @@ module mrl_tb;
     note($sformatf("BIST done after %0d core cycles", cycles));
     if (cycles >= BIST_BOUND) begin
       fail($sformatf("BIST took %0d core cycles, the bound is %0d", cycles, BIST_BOUND));
+    end
+    // March C- over four backgrounds takes 10,240 cycles on a 256-word SRAM,
+    // so a run that ends sooner did not test every word
+    if (cycles < BIST_MARCH) begin
+      fail($sformatf("BIST done after %0d core cycles, sooner than the %0d of one March C- run",
+                     cycles, BIST_MARCH));
     end
     if (status[4] !== 1'b0 || status[6] !== (expected != 0)) begin
       fail($sformatf("STATUS %08h at BIST_DONE, expected BIST_BUSY clear and BIST_FAIL %0d",
