@@ -27,6 +27,12 @@ SRAM_WRAPPERS := mrl_sram_64x256 mrl_sram_256x64
 ORFS_RESULTS = $(LEVEL)/orfs/results/asap7/mrl_level/base
 ORFS_REPORTS = $(LEVEL)/orfs/reports/asap7/mrl_level/base
 
+# An error in a stage's log stops the build, since some steps report an
+# error and go on: $(call check_logs,LOG_FILES)
+define check_logs
+	@if grep -H -m 3 -E '^\[ERROR|^Error: ' $1; then echo "errors in the logs above"; exit 1; fi
+endef
+
 # Content stamps: $(call stamp,FILE,INPUT_FILES,SETTINGS) rewrites FILE only
 # when the hash of the inputs' content and the settings changes. A stage
 # depends on its stamp alone, so it runs again when what it reads changes,
@@ -84,6 +90,7 @@ $(LEVEL)/floorplan/floorplan.def: $(LEVEL)/floorplan/inputs.sha
 	cp $(LEVEL)/synth/mrl_level.v $(ORFS_RESULTS)/1_2_yosys.v
 	echo 'source $(abspath $(LEVEL_FLOW_SDC))' > $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),do-1_synth do-floorplan)
+	$(call check_logs,$(LEVEL)/orfs/logs/asap7/mrl_level/base/2_*.log)
 	$(call layout_script,flow/common/export.tcl,$(dir $@)export.log,EXPORT_ODB=$(ORFS_RESULTS)/2_floorplan.odb EXPORT_DEF=$@)
 
 # Placement: global placement, chains stitched, timing at SS
@@ -96,6 +103,7 @@ $(LEVEL)/place/inputs.sha: $(LEVEL)/floorplan/floorplan.def FORCE
 $(LEVEL)/place/place.def: $(LEVEL)/place/inputs.sha
 	@mkdir -p $(dir $@)
 	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call check_logs,$(LEVEL)/orfs/logs/asap7/mrl_level/base/3_*.log)
 	$(call layout_script,flow/common/export.tcl,$(dir $@)export.log,\
 	  EXPORT_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(dir $@)mrl_level.v EXPORT_PROOF_NETLIST=$(dir $@)mrl_level_proof.v)
 	cp $(ORFS_REPORTS)/place_*.rpt $(dir $@)
@@ -172,6 +180,7 @@ $(LEVEL)/cts/done: $(LEVEL)/cts/inputs.sha
 	@mkdir -p $(dir $@)
 	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),\
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts)
+	$(call check_logs,$(LEVEL)/orfs/logs/asap7/mrl_level/base/4_*.log)
 	cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/4_1_cts.log $(dir $@)
 	touch $@
 
@@ -200,6 +209,7 @@ $(LEVEL)/route/done: $(LEVEL)/route/inputs.sha
 	@mkdir -p $(dir $@)
 	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),\
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call check_logs,$(LEVEL)/orfs/logs/asap7/mrl_level/base/5_*.log)
 	cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/5_2_route.log $(dir $@)
 	touch $@
 
@@ -218,6 +228,7 @@ $(LEVEL)/final/mrl_level.def: $(LEVEL)/final/inputs.sha
 	  EXPORT_PROOF_NETLIST=$(dir $@)mrl_level_proof.v)
 	cp $(ORFS_RESULTS)/6_final.gds $(dir $@)mrl_level.gds
 	cp $(ORFS_RESULTS)/6_final.spef $(dir $@)mrl_level.spef
+	$(call check_logs,$(LEVEL)/orfs/logs/asap7/mrl_level/base/6_*.log)
 	cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/6_report.log $(dir $@)
 
 # Timing views and abstract for the top. Each corner is written in a session
@@ -259,6 +270,19 @@ $(BUILD)/synth_top/mrl_top.v: $(BUILD)/synth_top/inputs.sha
 
 -include flow/top/top.mk
 
+# Pictures of the routed levels
+
+.PHONY: pictures-routed
+pictures-routed: $(LEVEL)/final/mrl_level.png $(TOP)/final/mrl_top.png
+
+$(LEVEL)/final/mrl_level.png: $(LEVEL)/final/mrl_level.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) \
+	  openroad -no_splash -exit flow/common/picture.tcl > $(dir $@)picture.log 2>&1
+
+$(TOP)/final/mrl_top.png: $(TOP)/final/mrl_top.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(LEVEL_LEF)" PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) \
+	  openroad -no_splash -exit flow/common/picture.tcl > $(dir $@)picture.log 2>&1
+
 # Flat timing of the top with the four partition copies in place, from the
 # netlists and parasitics that the sign-off runs of both levels extracted,
 # in every mode at SS and FF
@@ -283,11 +307,39 @@ flat-timing:
 	done
 	cat $(FLAT)/*.txt
 
+# Static IR drop per rail, the top's and a partition's added
+
+.PHONY: ir-sum
+ir-sum:
+	python3 scripts/ir_sum.py $(BUILD)/signoff/mrl_top/report.json $(BUILD)/signoff/mrl_level/report.json
+
+# Sign-off from a clean checkout: each level to GDS with its whole run of the
+# sign-off command, partition first, then the project's own checks of the
+# routed design. Every step runs; the target fails if any of them failed.
+
+SIGNOFF_STEPS := views-level signoff-level final-top signoff-top scan-shift-level scan-shift-top \
+                 reset-x flat-timing ir-sum
+
+.PHONY: signoff signoff-level signoff-top
+signoff-level:
+	signoff run signoff/mrl_level.toml -j $(SIGNOFF_CORES) --record
+
+signoff-top:
+	signoff run signoff/mrl_top.toml -j $(SIGNOFF_CORES) --record
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi; \
+	echo "sign-off steps passed"
+
 # Continuous integration, as .ci/run calls it: the specification's checks of
-# the RTL and bench at both levels, the reference model's self-tests, the
-# project's own checks on bad inputs, the partition's flow through global
-# placement with its proof, the floorplan and scan targets, and the early
-# constraint check of every level.
+# the RTL and bench at both levels with coverage, the reference model's
+# self-tests, the project's own checks on bad inputs, the four-state reset
+# check, the partition's flow through global placement with its proof, the
+# floorplan and scan targets, and the early constraint check of every level.
 
 SIGNOFF_CORES ?= 6
 
@@ -301,8 +353,8 @@ ci-model:
 
 ci-function:
 	signoff lock
-	signoff run signoff/mrl_level.toml --only lock,design,bench --out $(BUILD)/ci/level_function -j $(SIGNOFF_CORES)
-	signoff run signoff/mrl_top.toml --only lock,design,bench --out $(BUILD)/ci/top_function -j $(SIGNOFF_CORES)
+	signoff run signoff/mrl_level.toml --only lock,design,bench,coverage --out $(BUILD)/ci/level_function -j $(SIGNOFF_CORES)
+	signoff run signoff/mrl_top.toml --only lock,design,bench,coverage --out $(BUILD)/ci/top_function -j $(SIGNOFF_CORES)
 
 ci-mutants:
 	signoff run signoff/mrl_level.toml --only mutants --out $(BUILD)/ci/level_mutants -j $(SIGNOFF_CORES)
@@ -312,7 +364,7 @@ ci-early: $(LEVEL)/place/place.def $(BUILD)/synth_top/mrl_top.v
 	signoff run signoff/mrl_level.toml --early $(LEVEL)/place/place.def --out $(BUILD)/ci/level_early -j $(SIGNOFF_CORES)
 	signoff run signoff/mrl_top.toml --early $(BUILD)/synth_top/mrl_top.v --out $(BUILD)/ci/top_early -j $(SIGNOFF_CORES)
 
-ci: tools-present ci-model test-checks ci-function bench-4state ci-mutants ci-flow check-targets ci-early
+ci: tools-present ci-model test-checks ci-function bench-4state reset-x test-reset-x ci-mutants ci-flow check-targets ci-early
 	@echo "ci passed"
 
 # The bench's runs in four states (unknown values kept, where the bench of

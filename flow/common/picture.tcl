@@ -1,4 +1,4 @@
-# Picture of a placed level from its DEF
+# Picture of a level from its DEF
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }

@@ -34,6 +34,7 @@ $(TOP)/floorplan/floorplan.def: $(TOP)/floorplan/inputs.sha
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	echo 'source $(abspath $(TOP_FLOW_SDC))' > $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call layout_top,$(TOP)/orfs,$(TOP_FLOW_SDC),do-1_synth do-floorplan)
+	$(call check_logs,$(TOP)/orfs/logs/asap7/mrl_top/base/2_*.log)
 	$(call layout_script_top,flow/common/export.tcl,$(dir $@)export.log,EXPORT_ODB=$(TOP_RESULTS)/2_floorplan.odb EXPORT_DEF=$@)
 
 # Placement: global placement, BIST muxes at their pins, chains stitched,
@@ -48,6 +49,7 @@ $(TOP)/place/place.def: $(TOP)/place/inputs.sha
 	@mkdir -p $(dir $@)
 	$(call layout_top,$(TOP)/orfs,$(TOP_FLOW_SDC),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp)
+	$(call check_logs,$(TOP)/orfs/logs/asap7/mrl_top/base/3_*.log)
 	$(call layout_script_top,flow/common/export.tcl,$(dir $@)export.log,\
 	  EXPORT_ODB=$(TOP_RESULTS)/3_5_place_dp.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(dir $@)mrl_top.v EXPORT_PROOF_NETLIST=$(dir $@)mrl_top_proof.v)
 	cp $(TOP_REPORTS)/place_*.rpt $(dir $@)
@@ -76,6 +78,7 @@ $(TOP)/cts/inputs.sha: $(TOP)/place/place.def FORCE
 $(TOP)/cts/done: $(TOP)/cts/inputs.sha
 	@mkdir -p $(dir $@)
 	$(call layout_top,$(TOP)/orfs,$(TOP_FLOW_SDC),do-3_place do-3_place.sdc do-cts)
+	$(call check_logs,$(TOP)/orfs/logs/asap7/mrl_top/base/4_*.log)
 	cp $(TOP)/orfs/logs/asap7/mrl_top/base/4_1_cts.log $(dir $@)
 	touch $@
 
@@ -89,6 +92,7 @@ $(TOP)/grt/inputs.sha: $(TOP)/cts/done FORCE
 $(TOP)/grt/done: $(TOP)/grt/inputs.sha
 	@mkdir -p $(dir $@)
 	$(call layout_top,$(TOP)/orfs,$(TOP_FLOW_SDC),do-5_1_grt)
+	$(call check_logs,$(TOP)/orfs/logs/asap7/mrl_top/base/5_1*.log)
 	cp $(TOP)/orfs/logs/asap7/mrl_top/base/5_1_grt.log $(dir $@)
 	touch $@
 
@@ -102,6 +106,7 @@ $(TOP)/route/inputs.sha: $(TOP)/grt/done FORCE
 $(TOP)/route/done: $(TOP)/route/inputs.sha
 	@mkdir -p $(dir $@)
 	$(call layout_top,$(TOP)/orfs,$(TOP_FLOW_SDC),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call check_logs,$(TOP)/orfs/logs/asap7/mrl_top/base/5_*.log)
 	cp $(TOP)/orfs/logs/asap7/mrl_top/base/5_2_route.log $(dir $@)
 	touch $@
 
@@ -120,6 +125,7 @@ $(TOP)/final/mrl_top.def: $(TOP)/final/inputs.sha
 	  EXPORT_PROOF_NETLIST=$(dir $@)mrl_top_proof.v)
 	cp $(TOP_RESULTS)/6_final.gds $(dir $@)mrl_top.gds
 	cp $(TOP_RESULTS)/6_final.spef $(dir $@)mrl_top.spef
+	$(call check_logs,$(TOP)/orfs/logs/asap7/mrl_top/base/6_*.log)
 	cp $(TOP)/orfs/logs/asap7/mrl_top/base/6_report.log $(dir $@)
 
 # Floorplan and scan targets of the placed levels. CI places the partition
