@@ -1,11 +1,17 @@
 # Sign-off configuration of the top level (mrl_top)
-include = "signoff/mrl_top.limits.toml"
+include = ["signoff/mrl_top.limits.toml", "signoff/mrl_top_bumps.toml"]
 design = "designs/mrl_top.json"
+
+# The layouts under judgement; -D layout=FOLDER and -D level=FOLDER point at
+# trial builds
+[vars]
+layout = "build/top"
+level = "build/level"
 
 [files]
 synth = "build/synth_top/mrl_top.v"
-def = "build/top/final/mrl_top.def"
-gds = "build/top/final/mrl_top.gds"
+def = "$layout/final/mrl_top.def"
+gds = "$layout/final/mrl_top.gds"
 
 [[mode]]
 name = "func"
@@ -30,9 +36,9 @@ model = ["tb/models/fakeram7_64x256.sv", "tb/models/mrl_model_stuck.sv"]
 # The hardened level partition, from its own build
 [[macro]]
 name = "mrl_level"
-lef = "build/level/final/mrl_level.lef"
-gds = "build/level/final/mrl_level.gds"
-lib = { slow = "build/level/final/mrl_level_SS.lib", typical = "build/level/final/mrl_level_TT.lib", fast = "build/level/final/mrl_level_FF.lib" }
+lef = "$level/final/mrl_level.lef"
+gds = "$level/final/mrl_level.gds"
+lib = { slow = "$level/final/mrl_level_SS.lib", typical = "$level/final/mrl_level_TT.lib", fast = "$level/final/mrl_level_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
