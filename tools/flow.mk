@@ -52,6 +52,12 @@ define layout_script
 	  || { tail -20 $2; exit 1; }
 endef
 
+# The same, giving the tool's exit status, for a run that must fail:
+# $(call layout_script_status,SCRIPT,LOG,VARIABLES)
+define layout_script_status
+	$3 PLATFORM_DIR=$(PLATFORM_DIR) laypnr -threads $(THREADS) -exit $1 > $2 2>&1
+endef
+
 # Constraint faults in a check log: a name that matches nothing, or an
 # unconstrained endpoint
 define check_constraint_log
