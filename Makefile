@@ -307,6 +307,24 @@ flat-timing:
 	done
 	cat $(FLAT)/*.txt
 
+# The flat timing check on a bad input: a partition SPEF cut down to its
+# first net must fail the check of annotated nets.
+
+.PHONY: test-flat-timing
+test-flat-timing:
+	@mkdir -p $(FLAT)/bad
+	awk 'BEGIN { nets = 0 } /^\*D_NET/ { nets++ } nets <= 1 { print } /^\*END/ && nets == 1 { exit }' \
+	  $(FLAT_LEVEL)/parasitics/SS.spef > $(FLAT)/bad/level_one_net.spef
+	if $(call layout_script_status,flow/common/flat_timing.tcl,$(FLAT)/bad/func_SS.log,\
+	    FLAT_LIBS="$(SS_LIBS) $(SRAM_LIBS)" \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_LEVEL_NETLIST=$(FLAT_LEVEL)/layout/final.v \
+	    FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/SS.spef FLAT_LEVEL_SPEF=$(FLAT)/bad/level_one_net.spef \
+	    FLAT_SDC=constraints/mrl_top/func.sdc FLAT_MODE=func FLAT_CORNER=SS \
+	    FLAT_REPORT=$(abspath $(FLAT))/bad/func_SS); then \
+	  echo "NOT CAUGHT: flat timing passed with one partition net annotated"; exit 1; fi
+	grep -q 'loaded nets without parasitics' $(FLAT)/bad/func_SS.log
+	@echo "ok: flat timing fails on a partition SPEF without its nets"
+
 # Static IR drop per rail, the top's and a partition's added
 
 .PHONY: ir-sum
