@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--pad", type=float, default=16.0, help="side of a bump's pad, um")
     parser.add_argument("--strap-pitch", type=float, default=10.0, help="M9 pitch of one rail, um")
     parser.add_argument("--strap-offset", type=float, default=2.5, help="first VDD strap, um")
+    parser.add_argument("--strap-width", type=float, default=2.0, help="M9 strap width, um")
     parser.add_argument("--step", type=float, default=4.0, help="feed points along a strap under a pad, um")
     args = parser.parse_args()
     if args.pad >= args.bump_pitch or args.step <= 0:
@@ -35,7 +36,7 @@ def main():
             y = args.bump_pitch / 2 + row * args.bump_pitch
             rail = "VDD" if (column + row) % 2 == 0 else "VSS"
             for strap in straps(offsets[rail], args.strap_pitch, x - half, x + half):
-                if strap > args.die:
+                if strap - args.strap_width / 2 < 0 or strap + args.strap_width / 2 > args.die:
                     continue
                 along = y - half
                 while along <= y + half + 1e-9:

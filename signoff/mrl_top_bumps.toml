@@ -1,788 +1,612 @@
-# Written by scripts/bump_sources.py --die 305.91 --strap-pitch 6.4 --strap-offset 1.6
+# Written by scripts/bump_sources.py --die 305.91
 # The router's bumps stand in a checkerboard of VDD and VSS at 40 um. Each pad,
 # 16 um square, feeds the M9 straps of its rail that pass under it, at points 4 um apart.
 [power]
 sources.VDD = [
-  ["M9", 14.400, 12.000],
-  ["M9", 14.400, 16.000],
-  ["M9", 14.400, 20.000],
-  ["M9", 14.400, 24.000],
-  ["M9", 14.400, 28.000],
-  ["M9", 20.800, 12.000],
-  ["M9", 20.800, 16.000],
-  ["M9", 20.800, 20.000],
-  ["M9", 20.800, 24.000],
-  ["M9", 20.800, 28.000],
-  ["M9", 27.200, 12.000],
-  ["M9", 27.200, 16.000],
-  ["M9", 27.200, 20.000],
-  ["M9", 27.200, 24.000],
-  ["M9", 27.200, 28.000],
-  ["M9", 14.400, 92.000],
-  ["M9", 14.400, 96.000],
-  ["M9", 14.400, 100.000],
-  ["M9", 14.400, 104.000],
-  ["M9", 14.400, 108.000],
-  ["M9", 20.800, 92.000],
-  ["M9", 20.800, 96.000],
-  ["M9", 20.800, 100.000],
-  ["M9", 20.800, 104.000],
-  ["M9", 20.800, 108.000],
-  ["M9", 27.200, 92.000],
-  ["M9", 27.200, 96.000],
-  ["M9", 27.200, 100.000],
-  ["M9", 27.200, 104.000],
-  ["M9", 27.200, 108.000],
-  ["M9", 14.400, 172.000],
-  ["M9", 14.400, 176.000],
-  ["M9", 14.400, 180.000],
-  ["M9", 14.400, 184.000],
-  ["M9", 14.400, 188.000],
-  ["M9", 20.800, 172.000],
-  ["M9", 20.800, 176.000],
-  ["M9", 20.800, 180.000],
-  ["M9", 20.800, 184.000],
-  ["M9", 20.800, 188.000],
-  ["M9", 27.200, 172.000],
-  ["M9", 27.200, 176.000],
-  ["M9", 27.200, 180.000],
-  ["M9", 27.200, 184.000],
-  ["M9", 27.200, 188.000],
-  ["M9", 14.400, 252.000],
-  ["M9", 14.400, 256.000],
-  ["M9", 14.400, 260.000],
-  ["M9", 14.400, 264.000],
-  ["M9", 14.400, 268.000],
-  ["M9", 20.800, 252.000],
-  ["M9", 20.800, 256.000],
-  ["M9", 20.800, 260.000],
-  ["M9", 20.800, 264.000],
-  ["M9", 20.800, 268.000],
-  ["M9", 27.200, 252.000],
-  ["M9", 27.200, 256.000],
-  ["M9", 27.200, 260.000],
-  ["M9", 27.200, 264.000],
-  ["M9", 27.200, 268.000],
-  ["M9", 52.800, 52.000],
-  ["M9", 52.800, 56.000],
-  ["M9", 52.800, 60.000],
-  ["M9", 52.800, 64.000],
-  ["M9", 52.800, 68.000],
-  ["M9", 59.200, 52.000],
-  ["M9", 59.200, 56.000],
-  ["M9", 59.200, 60.000],
-  ["M9", 59.200, 64.000],
-  ["M9", 59.200, 68.000],
-  ["M9", 65.600, 52.000],
-  ["M9", 65.600, 56.000],
-  ["M9", 65.600, 60.000],
-  ["M9", 65.600, 64.000],
-  ["M9", 65.600, 68.000],
-  ["M9", 52.800, 132.000],
-  ["M9", 52.800, 136.000],
-  ["M9", 52.800, 140.000],
-  ["M9", 52.800, 144.000],
-  ["M9", 52.800, 148.000],
-  ["M9", 59.200, 132.000],
-  ["M9", 59.200, 136.000],
-  ["M9", 59.200, 140.000],
-  ["M9", 59.200, 144.000],
-  ["M9", 59.200, 148.000],
-  ["M9", 65.600, 132.000],
-  ["M9", 65.600, 136.000],
-  ["M9", 65.600, 140.000],
-  ["M9", 65.600, 144.000],
-  ["M9", 65.600, 148.000],
-  ["M9", 52.800, 212.000],
-  ["M9", 52.800, 216.000],
-  ["M9", 52.800, 220.000],
-  ["M9", 52.800, 224.000],
-  ["M9", 52.800, 228.000],
-  ["M9", 59.200, 212.000],
-  ["M9", 59.200, 216.000],
-  ["M9", 59.200, 220.000],
-  ["M9", 59.200, 224.000],
-  ["M9", 59.200, 228.000],
-  ["M9", 65.600, 212.000],
-  ["M9", 65.600, 216.000],
-  ["M9", 65.600, 220.000],
-  ["M9", 65.600, 224.000],
-  ["M9", 65.600, 228.000],
-  ["M9", 52.800, 292.000],
-  ["M9", 52.800, 296.000],
-  ["M9", 52.800, 300.000],
-  ["M9", 52.800, 304.000],
-  ["M9", 59.200, 292.000],
-  ["M9", 59.200, 296.000],
-  ["M9", 59.200, 300.000],
-  ["M9", 59.200, 304.000],
-  ["M9", 65.600, 292.000],
-  ["M9", 65.600, 296.000],
-  ["M9", 65.600, 300.000],
-  ["M9", 65.600, 304.000],
-  ["M9", 97.600, 12.000],
-  ["M9", 97.600, 16.000],
-  ["M9", 97.600, 20.000],
-  ["M9", 97.600, 24.000],
-  ["M9", 97.600, 28.000],
-  ["M9", 104.000, 12.000],
-  ["M9", 104.000, 16.000],
-  ["M9", 104.000, 20.000],
-  ["M9", 104.000, 24.000],
-  ["M9", 104.000, 28.000],
-  ["M9", 97.600, 92.000],
-  ["M9", 97.600, 96.000],
-  ["M9", 97.600, 100.000],
-  ["M9", 97.600, 104.000],
-  ["M9", 97.600, 108.000],
-  ["M9", 104.000, 92.000],
-  ["M9", 104.000, 96.000],
-  ["M9", 104.000, 100.000],
-  ["M9", 104.000, 104.000],
-  ["M9", 104.000, 108.000],
-  ["M9", 97.600, 172.000],
-  ["M9", 97.600, 176.000],
-  ["M9", 97.600, 180.000],
-  ["M9", 97.600, 184.000],
-  ["M9", 97.600, 188.000],
-  ["M9", 104.000, 172.000],
-  ["M9", 104.000, 176.000],
-  ["M9", 104.000, 180.000],
-  ["M9", 104.000, 184.000],
-  ["M9", 104.000, 188.000],
-  ["M9", 97.600, 252.000],
-  ["M9", 97.600, 256.000],
-  ["M9", 97.600, 260.000],
-  ["M9", 97.600, 264.000],
-  ["M9", 97.600, 268.000],
-  ["M9", 104.000, 252.000],
-  ["M9", 104.000, 256.000],
-  ["M9", 104.000, 260.000],
-  ["M9", 104.000, 264.000],
-  ["M9", 104.000, 268.000],
-  ["M9", 136.000, 52.000],
-  ["M9", 136.000, 56.000],
-  ["M9", 136.000, 60.000],
-  ["M9", 136.000, 64.000],
-  ["M9", 136.000, 68.000],
-  ["M9", 142.400, 52.000],
-  ["M9", 142.400, 56.000],
-  ["M9", 142.400, 60.000],
-  ["M9", 142.400, 64.000],
-  ["M9", 142.400, 68.000],
-  ["M9", 136.000, 132.000],
-  ["M9", 136.000, 136.000],
-  ["M9", 136.000, 140.000],
-  ["M9", 136.000, 144.000],
-  ["M9", 136.000, 148.000],
-  ["M9", 142.400, 132.000],
-  ["M9", 142.400, 136.000],
-  ["M9", 142.400, 140.000],
-  ["M9", 142.400, 144.000],
-  ["M9", 142.400, 148.000],
-  ["M9", 136.000, 212.000],
-  ["M9", 136.000, 216.000],
-  ["M9", 136.000, 220.000],
-  ["M9", 136.000, 224.000],
-  ["M9", 136.000, 228.000],
-  ["M9", 142.400, 212.000],
-  ["M9", 142.400, 216.000],
-  ["M9", 142.400, 220.000],
-  ["M9", 142.400, 224.000],
-  ["M9", 142.400, 228.000],
-  ["M9", 136.000, 292.000],
-  ["M9", 136.000, 296.000],
-  ["M9", 136.000, 300.000],
-  ["M9", 136.000, 304.000],
-  ["M9", 142.400, 292.000],
-  ["M9", 142.400, 296.000],
-  ["M9", 142.400, 300.000],
-  ["M9", 142.400, 304.000],
-  ["M9", 174.400, 12.000],
-  ["M9", 174.400, 16.000],
-  ["M9", 174.400, 20.000],
-  ["M9", 174.400, 24.000],
-  ["M9", 174.400, 28.000],
-  ["M9", 180.800, 12.000],
-  ["M9", 180.800, 16.000],
-  ["M9", 180.800, 20.000],
-  ["M9", 180.800, 24.000],
-  ["M9", 180.800, 28.000],
-  ["M9", 187.200, 12.000],
-  ["M9", 187.200, 16.000],
-  ["M9", 187.200, 20.000],
-  ["M9", 187.200, 24.000],
-  ["M9", 187.200, 28.000],
-  ["M9", 174.400, 92.000],
-  ["M9", 174.400, 96.000],
-  ["M9", 174.400, 100.000],
-  ["M9", 174.400, 104.000],
-  ["M9", 174.400, 108.000],
-  ["M9", 180.800, 92.000],
-  ["M9", 180.800, 96.000],
-  ["M9", 180.800, 100.000],
-  ["M9", 180.800, 104.000],
-  ["M9", 180.800, 108.000],
-  ["M9", 187.200, 92.000],
-  ["M9", 187.200, 96.000],
-  ["M9", 187.200, 100.000],
-  ["M9", 187.200, 104.000],
-  ["M9", 187.200, 108.000],
-  ["M9", 174.400, 172.000],
-  ["M9", 174.400, 176.000],
-  ["M9", 174.400, 180.000],
-  ["M9", 174.400, 184.000],
-  ["M9", 174.400, 188.000],
-  ["M9", 180.800, 172.000],
-  ["M9", 180.800, 176.000],
-  ["M9", 180.800, 180.000],
-  ["M9", 180.800, 184.000],
-  ["M9", 180.800, 188.000],
-  ["M9", 187.200, 172.000],
-  ["M9", 187.200, 176.000],
-  ["M9", 187.200, 180.000],
-  ["M9", 187.200, 184.000],
-  ["M9", 187.200, 188.000],
-  ["M9", 174.400, 252.000],
-  ["M9", 174.400, 256.000],
-  ["M9", 174.400, 260.000],
-  ["M9", 174.400, 264.000],
-  ["M9", 174.400, 268.000],
-  ["M9", 180.800, 252.000],
-  ["M9", 180.800, 256.000],
-  ["M9", 180.800, 260.000],
-  ["M9", 180.800, 264.000],
-  ["M9", 180.800, 268.000],
-  ["M9", 187.200, 252.000],
-  ["M9", 187.200, 256.000],
-  ["M9", 187.200, 260.000],
-  ["M9", 187.200, 264.000],
-  ["M9", 187.200, 268.000],
-  ["M9", 212.800, 52.000],
-  ["M9", 212.800, 56.000],
-  ["M9", 212.800, 60.000],
-  ["M9", 212.800, 64.000],
-  ["M9", 212.800, 68.000],
-  ["M9", 219.200, 52.000],
-  ["M9", 219.200, 56.000],
-  ["M9", 219.200, 60.000],
-  ["M9", 219.200, 64.000],
-  ["M9", 219.200, 68.000],
-  ["M9", 225.600, 52.000],
-  ["M9", 225.600, 56.000],
-  ["M9", 225.600, 60.000],
-  ["M9", 225.600, 64.000],
-  ["M9", 225.600, 68.000],
-  ["M9", 212.800, 132.000],
-  ["M9", 212.800, 136.000],
-  ["M9", 212.800, 140.000],
-  ["M9", 212.800, 144.000],
-  ["M9", 212.800, 148.000],
-  ["M9", 219.200, 132.000],
-  ["M9", 219.200, 136.000],
-  ["M9", 219.200, 140.000],
-  ["M9", 219.200, 144.000],
-  ["M9", 219.200, 148.000],
-  ["M9", 225.600, 132.000],
-  ["M9", 225.600, 136.000],
-  ["M9", 225.600, 140.000],
-  ["M9", 225.600, 144.000],
-  ["M9", 225.600, 148.000],
-  ["M9", 212.800, 212.000],
-  ["M9", 212.800, 216.000],
-  ["M9", 212.800, 220.000],
-  ["M9", 212.800, 224.000],
-  ["M9", 212.800, 228.000],
-  ["M9", 219.200, 212.000],
-  ["M9", 219.200, 216.000],
-  ["M9", 219.200, 220.000],
-  ["M9", 219.200, 224.000],
-  ["M9", 219.200, 228.000],
-  ["M9", 225.600, 212.000],
-  ["M9", 225.600, 216.000],
-  ["M9", 225.600, 220.000],
-  ["M9", 225.600, 224.000],
-  ["M9", 225.600, 228.000],
-  ["M9", 212.800, 292.000],
-  ["M9", 212.800, 296.000],
-  ["M9", 212.800, 300.000],
-  ["M9", 212.800, 304.000],
-  ["M9", 219.200, 292.000],
-  ["M9", 219.200, 296.000],
-  ["M9", 219.200, 300.000],
-  ["M9", 219.200, 304.000],
-  ["M9", 225.600, 292.000],
-  ["M9", 225.600, 296.000],
-  ["M9", 225.600, 300.000],
-  ["M9", 225.600, 304.000],
-  ["M9", 257.600, 12.000],
-  ["M9", 257.600, 16.000],
-  ["M9", 257.600, 20.000],
-  ["M9", 257.600, 24.000],
-  ["M9", 257.600, 28.000],
-  ["M9", 264.000, 12.000],
-  ["M9", 264.000, 16.000],
-  ["M9", 264.000, 20.000],
-  ["M9", 264.000, 24.000],
-  ["M9", 264.000, 28.000],
-  ["M9", 257.600, 92.000],
-  ["M9", 257.600, 96.000],
-  ["M9", 257.600, 100.000],
-  ["M9", 257.600, 104.000],
-  ["M9", 257.600, 108.000],
-  ["M9", 264.000, 92.000],
-  ["M9", 264.000, 96.000],
-  ["M9", 264.000, 100.000],
-  ["M9", 264.000, 104.000],
-  ["M9", 264.000, 108.000],
-  ["M9", 257.600, 172.000],
-  ["M9", 257.600, 176.000],
-  ["M9", 257.600, 180.000],
-  ["M9", 257.600, 184.000],
-  ["M9", 257.600, 188.000],
-  ["M9", 264.000, 172.000],
-  ["M9", 264.000, 176.000],
-  ["M9", 264.000, 180.000],
-  ["M9", 264.000, 184.000],
-  ["M9", 264.000, 188.000],
-  ["M9", 257.600, 252.000],
-  ["M9", 257.600, 256.000],
-  ["M9", 257.600, 260.000],
-  ["M9", 257.600, 264.000],
-  ["M9", 257.600, 268.000],
-  ["M9", 264.000, 252.000],
-  ["M9", 264.000, 256.000],
-  ["M9", 264.000, 260.000],
-  ["M9", 264.000, 264.000],
-  ["M9", 264.000, 268.000],
-  ["M9", 296.000, 52.000],
-  ["M9", 296.000, 56.000],
-  ["M9", 296.000, 60.000],
-  ["M9", 296.000, 64.000],
-  ["M9", 296.000, 68.000],
-  ["M9", 302.400, 52.000],
-  ["M9", 302.400, 56.000],
-  ["M9", 302.400, 60.000],
-  ["M9", 302.400, 64.000],
-  ["M9", 302.400, 68.000],
-  ["M9", 296.000, 132.000],
-  ["M9", 296.000, 136.000],
-  ["M9", 296.000, 140.000],
-  ["M9", 296.000, 144.000],
-  ["M9", 296.000, 148.000],
-  ["M9", 302.400, 132.000],
-  ["M9", 302.400, 136.000],
-  ["M9", 302.400, 140.000],
-  ["M9", 302.400, 144.000],
-  ["M9", 302.400, 148.000],
-  ["M9", 296.000, 212.000],
-  ["M9", 296.000, 216.000],
-  ["M9", 296.000, 220.000],
-  ["M9", 296.000, 224.000],
-  ["M9", 296.000, 228.000],
-  ["M9", 302.400, 212.000],
-  ["M9", 302.400, 216.000],
-  ["M9", 302.400, 220.000],
-  ["M9", 302.400, 224.000],
-  ["M9", 302.400, 228.000],
-  ["M9", 296.000, 292.000],
-  ["M9", 296.000, 296.000],
-  ["M9", 296.000, 300.000],
-  ["M9", 296.000, 304.000],
-  ["M9", 302.400, 292.000],
-  ["M9", 302.400, 296.000],
-  ["M9", 302.400, 300.000],
-  ["M9", 302.400, 304.000],
+  ["M9", 12.500, 12.000],
+  ["M9", 12.500, 16.000],
+  ["M9", 12.500, 20.000],
+  ["M9", 12.500, 24.000],
+  ["M9", 12.500, 28.000],
+  ["M9", 22.500, 12.000],
+  ["M9", 22.500, 16.000],
+  ["M9", 22.500, 20.000],
+  ["M9", 22.500, 24.000],
+  ["M9", 22.500, 28.000],
+  ["M9", 12.500, 92.000],
+  ["M9", 12.500, 96.000],
+  ["M9", 12.500, 100.000],
+  ["M9", 12.500, 104.000],
+  ["M9", 12.500, 108.000],
+  ["M9", 22.500, 92.000],
+  ["M9", 22.500, 96.000],
+  ["M9", 22.500, 100.000],
+  ["M9", 22.500, 104.000],
+  ["M9", 22.500, 108.000],
+  ["M9", 12.500, 172.000],
+  ["M9", 12.500, 176.000],
+  ["M9", 12.500, 180.000],
+  ["M9", 12.500, 184.000],
+  ["M9", 12.500, 188.000],
+  ["M9", 22.500, 172.000],
+  ["M9", 22.500, 176.000],
+  ["M9", 22.500, 180.000],
+  ["M9", 22.500, 184.000],
+  ["M9", 22.500, 188.000],
+  ["M9", 12.500, 252.000],
+  ["M9", 12.500, 256.000],
+  ["M9", 12.500, 260.000],
+  ["M9", 12.500, 264.000],
+  ["M9", 12.500, 268.000],
+  ["M9", 22.500, 252.000],
+  ["M9", 22.500, 256.000],
+  ["M9", 22.500, 260.000],
+  ["M9", 22.500, 264.000],
+  ["M9", 22.500, 268.000],
+  ["M9", 52.500, 52.000],
+  ["M9", 52.500, 56.000],
+  ["M9", 52.500, 60.000],
+  ["M9", 52.500, 64.000],
+  ["M9", 52.500, 68.000],
+  ["M9", 62.500, 52.000],
+  ["M9", 62.500, 56.000],
+  ["M9", 62.500, 60.000],
+  ["M9", 62.500, 64.000],
+  ["M9", 62.500, 68.000],
+  ["M9", 52.500, 132.000],
+  ["M9", 52.500, 136.000],
+  ["M9", 52.500, 140.000],
+  ["M9", 52.500, 144.000],
+  ["M9", 52.500, 148.000],
+  ["M9", 62.500, 132.000],
+  ["M9", 62.500, 136.000],
+  ["M9", 62.500, 140.000],
+  ["M9", 62.500, 144.000],
+  ["M9", 62.500, 148.000],
+  ["M9", 52.500, 212.000],
+  ["M9", 52.500, 216.000],
+  ["M9", 52.500, 220.000],
+  ["M9", 52.500, 224.000],
+  ["M9", 52.500, 228.000],
+  ["M9", 62.500, 212.000],
+  ["M9", 62.500, 216.000],
+  ["M9", 62.500, 220.000],
+  ["M9", 62.500, 224.000],
+  ["M9", 62.500, 228.000],
+  ["M9", 52.500, 292.000],
+  ["M9", 52.500, 296.000],
+  ["M9", 52.500, 300.000],
+  ["M9", 52.500, 304.000],
+  ["M9", 62.500, 292.000],
+  ["M9", 62.500, 296.000],
+  ["M9", 62.500, 300.000],
+  ["M9", 62.500, 304.000],
+  ["M9", 92.500, 12.000],
+  ["M9", 92.500, 16.000],
+  ["M9", 92.500, 20.000],
+  ["M9", 92.500, 24.000],
+  ["M9", 92.500, 28.000],
+  ["M9", 102.500, 12.000],
+  ["M9", 102.500, 16.000],
+  ["M9", 102.500, 20.000],
+  ["M9", 102.500, 24.000],
+  ["M9", 102.500, 28.000],
+  ["M9", 92.500, 92.000],
+  ["M9", 92.500, 96.000],
+  ["M9", 92.500, 100.000],
+  ["M9", 92.500, 104.000],
+  ["M9", 92.500, 108.000],
+  ["M9", 102.500, 92.000],
+  ["M9", 102.500, 96.000],
+  ["M9", 102.500, 100.000],
+  ["M9", 102.500, 104.000],
+  ["M9", 102.500, 108.000],
+  ["M9", 92.500, 172.000],
+  ["M9", 92.500, 176.000],
+  ["M9", 92.500, 180.000],
+  ["M9", 92.500, 184.000],
+  ["M9", 92.500, 188.000],
+  ["M9", 102.500, 172.000],
+  ["M9", 102.500, 176.000],
+  ["M9", 102.500, 180.000],
+  ["M9", 102.500, 184.000],
+  ["M9", 102.500, 188.000],
+  ["M9", 92.500, 252.000],
+  ["M9", 92.500, 256.000],
+  ["M9", 92.500, 260.000],
+  ["M9", 92.500, 264.000],
+  ["M9", 92.500, 268.000],
+  ["M9", 102.500, 252.000],
+  ["M9", 102.500, 256.000],
+  ["M9", 102.500, 260.000],
+  ["M9", 102.500, 264.000],
+  ["M9", 102.500, 268.000],
+  ["M9", 132.500, 52.000],
+  ["M9", 132.500, 56.000],
+  ["M9", 132.500, 60.000],
+  ["M9", 132.500, 64.000],
+  ["M9", 132.500, 68.000],
+  ["M9", 142.500, 52.000],
+  ["M9", 142.500, 56.000],
+  ["M9", 142.500, 60.000],
+  ["M9", 142.500, 64.000],
+  ["M9", 142.500, 68.000],
+  ["M9", 132.500, 132.000],
+  ["M9", 132.500, 136.000],
+  ["M9", 132.500, 140.000],
+  ["M9", 132.500, 144.000],
+  ["M9", 132.500, 148.000],
+  ["M9", 142.500, 132.000],
+  ["M9", 142.500, 136.000],
+  ["M9", 142.500, 140.000],
+  ["M9", 142.500, 144.000],
+  ["M9", 142.500, 148.000],
+  ["M9", 132.500, 212.000],
+  ["M9", 132.500, 216.000],
+  ["M9", 132.500, 220.000],
+  ["M9", 132.500, 224.000],
+  ["M9", 132.500, 228.000],
+  ["M9", 142.500, 212.000],
+  ["M9", 142.500, 216.000],
+  ["M9", 142.500, 220.000],
+  ["M9", 142.500, 224.000],
+  ["M9", 142.500, 228.000],
+  ["M9", 132.500, 292.000],
+  ["M9", 132.500, 296.000],
+  ["M9", 132.500, 300.000],
+  ["M9", 132.500, 304.000],
+  ["M9", 142.500, 292.000],
+  ["M9", 142.500, 296.000],
+  ["M9", 142.500, 300.000],
+  ["M9", 142.500, 304.000],
+  ["M9", 172.500, 12.000],
+  ["M9", 172.500, 16.000],
+  ["M9", 172.500, 20.000],
+  ["M9", 172.500, 24.000],
+  ["M9", 172.500, 28.000],
+  ["M9", 182.500, 12.000],
+  ["M9", 182.500, 16.000],
+  ["M9", 182.500, 20.000],
+  ["M9", 182.500, 24.000],
+  ["M9", 182.500, 28.000],
+  ["M9", 172.500, 92.000],
+  ["M9", 172.500, 96.000],
+  ["M9", 172.500, 100.000],
+  ["M9", 172.500, 104.000],
+  ["M9", 172.500, 108.000],
+  ["M9", 182.500, 92.000],
+  ["M9", 182.500, 96.000],
+  ["M9", 182.500, 100.000],
+  ["M9", 182.500, 104.000],
+  ["M9", 182.500, 108.000],
+  ["M9", 172.500, 172.000],
+  ["M9", 172.500, 176.000],
+  ["M9", 172.500, 180.000],
+  ["M9", 172.500, 184.000],
+  ["M9", 172.500, 188.000],
+  ["M9", 182.500, 172.000],
+  ["M9", 182.500, 176.000],
+  ["M9", 182.500, 180.000],
+  ["M9", 182.500, 184.000],
+  ["M9", 182.500, 188.000],
+  ["M9", 172.500, 252.000],
+  ["M9", 172.500, 256.000],
+  ["M9", 172.500, 260.000],
+  ["M9", 172.500, 264.000],
+  ["M9", 172.500, 268.000],
+  ["M9", 182.500, 252.000],
+  ["M9", 182.500, 256.000],
+  ["M9", 182.500, 260.000],
+  ["M9", 182.500, 264.000],
+  ["M9", 182.500, 268.000],
+  ["M9", 212.500, 52.000],
+  ["M9", 212.500, 56.000],
+  ["M9", 212.500, 60.000],
+  ["M9", 212.500, 64.000],
+  ["M9", 212.500, 68.000],
+  ["M9", 222.500, 52.000],
+  ["M9", 222.500, 56.000],
+  ["M9", 222.500, 60.000],
+  ["M9", 222.500, 64.000],
+  ["M9", 222.500, 68.000],
+  ["M9", 212.500, 132.000],
+  ["M9", 212.500, 136.000],
+  ["M9", 212.500, 140.000],
+  ["M9", 212.500, 144.000],
+  ["M9", 212.500, 148.000],
+  ["M9", 222.500, 132.000],
+  ["M9", 222.500, 136.000],
+  ["M9", 222.500, 140.000],
+  ["M9", 222.500, 144.000],
+  ["M9", 222.500, 148.000],
+  ["M9", 212.500, 212.000],
+  ["M9", 212.500, 216.000],
+  ["M9", 212.500, 220.000],
+  ["M9", 212.500, 224.000],
+  ["M9", 212.500, 228.000],
+  ["M9", 222.500, 212.000],
+  ["M9", 222.500, 216.000],
+  ["M9", 222.500, 220.000],
+  ["M9", 222.500, 224.000],
+  ["M9", 222.500, 228.000],
+  ["M9", 212.500, 292.000],
+  ["M9", 212.500, 296.000],
+  ["M9", 212.500, 300.000],
+  ["M9", 212.500, 304.000],
+  ["M9", 222.500, 292.000],
+  ["M9", 222.500, 296.000],
+  ["M9", 222.500, 300.000],
+  ["M9", 222.500, 304.000],
+  ["M9", 252.500, 12.000],
+  ["M9", 252.500, 16.000],
+  ["M9", 252.500, 20.000],
+  ["M9", 252.500, 24.000],
+  ["M9", 252.500, 28.000],
+  ["M9", 262.500, 12.000],
+  ["M9", 262.500, 16.000],
+  ["M9", 262.500, 20.000],
+  ["M9", 262.500, 24.000],
+  ["M9", 262.500, 28.000],
+  ["M9", 252.500, 92.000],
+  ["M9", 252.500, 96.000],
+  ["M9", 252.500, 100.000],
+  ["M9", 252.500, 104.000],
+  ["M9", 252.500, 108.000],
+  ["M9", 262.500, 92.000],
+  ["M9", 262.500, 96.000],
+  ["M9", 262.500, 100.000],
+  ["M9", 262.500, 104.000],
+  ["M9", 262.500, 108.000],
+  ["M9", 252.500, 172.000],
+  ["M9", 252.500, 176.000],
+  ["M9", 252.500, 180.000],
+  ["M9", 252.500, 184.000],
+  ["M9", 252.500, 188.000],
+  ["M9", 262.500, 172.000],
+  ["M9", 262.500, 176.000],
+  ["M9", 262.500, 180.000],
+  ["M9", 262.500, 184.000],
+  ["M9", 262.500, 188.000],
+  ["M9", 252.500, 252.000],
+  ["M9", 252.500, 256.000],
+  ["M9", 252.500, 260.000],
+  ["M9", 252.500, 264.000],
+  ["M9", 252.500, 268.000],
+  ["M9", 262.500, 252.000],
+  ["M9", 262.500, 256.000],
+  ["M9", 262.500, 260.000],
+  ["M9", 262.500, 264.000],
+  ["M9", 262.500, 268.000],
+  ["M9", 292.500, 52.000],
+  ["M9", 292.500, 56.000],
+  ["M9", 292.500, 60.000],
+  ["M9", 292.500, 64.000],
+  ["M9", 292.500, 68.000],
+  ["M9", 302.500, 52.000],
+  ["M9", 302.500, 56.000],
+  ["M9", 302.500, 60.000],
+  ["M9", 302.500, 64.000],
+  ["M9", 302.500, 68.000],
+  ["M9", 292.500, 132.000],
+  ["M9", 292.500, 136.000],
+  ["M9", 292.500, 140.000],
+  ["M9", 292.500, 144.000],
+  ["M9", 292.500, 148.000],
+  ["M9", 302.500, 132.000],
+  ["M9", 302.500, 136.000],
+  ["M9", 302.500, 140.000],
+  ["M9", 302.500, 144.000],
+  ["M9", 302.500, 148.000],
+  ["M9", 292.500, 212.000],
+  ["M9", 292.500, 216.000],
+  ["M9", 292.500, 220.000],
+  ["M9", 292.500, 224.000],
+  ["M9", 292.500, 228.000],
+  ["M9", 302.500, 212.000],
+  ["M9", 302.500, 216.000],
+  ["M9", 302.500, 220.000],
+  ["M9", 302.500, 224.000],
+  ["M9", 302.500, 228.000],
+  ["M9", 292.500, 292.000],
+  ["M9", 292.500, 296.000],
+  ["M9", 292.500, 300.000],
+  ["M9", 292.500, 304.000],
+  ["M9", 302.500, 292.000],
+  ["M9", 302.500, 296.000],
+  ["M9", 302.500, 300.000],
+  ["M9", 302.500, 304.000],
 ]
 sources.VSS = [
-  ["M9", 17.600, 52.000],
-  ["M9", 17.600, 56.000],
-  ["M9", 17.600, 60.000],
-  ["M9", 17.600, 64.000],
-  ["M9", 17.600, 68.000],
-  ["M9", 24.000, 52.000],
-  ["M9", 24.000, 56.000],
-  ["M9", 24.000, 60.000],
-  ["M9", 24.000, 64.000],
-  ["M9", 24.000, 68.000],
-  ["M9", 17.600, 132.000],
-  ["M9", 17.600, 136.000],
-  ["M9", 17.600, 140.000],
-  ["M9", 17.600, 144.000],
-  ["M9", 17.600, 148.000],
-  ["M9", 24.000, 132.000],
-  ["M9", 24.000, 136.000],
-  ["M9", 24.000, 140.000],
-  ["M9", 24.000, 144.000],
-  ["M9", 24.000, 148.000],
-  ["M9", 17.600, 212.000],
-  ["M9", 17.600, 216.000],
-  ["M9", 17.600, 220.000],
-  ["M9", 17.600, 224.000],
-  ["M9", 17.600, 228.000],
-  ["M9", 24.000, 212.000],
-  ["M9", 24.000, 216.000],
-  ["M9", 24.000, 220.000],
-  ["M9", 24.000, 224.000],
-  ["M9", 24.000, 228.000],
-  ["M9", 17.600, 292.000],
-  ["M9", 17.600, 296.000],
-  ["M9", 17.600, 300.000],
-  ["M9", 17.600, 304.000],
-  ["M9", 24.000, 292.000],
-  ["M9", 24.000, 296.000],
-  ["M9", 24.000, 300.000],
-  ["M9", 24.000, 304.000],
-  ["M9", 56.000, 12.000],
-  ["M9", 56.000, 16.000],
-  ["M9", 56.000, 20.000],
-  ["M9", 56.000, 24.000],
-  ["M9", 56.000, 28.000],
-  ["M9", 62.400, 12.000],
-  ["M9", 62.400, 16.000],
-  ["M9", 62.400, 20.000],
-  ["M9", 62.400, 24.000],
-  ["M9", 62.400, 28.000],
-  ["M9", 56.000, 92.000],
-  ["M9", 56.000, 96.000],
-  ["M9", 56.000, 100.000],
-  ["M9", 56.000, 104.000],
-  ["M9", 56.000, 108.000],
-  ["M9", 62.400, 92.000],
-  ["M9", 62.400, 96.000],
-  ["M9", 62.400, 100.000],
-  ["M9", 62.400, 104.000],
-  ["M9", 62.400, 108.000],
-  ["M9", 56.000, 172.000],
-  ["M9", 56.000, 176.000],
-  ["M9", 56.000, 180.000],
-  ["M9", 56.000, 184.000],
-  ["M9", 56.000, 188.000],
-  ["M9", 62.400, 172.000],
-  ["M9", 62.400, 176.000],
-  ["M9", 62.400, 180.000],
-  ["M9", 62.400, 184.000],
-  ["M9", 62.400, 188.000],
-  ["M9", 56.000, 252.000],
-  ["M9", 56.000, 256.000],
-  ["M9", 56.000, 260.000],
-  ["M9", 56.000, 264.000],
-  ["M9", 56.000, 268.000],
-  ["M9", 62.400, 252.000],
-  ["M9", 62.400, 256.000],
-  ["M9", 62.400, 260.000],
-  ["M9", 62.400, 264.000],
-  ["M9", 62.400, 268.000],
-  ["M9", 94.400, 52.000],
-  ["M9", 94.400, 56.000],
-  ["M9", 94.400, 60.000],
-  ["M9", 94.400, 64.000],
-  ["M9", 94.400, 68.000],
-  ["M9", 100.800, 52.000],
-  ["M9", 100.800, 56.000],
-  ["M9", 100.800, 60.000],
-  ["M9", 100.800, 64.000],
-  ["M9", 100.800, 68.000],
-  ["M9", 107.200, 52.000],
-  ["M9", 107.200, 56.000],
-  ["M9", 107.200, 60.000],
-  ["M9", 107.200, 64.000],
-  ["M9", 107.200, 68.000],
-  ["M9", 94.400, 132.000],
-  ["M9", 94.400, 136.000],
-  ["M9", 94.400, 140.000],
-  ["M9", 94.400, 144.000],
-  ["M9", 94.400, 148.000],
-  ["M9", 100.800, 132.000],
-  ["M9", 100.800, 136.000],
-  ["M9", 100.800, 140.000],
-  ["M9", 100.800, 144.000],
-  ["M9", 100.800, 148.000],
-  ["M9", 107.200, 132.000],
-  ["M9", 107.200, 136.000],
-  ["M9", 107.200, 140.000],
-  ["M9", 107.200, 144.000],
-  ["M9", 107.200, 148.000],
-  ["M9", 94.400, 212.000],
-  ["M9", 94.400, 216.000],
-  ["M9", 94.400, 220.000],
-  ["M9", 94.400, 224.000],
-  ["M9", 94.400, 228.000],
-  ["M9", 100.800, 212.000],
-  ["M9", 100.800, 216.000],
-  ["M9", 100.800, 220.000],
-  ["M9", 100.800, 224.000],
-  ["M9", 100.800, 228.000],
-  ["M9", 107.200, 212.000],
-  ["M9", 107.200, 216.000],
-  ["M9", 107.200, 220.000],
-  ["M9", 107.200, 224.000],
-  ["M9", 107.200, 228.000],
-  ["M9", 94.400, 292.000],
-  ["M9", 94.400, 296.000],
-  ["M9", 94.400, 300.000],
-  ["M9", 94.400, 304.000],
-  ["M9", 100.800, 292.000],
-  ["M9", 100.800, 296.000],
-  ["M9", 100.800, 300.000],
-  ["M9", 100.800, 304.000],
-  ["M9", 107.200, 292.000],
-  ["M9", 107.200, 296.000],
-  ["M9", 107.200, 300.000],
-  ["M9", 107.200, 304.000],
-  ["M9", 132.800, 12.000],
-  ["M9", 132.800, 16.000],
-  ["M9", 132.800, 20.000],
-  ["M9", 132.800, 24.000],
-  ["M9", 132.800, 28.000],
-  ["M9", 139.200, 12.000],
-  ["M9", 139.200, 16.000],
-  ["M9", 139.200, 20.000],
-  ["M9", 139.200, 24.000],
-  ["M9", 139.200, 28.000],
-  ["M9", 145.600, 12.000],
-  ["M9", 145.600, 16.000],
-  ["M9", 145.600, 20.000],
-  ["M9", 145.600, 24.000],
-  ["M9", 145.600, 28.000],
-  ["M9", 132.800, 92.000],
-  ["M9", 132.800, 96.000],
-  ["M9", 132.800, 100.000],
-  ["M9", 132.800, 104.000],
-  ["M9", 132.800, 108.000],
-  ["M9", 139.200, 92.000],
-  ["M9", 139.200, 96.000],
-  ["M9", 139.200, 100.000],
-  ["M9", 139.200, 104.000],
-  ["M9", 139.200, 108.000],
-  ["M9", 145.600, 92.000],
-  ["M9", 145.600, 96.000],
-  ["M9", 145.600, 100.000],
-  ["M9", 145.600, 104.000],
-  ["M9", 145.600, 108.000],
-  ["M9", 132.800, 172.000],
-  ["M9", 132.800, 176.000],
-  ["M9", 132.800, 180.000],
-  ["M9", 132.800, 184.000],
-  ["M9", 132.800, 188.000],
-  ["M9", 139.200, 172.000],
-  ["M9", 139.200, 176.000],
-  ["M9", 139.200, 180.000],
-  ["M9", 139.200, 184.000],
-  ["M9", 139.200, 188.000],
-  ["M9", 145.600, 172.000],
-  ["M9", 145.600, 176.000],
-  ["M9", 145.600, 180.000],
-  ["M9", 145.600, 184.000],
-  ["M9", 145.600, 188.000],
-  ["M9", 132.800, 252.000],
-  ["M9", 132.800, 256.000],
-  ["M9", 132.800, 260.000],
-  ["M9", 132.800, 264.000],
-  ["M9", 132.800, 268.000],
-  ["M9", 139.200, 252.000],
-  ["M9", 139.200, 256.000],
-  ["M9", 139.200, 260.000],
-  ["M9", 139.200, 264.000],
-  ["M9", 139.200, 268.000],
-  ["M9", 145.600, 252.000],
-  ["M9", 145.600, 256.000],
-  ["M9", 145.600, 260.000],
-  ["M9", 145.600, 264.000],
-  ["M9", 145.600, 268.000],
-  ["M9", 177.600, 52.000],
-  ["M9", 177.600, 56.000],
-  ["M9", 177.600, 60.000],
-  ["M9", 177.600, 64.000],
-  ["M9", 177.600, 68.000],
-  ["M9", 184.000, 52.000],
-  ["M9", 184.000, 56.000],
-  ["M9", 184.000, 60.000],
-  ["M9", 184.000, 64.000],
-  ["M9", 184.000, 68.000],
-  ["M9", 177.600, 132.000],
-  ["M9", 177.600, 136.000],
-  ["M9", 177.600, 140.000],
-  ["M9", 177.600, 144.000],
-  ["M9", 177.600, 148.000],
-  ["M9", 184.000, 132.000],
-  ["M9", 184.000, 136.000],
-  ["M9", 184.000, 140.000],
-  ["M9", 184.000, 144.000],
-  ["M9", 184.000, 148.000],
-  ["M9", 177.600, 212.000],
-  ["M9", 177.600, 216.000],
-  ["M9", 177.600, 220.000],
-  ["M9", 177.600, 224.000],
-  ["M9", 177.600, 228.000],
-  ["M9", 184.000, 212.000],
-  ["M9", 184.000, 216.000],
-  ["M9", 184.000, 220.000],
-  ["M9", 184.000, 224.000],
-  ["M9", 184.000, 228.000],
-  ["M9", 177.600, 292.000],
-  ["M9", 177.600, 296.000],
-  ["M9", 177.600, 300.000],
-  ["M9", 177.600, 304.000],
-  ["M9", 184.000, 292.000],
-  ["M9", 184.000, 296.000],
-  ["M9", 184.000, 300.000],
-  ["M9", 184.000, 304.000],
-  ["M9", 216.000, 12.000],
-  ["M9", 216.000, 16.000],
-  ["M9", 216.000, 20.000],
-  ["M9", 216.000, 24.000],
-  ["M9", 216.000, 28.000],
-  ["M9", 222.400, 12.000],
-  ["M9", 222.400, 16.000],
-  ["M9", 222.400, 20.000],
-  ["M9", 222.400, 24.000],
-  ["M9", 222.400, 28.000],
-  ["M9", 216.000, 92.000],
-  ["M9", 216.000, 96.000],
-  ["M9", 216.000, 100.000],
-  ["M9", 216.000, 104.000],
-  ["M9", 216.000, 108.000],
-  ["M9", 222.400, 92.000],
-  ["M9", 222.400, 96.000],
-  ["M9", 222.400, 100.000],
-  ["M9", 222.400, 104.000],
-  ["M9", 222.400, 108.000],
-  ["M9", 216.000, 172.000],
-  ["M9", 216.000, 176.000],
-  ["M9", 216.000, 180.000],
-  ["M9", 216.000, 184.000],
-  ["M9", 216.000, 188.000],
-  ["M9", 222.400, 172.000],
-  ["M9", 222.400, 176.000],
-  ["M9", 222.400, 180.000],
-  ["M9", 222.400, 184.000],
-  ["M9", 222.400, 188.000],
-  ["M9", 216.000, 252.000],
-  ["M9", 216.000, 256.000],
-  ["M9", 216.000, 260.000],
-  ["M9", 216.000, 264.000],
-  ["M9", 216.000, 268.000],
-  ["M9", 222.400, 252.000],
-  ["M9", 222.400, 256.000],
-  ["M9", 222.400, 260.000],
-  ["M9", 222.400, 264.000],
-  ["M9", 222.400, 268.000],
-  ["M9", 254.400, 52.000],
-  ["M9", 254.400, 56.000],
-  ["M9", 254.400, 60.000],
-  ["M9", 254.400, 64.000],
-  ["M9", 254.400, 68.000],
-  ["M9", 260.800, 52.000],
-  ["M9", 260.800, 56.000],
-  ["M9", 260.800, 60.000],
-  ["M9", 260.800, 64.000],
-  ["M9", 260.800, 68.000],
-  ["M9", 267.200, 52.000],
-  ["M9", 267.200, 56.000],
-  ["M9", 267.200, 60.000],
-  ["M9", 267.200, 64.000],
-  ["M9", 267.200, 68.000],
-  ["M9", 254.400, 132.000],
-  ["M9", 254.400, 136.000],
-  ["M9", 254.400, 140.000],
-  ["M9", 254.400, 144.000],
-  ["M9", 254.400, 148.000],
-  ["M9", 260.800, 132.000],
-  ["M9", 260.800, 136.000],
-  ["M9", 260.800, 140.000],
-  ["M9", 260.800, 144.000],
-  ["M9", 260.800, 148.000],
-  ["M9", 267.200, 132.000],
-  ["M9", 267.200, 136.000],
-  ["M9", 267.200, 140.000],
-  ["M9", 267.200, 144.000],
-  ["M9", 267.200, 148.000],
-  ["M9", 254.400, 212.000],
-  ["M9", 254.400, 216.000],
-  ["M9", 254.400, 220.000],
-  ["M9", 254.400, 224.000],
-  ["M9", 254.400, 228.000],
-  ["M9", 260.800, 212.000],
-  ["M9", 260.800, 216.000],
-  ["M9", 260.800, 220.000],
-  ["M9", 260.800, 224.000],
-  ["M9", 260.800, 228.000],
-  ["M9", 267.200, 212.000],
-  ["M9", 267.200, 216.000],
-  ["M9", 267.200, 220.000],
-  ["M9", 267.200, 224.000],
-  ["M9", 267.200, 228.000],
-  ["M9", 254.400, 292.000],
-  ["M9", 254.400, 296.000],
-  ["M9", 254.400, 300.000],
-  ["M9", 254.400, 304.000],
-  ["M9", 260.800, 292.000],
-  ["M9", 260.800, 296.000],
-  ["M9", 260.800, 300.000],
-  ["M9", 260.800, 304.000],
-  ["M9", 267.200, 292.000],
-  ["M9", 267.200, 296.000],
-  ["M9", 267.200, 300.000],
-  ["M9", 267.200, 304.000],
-  ["M9", 292.800, 12.000],
-  ["M9", 292.800, 16.000],
-  ["M9", 292.800, 20.000],
-  ["M9", 292.800, 24.000],
-  ["M9", 292.800, 28.000],
-  ["M9", 299.200, 12.000],
-  ["M9", 299.200, 16.000],
-  ["M9", 299.200, 20.000],
-  ["M9", 299.200, 24.000],
-  ["M9", 299.200, 28.000],
-  ["M9", 305.600, 12.000],
-  ["M9", 305.600, 16.000],
-  ["M9", 305.600, 20.000],
-  ["M9", 305.600, 24.000],
-  ["M9", 305.600, 28.000],
-  ["M9", 292.800, 92.000],
-  ["M9", 292.800, 96.000],
-  ["M9", 292.800, 100.000],
-  ["M9", 292.800, 104.000],
-  ["M9", 292.800, 108.000],
-  ["M9", 299.200, 92.000],
-  ["M9", 299.200, 96.000],
-  ["M9", 299.200, 100.000],
-  ["M9", 299.200, 104.000],
-  ["M9", 299.200, 108.000],
-  ["M9", 305.600, 92.000],
-  ["M9", 305.600, 96.000],
-  ["M9", 305.600, 100.000],
-  ["M9", 305.600, 104.000],
-  ["M9", 305.600, 108.000],
-  ["M9", 292.800, 172.000],
-  ["M9", 292.800, 176.000],
-  ["M9", 292.800, 180.000],
-  ["M9", 292.800, 184.000],
-  ["M9", 292.800, 188.000],
-  ["M9", 299.200, 172.000],
-  ["M9", 299.200, 176.000],
-  ["M9", 299.200, 180.000],
-  ["M9", 299.200, 184.000],
-  ["M9", 299.200, 188.000],
-  ["M9", 305.600, 172.000],
-  ["M9", 305.600, 176.000],
-  ["M9", 305.600, 180.000],
-  ["M9", 305.600, 184.000],
-  ["M9", 305.600, 188.000],
-  ["M9", 292.800, 252.000],
-  ["M9", 292.800, 256.000],
-  ["M9", 292.800, 260.000],
-  ["M9", 292.800, 264.000],
-  ["M9", 292.800, 268.000],
-  ["M9", 299.200, 252.000],
-  ["M9", 299.200, 256.000],
-  ["M9", 299.200, 260.000],
-  ["M9", 299.200, 264.000],
-  ["M9", 299.200, 268.000],
-  ["M9", 305.600, 252.000],
-  ["M9", 305.600, 256.000],
-  ["M9", 305.600, 260.000],
-  ["M9", 305.600, 264.000],
-  ["M9", 305.600, 268.000],
+  ["M9", 17.500, 52.000],
+  ["M9", 17.500, 56.000],
+  ["M9", 17.500, 60.000],
+  ["M9", 17.500, 64.000],
+  ["M9", 17.500, 68.000],
+  ["M9", 27.500, 52.000],
+  ["M9", 27.500, 56.000],
+  ["M9", 27.500, 60.000],
+  ["M9", 27.500, 64.000],
+  ["M9", 27.500, 68.000],
+  ["M9", 17.500, 132.000],
+  ["M9", 17.500, 136.000],
+  ["M9", 17.500, 140.000],
+  ["M9", 17.500, 144.000],
+  ["M9", 17.500, 148.000],
+  ["M9", 27.500, 132.000],
+  ["M9", 27.500, 136.000],
+  ["M9", 27.500, 140.000],
+  ["M9", 27.500, 144.000],
+  ["M9", 27.500, 148.000],
+  ["M9", 17.500, 212.000],
+  ["M9", 17.500, 216.000],
+  ["M9", 17.500, 220.000],
+  ["M9", 17.500, 224.000],
+  ["M9", 17.500, 228.000],
+  ["M9", 27.500, 212.000],
+  ["M9", 27.500, 216.000],
+  ["M9", 27.500, 220.000],
+  ["M9", 27.500, 224.000],
+  ["M9", 27.500, 228.000],
+  ["M9", 17.500, 292.000],
+  ["M9", 17.500, 296.000],
+  ["M9", 17.500, 300.000],
+  ["M9", 17.500, 304.000],
+  ["M9", 27.500, 292.000],
+  ["M9", 27.500, 296.000],
+  ["M9", 27.500, 300.000],
+  ["M9", 27.500, 304.000],
+  ["M9", 57.500, 12.000],
+  ["M9", 57.500, 16.000],
+  ["M9", 57.500, 20.000],
+  ["M9", 57.500, 24.000],
+  ["M9", 57.500, 28.000],
+  ["M9", 67.500, 12.000],
+  ["M9", 67.500, 16.000],
+  ["M9", 67.500, 20.000],
+  ["M9", 67.500, 24.000],
+  ["M9", 67.500, 28.000],
+  ["M9", 57.500, 92.000],
+  ["M9", 57.500, 96.000],
+  ["M9", 57.500, 100.000],
+  ["M9", 57.500, 104.000],
+  ["M9", 57.500, 108.000],
+  ["M9", 67.500, 92.000],
+  ["M9", 67.500, 96.000],
+  ["M9", 67.500, 100.000],
+  ["M9", 67.500, 104.000],
+  ["M9", 67.500, 108.000],
+  ["M9", 57.500, 172.000],
+  ["M9", 57.500, 176.000],
+  ["M9", 57.500, 180.000],
+  ["M9", 57.500, 184.000],
+  ["M9", 57.500, 188.000],
+  ["M9", 67.500, 172.000],
+  ["M9", 67.500, 176.000],
+  ["M9", 67.500, 180.000],
+  ["M9", 67.500, 184.000],
+  ["M9", 67.500, 188.000],
+  ["M9", 57.500, 252.000],
+  ["M9", 57.500, 256.000],
+  ["M9", 57.500, 260.000],
+  ["M9", 57.500, 264.000],
+  ["M9", 57.500, 268.000],
+  ["M9", 67.500, 252.000],
+  ["M9", 67.500, 256.000],
+  ["M9", 67.500, 260.000],
+  ["M9", 67.500, 264.000],
+  ["M9", 67.500, 268.000],
+  ["M9", 97.500, 52.000],
+  ["M9", 97.500, 56.000],
+  ["M9", 97.500, 60.000],
+  ["M9", 97.500, 64.000],
+  ["M9", 97.500, 68.000],
+  ["M9", 107.500, 52.000],
+  ["M9", 107.500, 56.000],
+  ["M9", 107.500, 60.000],
+  ["M9", 107.500, 64.000],
+  ["M9", 107.500, 68.000],
+  ["M9", 97.500, 132.000],
+  ["M9", 97.500, 136.000],
+  ["M9", 97.500, 140.000],
+  ["M9", 97.500, 144.000],
+  ["M9", 97.500, 148.000],
+  ["M9", 107.500, 132.000],
+  ["M9", 107.500, 136.000],
+  ["M9", 107.500, 140.000],
+  ["M9", 107.500, 144.000],
+  ["M9", 107.500, 148.000],
+  ["M9", 97.500, 212.000],
+  ["M9", 97.500, 216.000],
+  ["M9", 97.500, 220.000],
+  ["M9", 97.500, 224.000],
+  ["M9", 97.500, 228.000],
+  ["M9", 107.500, 212.000],
+  ["M9", 107.500, 216.000],
+  ["M9", 107.500, 220.000],
+  ["M9", 107.500, 224.000],
+  ["M9", 107.500, 228.000],
+  ["M9", 97.500, 292.000],
+  ["M9", 97.500, 296.000],
+  ["M9", 97.500, 300.000],
+  ["M9", 97.500, 304.000],
+  ["M9", 107.500, 292.000],
+  ["M9", 107.500, 296.000],
+  ["M9", 107.500, 300.000],
+  ["M9", 107.500, 304.000],
+  ["M9", 137.500, 12.000],
+  ["M9", 137.500, 16.000],
+  ["M9", 137.500, 20.000],
+  ["M9", 137.500, 24.000],
+  ["M9", 137.500, 28.000],
+  ["M9", 147.500, 12.000],
+  ["M9", 147.500, 16.000],
+  ["M9", 147.500, 20.000],
+  ["M9", 147.500, 24.000],
+  ["M9", 147.500, 28.000],
+  ["M9", 137.500, 92.000],
+  ["M9", 137.500, 96.000],
+  ["M9", 137.500, 100.000],
+  ["M9", 137.500, 104.000],
+  ["M9", 137.500, 108.000],
+  ["M9", 147.500, 92.000],
+  ["M9", 147.500, 96.000],
+  ["M9", 147.500, 100.000],
+  ["M9", 147.500, 104.000],
+  ["M9", 147.500, 108.000],
+  ["M9", 137.500, 172.000],
+  ["M9", 137.500, 176.000],
+  ["M9", 137.500, 180.000],
+  ["M9", 137.500, 184.000],
+  ["M9", 137.500, 188.000],
+  ["M9", 147.500, 172.000],
+  ["M9", 147.500, 176.000],
+  ["M9", 147.500, 180.000],
+  ["M9", 147.500, 184.000],
+  ["M9", 147.500, 188.000],
+  ["M9", 137.500, 252.000],
+  ["M9", 137.500, 256.000],
+  ["M9", 137.500, 260.000],
+  ["M9", 137.500, 264.000],
+  ["M9", 137.500, 268.000],
+  ["M9", 147.500, 252.000],
+  ["M9", 147.500, 256.000],
+  ["M9", 147.500, 260.000],
+  ["M9", 147.500, 264.000],
+  ["M9", 147.500, 268.000],
+  ["M9", 177.500, 52.000],
+  ["M9", 177.500, 56.000],
+  ["M9", 177.500, 60.000],
+  ["M9", 177.500, 64.000],
+  ["M9", 177.500, 68.000],
+  ["M9", 187.500, 52.000],
+  ["M9", 187.500, 56.000],
+  ["M9", 187.500, 60.000],
+  ["M9", 187.500, 64.000],
+  ["M9", 187.500, 68.000],
+  ["M9", 177.500, 132.000],
+  ["M9", 177.500, 136.000],
+  ["M9", 177.500, 140.000],
+  ["M9", 177.500, 144.000],
+  ["M9", 177.500, 148.000],
+  ["M9", 187.500, 132.000],
+  ["M9", 187.500, 136.000],
+  ["M9", 187.500, 140.000],
+  ["M9", 187.500, 144.000],
+  ["M9", 187.500, 148.000],
+  ["M9", 177.500, 212.000],
+  ["M9", 177.500, 216.000],
+  ["M9", 177.500, 220.000],
+  ["M9", 177.500, 224.000],
+  ["M9", 177.500, 228.000],
+  ["M9", 187.500, 212.000],
+  ["M9", 187.500, 216.000],
+  ["M9", 187.500, 220.000],
+  ["M9", 187.500, 224.000],
+  ["M9", 187.500, 228.000],
+  ["M9", 177.500, 292.000],
+  ["M9", 177.500, 296.000],
+  ["M9", 177.500, 300.000],
+  ["M9", 177.500, 304.000],
+  ["M9", 187.500, 292.000],
+  ["M9", 187.500, 296.000],
+  ["M9", 187.500, 300.000],
+  ["M9", 187.500, 304.000],
+  ["M9", 217.500, 12.000],
+  ["M9", 217.500, 16.000],
+  ["M9", 217.500, 20.000],
+  ["M9", 217.500, 24.000],
+  ["M9", 217.500, 28.000],
+  ["M9", 227.500, 12.000],
+  ["M9", 227.500, 16.000],
+  ["M9", 227.500, 20.000],
+  ["M9", 227.500, 24.000],
+  ["M9", 227.500, 28.000],
+  ["M9", 217.500, 92.000],
+  ["M9", 217.500, 96.000],
+  ["M9", 217.500, 100.000],
+  ["M9", 217.500, 104.000],
+  ["M9", 217.500, 108.000],
+  ["M9", 227.500, 92.000],
+  ["M9", 227.500, 96.000],
+  ["M9", 227.500, 100.000],
+  ["M9", 227.500, 104.000],
+  ["M9", 227.500, 108.000],
+  ["M9", 217.500, 172.000],
+  ["M9", 217.500, 176.000],
+  ["M9", 217.500, 180.000],
+  ["M9", 217.500, 184.000],
+  ["M9", 217.500, 188.000],
+  ["M9", 227.500, 172.000],
+  ["M9", 227.500, 176.000],
+  ["M9", 227.500, 180.000],
+  ["M9", 227.500, 184.000],
+  ["M9", 227.500, 188.000],
+  ["M9", 217.500, 252.000],
+  ["M9", 217.500, 256.000],
+  ["M9", 217.500, 260.000],
+  ["M9", 217.500, 264.000],
+  ["M9", 217.500, 268.000],
+  ["M9", 227.500, 252.000],
+  ["M9", 227.500, 256.000],
+  ["M9", 227.500, 260.000],
+  ["M9", 227.500, 264.000],
+  ["M9", 227.500, 268.000],
+  ["M9", 257.500, 52.000],
+  ["M9", 257.500, 56.000],
+  ["M9", 257.500, 60.000],
+  ["M9", 257.500, 64.000],
+  ["M9", 257.500, 68.000],
+  ["M9", 267.500, 52.000],
+  ["M9", 267.500, 56.000],
+  ["M9", 267.500, 60.000],
+  ["M9", 267.500, 64.000],
+  ["M9", 267.500, 68.000],
+  ["M9", 257.500, 132.000],
+  ["M9", 257.500, 136.000],
+  ["M9", 257.500, 140.000],
+  ["M9", 257.500, 144.000],
+  ["M9", 257.500, 148.000],
+  ["M9", 267.500, 132.000],
+  ["M9", 267.500, 136.000],
+  ["M9", 267.500, 140.000],
+  ["M9", 267.500, 144.000],
+  ["M9", 267.500, 148.000],
+  ["M9", 257.500, 212.000],
+  ["M9", 257.500, 216.000],
+  ["M9", 257.500, 220.000],
+  ["M9", 257.500, 224.000],
+  ["M9", 257.500, 228.000],
+  ["M9", 267.500, 212.000],
+  ["M9", 267.500, 216.000],
+  ["M9", 267.500, 220.000],
+  ["M9", 267.500, 224.000],
+  ["M9", 267.500, 228.000],
+  ["M9", 257.500, 292.000],
+  ["M9", 257.500, 296.000],
+  ["M9", 257.500, 300.000],
+  ["M9", 257.500, 304.000],
+  ["M9", 267.500, 292.000],
+  ["M9", 267.500, 296.000],
+  ["M9", 267.500, 300.000],
+  ["M9", 267.500, 304.000],
+  ["M9", 297.500, 12.000],
+  ["M9", 297.500, 16.000],
+  ["M9", 297.500, 20.000],
+  ["M9", 297.500, 24.000],
+  ["M9", 297.500, 28.000],
+  ["M9", 297.500, 92.000],
+  ["M9", 297.500, 96.000],
+  ["M9", 297.500, 100.000],
+  ["M9", 297.500, 104.000],
+  ["M9", 297.500, 108.000],
+  ["M9", 297.500, 172.000],
+  ["M9", 297.500, 176.000],
+  ["M9", 297.500, 180.000],
+  ["M9", 297.500, 184.000],
+  ["M9", 297.500, 188.000],
+  ["M9", 297.500, 252.000],
+  ["M9", 297.500, 256.000],
+  ["M9", 297.500, 260.000],
+  ["M9", 297.500, 264.000],
+  ["M9", 297.500, 268.000],
 ]

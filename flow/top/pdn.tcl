@@ -10,10 +10,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 4.48 -offset 1.12
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 20.0 -offset 5.0
+# The band's SRAMs and cells draw their current through the M5-M6 crossings,
+# each of one or two cuts, so the band's straps stand at half the
+# partition's pitch, which gives four times the crossings.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 2.24 -offset 1.12
+# The mesh carries the partitions' current from the bumps, 40 um apart, at
+# M9's 0.4 ohm a square: at 1.6 um every 20 um the partitions' pins dropped
+# 36 mV (5.1%). The straps are at the layers' largest width, 2 um, every
+# 10 um, so that a 16 um bump pad covers two straps of its rail.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 10.0 -offset 2.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
