@@ -308,6 +308,41 @@ The band's height is set by the SRAMs and its length by the partitions, so the
 band cannot shrink. The top stays within its 52% limit up to about 14,600
 cells.
 
+Die outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At RTL freeze we derive the outline again from the routed layouts of the
+frozen netlist, whose clock trees, hold buffers and repairs the first cut
+could not count. The partition's cells, taps and SRAMs took 9,421 um2 and
+the top's cells, taps and SRAMs in the band 7,456 um2 (runs 19 and 25 of
+``runs/runs.rst``). The die is the smallest square that meets 53% in the
+partitions, 52% in the band and plain channels of at most 12 um.
+
+===================================  ===================================  ================
+item                                 derivation                           value
+===================================  ===================================  ================
+partition core needed                9,421 / 0.53                         17,776 um2
+partition core height                58 rows of 2.16 um                   125.28 um
+partition core width                 17,776 / 125.28, on 0.432 um steps   at least 142.13 um
+band area needed                     7,456 / 0.52                         14,340 um2
+die side, by the band                s (s - 2 x 129.6) = 14,340           306.05 um
+die side, on whole 0.27 um rows                                           306.18 um
+partition core width, by the         (306.18 - 12) / 2 - 2 x 2.16,        142.99 um
+channel                              on 0.432 um steps
+partition die                        142.99 + 4.32 by 125.28 + 4.32       147.31 x 129.6 um
+plain channel                        306.18 - 2 x 147.31                  11.56 um
+band                                 306.18 - 2 x 129.6                   46.98 um
+partition utilisation                9,421 / (142.99 x 125.28)            52.6%
+band utilisation                     7,456 / (306.18 x 46.98)             51.8%
+die area                             306.18 x 306.18                      93,746 um2
+===================================  ===================================  ================
+
+The band's area, not its SRAMs, sets the die: the SRAMs with their rows
+need only 46.32 um of height. The partition then widens by 0.43 um, one
+step, so that the channel across stays within 12 um. ``flow/top/outline.py``
+computes the side from the partition's abstract and the band area given in
+``flow/top/config.mk``, and stops if the channel would exceed its limit.
+
 Pins
 ~~~~
 

@@ -12,17 +12,16 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Floorplan
-# With a stash of 16 entries, cells, taps and macros came to 9,259 um2 at
-# global placement (7,629 of it SRAMs), so 53% needs 17,470 um2 of core. We
-# take 17,860 um2 (51.8%) to leave room for the clock tree and hold buffers.
-# The top is square when a partition is 17.28 um wider than tall (two
-# partitions and a 12 um channel across, two and the 46 um spine band down),
-# so the core is 142.56 x 125.28 um: multiples of 0.432 um (8 sites, 9 M5
-# tracks) and of 2.16 um (rows and M4 tracks line up at the macros). That
-# leaves a 76.1 um channel between the subtable columns. The core is 2.16 um
-# inside the die.
-export DIE_AREA = 0 0 146.88 129.6
-export CORE_AREA = 2.16 2.16 144.72 127.44
+# At RTL freeze the routed partition's cells, taps and SRAMs took 9,421 um2
+# (7,629 of it SRAMs), so 53% needs 17,776 um2 of core. The core is 125.28
+# um high, a multiple of 2.16 um so that rows and M4 tracks line up at the
+# macros, and 142.99 um wide, a multiple of 0.432 um (8 sites, 9 M5 tracks):
+# 17,914 um2, 52.6%. That width is what the top's square needs for two
+# partitions and a channel of at most 12 um across, once the band has room
+# for the top's cells (flow/top/config.mk). The core is 2.16 um inside the
+# die, and the channel between the subtable columns is 76.5 um wide.
+export DIE_AREA = 0 0 147.312 129.6
+export CORE_AREA = 2.16 2.16 145.152 127.44
 
 # Floorplan hooks
 export FOOTPRINT_TCL = $(DESIGN_FLOW)/pins.tcl

@@ -19,16 +19,19 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL_LIB_FAST)
 
 # Outline
-# The die is square: two partitions and a plain channel of at most 12 um
-# across, two partitions and the spine band up, whichever is larger. The band
-# holds the 42 um SRAMs with 2.16 um of rows above and below. The core is the
-# whole die, since the partitions reach its edges, and rows are kept only in
-# the band.
+# The die is the smallest square that holds two partitions across and two
+# partitions and the spine band up. The band holds the 42 um SRAMs with 2.16
+# um of rows above and below, and has room for the top's cells at 52%: at
+# RTL freeze its cells, taps and SRAMs took 7,456 um2 once routed, so the
+# band needs 14,340 um2. The plain channel across is what is left, at most
+# 12 um. The core is the whole die, since the partitions reach its edges,
+# and rows are kept only in the band.
 export TOP_CHANNEL = 12.0
 export TOP_BAND_CLEARANCE = 2.16
+export TOP_BAND_AREA = 14340
 TOP_OUTLINE := $(shell python3 $(TOP_FLOW)/outline.py $(LEVEL_LEF) \
   $(FLOW_HOME)/platforms/$(PLATFORM)/lef/fakeram_256x64.lef \
-  --channel $(TOP_CHANNEL) --clearance $(TOP_BAND_CLEARANCE) --core-margin 0)
+  --channel $(TOP_CHANNEL) --band-area $(TOP_BAND_AREA) --clearance $(TOP_BAND_CLEARANCE) --core-margin 0)
 export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
 export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
 

@@ -25,6 +25,8 @@ def main():
     parser.add_argument('--partition', default='mrl_level')
     parser.add_argument('--sram', default='fakeram_256x64')
     parser.add_argument('--channel', type=float, required=True, help='widest plain channel')
+    parser.add_argument('--band-area', type=float, required=True,
+                        help='least band area, um2, for the top utilisation')
     parser.add_argument('--clearance', type=float, required=True, help='band rows above and below the SRAMs')
     parser.add_argument('--core-margin', type=float, required=True)
     arguments = parser.parse_args()
@@ -32,11 +34,18 @@ def main():
     width, height = size_of(arguments.lef, arguments.partition)
     _, sram_height = size_of(arguments.lef, arguments.sram)
 
-    # Two partitions and a channel across, two partitions and the band up,
-    # whichever is larger, on whole rows so that the band holds whole rows.
+    # The smallest square with two partitions across, and two partitions and
+    # a band up that holds the SRAMs with their rows and has the area that the
+    # top's utilisation needs, on whole rows. The plain channel is what is
+    # left across, and must stay within its limit.
     band = sram_height + 2 * arguments.clearance
-    side = max(2 * width + arguments.channel, 2 * height + band)
+    rows_up = 2 * height
+    by_area = (rows_up + math.sqrt(rows_up ** 2 + 4 * arguments.band_area)) / 2
+    side = max(2 * width, rows_up + band, by_area)
     side = math.ceil(round(side / ROW, 6)) * ROW
+    if side - 2 * width > arguments.channel:
+        sys.exit(f'outline: a {side:.3f} um die leaves a {side - 2 * width:.3f} um channel, '
+                 f'over {arguments.channel} um; widen the partition')
     margin = arguments.core_margin
     print(f'0 0 {side:.3f} {side:.3f} {margin:.3f} {margin:.3f} {side - margin:.3f} {side - margin:.3f}')
 
