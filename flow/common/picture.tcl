@@ -4,12 +4,18 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# The display controls need the GUI, so the rails and straps are taken out of
-# this throwaway session instead, and the cells show through.
+# The display controls need the GUI, so the rails, straps and supply pins
+# are taken out of this throwaway session instead, and the cells show
+# through.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
     foreach wire [$net getSWires] {
       odb::dbSWire_destroy $wire
+    }
+    foreach port [$net getBTerms] {
+      foreach pin [$port getBPins] {
+        odb::dbBPin_destroy $pin
+      }
     }
   }
 }
