@@ -53,3 +53,30 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "reset pins, asynchronous at the pins, each synchronised in its own domain by two flops"
 modes = ["func", "bist"]
+
+# The ring and core domains exchange register transfers by four-phase
+# handshakes: each request and acknowledge, and the core's reset level seen
+# from the ring, enter the other domain through a two-flop synchroniser.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.core_reset_level_q", "u_control.u_regs.u_reply.req_q", "u_control.u_regs.u_xfer.ack_q", "u_control.u_ring_node.u_reply.ack_q", "u_control.u_ring_node.u_xfer.req_q"]
+reason = "four-phase handshake request and acknowledge, and the core reset level, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.u_ring_reset_sync.second_stage"]
+reason = "the ring domain's synchronised reset reaches the core domain only through the core's own synchroniser"
+
+# Handshake words stay stable from before the request rises until the
+# acknowledge returns, and are taken only on the synchronised request.
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_regs.u_reply.data_q"]
+to = ["u_control.u_ring_node.u_reply.data_q"]
+reason = "reply word held while its request is high, loaded on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ring_node.u_xfer.data_q"]
+to = ["u_control.u_regs.u_xfer.data_q"]
+reason = "transfer word held while its request is high, loaded on the synchronised request"
