@@ -3,7 +3,7 @@ Rhyolite-MRL integration notes
 
 Rhyolite-MRL is the multicast route lookup engine of one ingress pipeline. The
 router holds eight copies of it, one per pipeline, linked by a register ring.
-Each copy is a hard block of about 308 x 308 um in ASAP7 and is placed
+Each copy is a hard block of 306.18 x 306.18 um in ASAP7 and is placed
 unchanged. It takes parser requests on its west edge, gives results to the
 replication engine on its east edge, and has the ring, scan, clocks and resets
 on its south edge. Ports, frames and registers are specified in the interface
@@ -13,24 +13,28 @@ derived in the plan (Rhyolite-MRL plan).
 Hand-off
 --------
 
-The block is handed over as the views below. Apart from the constraints and
-the budgets, none of them has been built yet.
+The block is handed over as the views below, each built from the committed
+files by the target named.
 
-==================  ==================================================  =============
-view                content                                             state
-==================  ==================================================  =============
-GDS                 the whole engine, with the four level partitions    not built yet
-                    merged
-netlist             Verilog of ``mrl_top`` and of ``mrl_level``         not built yet
-LEF abstract        outline, pins, routing blockages on M1 to M7 and    not built yet
-                    the M8 and M9 supply mesh
-Liberty             timing model at SS (0.63 V, 100 C), TT (0.70 V,     not built yet
+==================  ==================================================  ===============================
+view                content                                             built by
+==================  ==================================================  ===============================
+GDS                 the whole engine, with the four level partitions    ``make final-top``
+                    merged in
+netlist             Verilog of ``mrl_top`` and of ``mrl_level``         ``make final-top``,
+                                                                        ``make final-level``
+LEF abstract        outline, pins, and blockages of the layers in use   ``make views-top``
+Liberty             timing model at SS (0.63 V, 100 C), TT (0.70 V,     ``make views-top``
                     25 C) and FF (0.77 V, 0 C)
-SDC                 one set per mode: ``func``, ``bist``, ``shift``     drafted, not
-                                                                        signed off
-SPEF                extracted parasitics of the top and the partition   not built yet
+SDC                 one set per mode: ``func``, ``bist``, ``shift``     ``constraints/mrl_top/``
+SPEF                extracted parasitics of the top and the partition   ``make final-top``,
+                                                                        ``make final-level``
 partition budgets   the plan, section Port budgets                      written
-==================  ==================================================  =============
+==================  ==================================================  ===============================
+
+The files land in ``build/top/final/`` and ``build/level/final/``. The
+engine is not signed off yet: its static IR drop is over the top's share
+(``signoff/pending``).
 
 The SRAMs have a typical-only timing view, which the block's constraints
 derate by 10%. The SRAM arcs in every Liberty corner will therefore be
@@ -163,16 +167,22 @@ Power
 -----
 
 The block has one supply, VDD and VSS, with no power switches. An M8 and M9
-mesh covers the whole block and is fed from an M9 bump array with VDD and VSS
-alternating. Via stacks through M7 take it down to the partitions' M6 supply
-pins and to the M5 and M6 straps of the spine band.
+mesh covers the whole block, 2 um straps of each rail every 10 um, and is fed
+from the router's bump array. Via stacks through M7 take it down to the
+partitions' M6 supply pins and to the M5 and M6 straps of the spine band.
 
-The static drop budget is 3% per rail, counted from the M9 bumps. It is shared
-out as 2.0% for the top (12.6 mV at 0.63 V, from the bumps to the partition
-pins and the band's cells) and 1.0% inside a partition (6.3 mV). Any drop
-above the bumps belongs to the router. Each SRAM is assumed to draw 2 mW, 64
-mW for the 32 SRAMs of one engine. The power of the cells will come from the
-workload run's activity and has not been measured.
+The block's drop is analysed with the router's bumps in a checkerboard of
+VDD and VSS at a 40 um pitch, each on a 16 um pad that touches the M9 straps
+of its rail under it (``signoff/mrl_top_bumps.toml``, written by
+``scripts/bump_sources.py``). The router must feed the block at least that
+densely; a sparser array raises the drop inside the block.
+
+The static drop budget is 3% per rail, counted from the bumps. It is shared
+out as 2.0% for the top (14 mV at the TT corner's 0.70 V, from the bumps to
+the partition pins and the band's cells) and 1.0% inside a partition (7 mV).
+Any drop above the bumps belongs to the router. Each SRAM is assumed to draw
+2 mW. The runs that measured the drop and the power are in
+``runs/routing.rst``.
 
 Test
 ----

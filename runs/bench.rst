@@ -59,7 +59,11 @@ all 32 SRAMs uses it; a copy of that mutant made by hand fails the run
 (``BIST_RESULT`` 7fffff7f, expected ffffffff).
 
 At commit f518a5e (stash 16) the draw gives 30 of 30 and 17 of 20 at the
-partition, and 28 of 30 and 18 of 20 at the top. The survivors, and why no
+partition, and 28 of 30 and 18 of 20 at the top. Later runs of the same draw
+at the top gave 27 of 30: the mutant runs and the whole sign-off run of the
+top at the derived outline (run 27) counted survivor 27, an inverted bit of
+the leaf BIST engine's pattern register in one partition, with the two
+others below; the count of 28 was not seen again. The survivors, and why no
 test catches them:
 
 ==========================================  ===============================================
