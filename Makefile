@@ -335,7 +335,7 @@ ir-sum:
 # sign-off command, partition first, then the project's own checks of the
 # routed design. Every step runs; the target fails if any of them failed.
 
-SIGNOFF_STEPS := views-level signoff-level final-top signoff-top scan-shift-level scan-shift-top \
+SIGNOFF_STEPS := views-level signoff-level final-top views-top signoff-top scan-shift-level scan-shift-top \
                  reset-x flat-timing ir-sum
 
 .PHONY: signoff signoff-level signoff-top

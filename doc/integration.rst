@@ -32,9 +32,8 @@ SPEF                extracted parasitics of the top and the partition   ``make f
 partition budgets   the plan, section Port budgets                      written
 ==================  ==================================================  ===============================
 
-The files land in ``build/top/final/`` and ``build/level/final/``. The
-engine is not signed off yet: its static IR drop is over the top's share
-(``signoff/pending``).
+The files land in ``build/top/final/`` and ``build/level/final/``. Both
+levels are signed off by the sign-off command (``runs/routing.rst``).
 
 The SRAMs have a typical-only timing view, which the block's constraints
 derate by 10%. The SRAM arcs in every Liberty corner will therefore be

@@ -534,35 +534,39 @@ segments at RVT in the estimates, so SLVT is left to the timing repair, which
 uses it only where RVT and LVT cannot meet a path. The SLVT share is counted
 by a project script.
 
-Figures from synthesis and placement
-------------------------------------
+Figures from the layouts
+------------------------
 
 The planned values come from the first cut in this document, the measured
-ones from the runs named (``runs/runs.rst``). Slacks are placement-stage
-estimates with ideal clocks, and the top's rest on an early abstract of the
-partition and the SRAMs' typical-only views.
+ones from the runs named (``runs/runs.rst``). Runs 26 and 31 are whole
+sign-off runs of the routed levels at the outline derived at RTL freeze;
+paths through the SRAMs, power and IR drop rest on the SRAMs' typical-only
+views and are estimates.
 
 ====================================  ===================  ====================  ==========
 figure                                planned              measured              run
 ====================================  ===================  ====================  ==========
-partition cells, synthesis            22,000               9,042 (stash 16)      synth-level
-partition cells, placed                                    10,212                14
+partition cells, synthesis            22,000               9,036 (stash 16)      synth-level
+partition cells, routed, no fill                           11,795                26
 top cells, own, synthesis             13,000               7,916                 synth-top
-top cells, own, placed                                     9,266                 15
-partition outline (die)               148 x 131 um         146.88 x 129.6 um     14
-top die                               308 x 308 um         305.91 x 305.91 um    15
-partition utilisation, placed         53% (limit 53%)      51.9%                 14
-top utilisation, placed               50.7% (limit 52%)    50.7%                 15
-plain channels                        at most 12 um        11.93 um              15
-partition chains                      6, at most 700       6 x 312 to 313        14
-top chains                            8, at most 700       8 x 292 to 311        15
-SLVT share, partition and top         at most 35%          4.9%, 1.7%            14, 15
-farthest BIST mux from its pin        at most 10 um        8.2 um, 3.8 um        14, 15
-partition setup WNS, SS               +63 ps (estimate)    +38.7 ps              14
-top setup WNS, func and bist, SS      at least 0           +5.5 ps               15
-top setup WNS, shift, SS              at least 0           +445.0 ps             15
-IR drop, partition                    at most 1.0%         not yet measured
-IR drop, top                          at most 2.0%         not yet measured
+top cells, own, routed, no fill                            11,605                31
+partition outline (die)               148 x 131 um         147.31 x 129.6 um     26
+top die                               308 x 308 um         306.18 x 306.18 um    31
+partition utilisation                 53% (limit 53%)      52.75%                26
+top utilisation (band)                50.7% (limit 52%)    51.82%                31
+plain channels                        at most 12 um        11.54 um              31
+partition chains                      6, at most 700       6 x 312 to 313        26
+top chains                            8, at most 700       8 x 292 to 311        31
+SLVT share, partition and top         at most 35%          3.0%, 5.2%            26, 31
+farthest BIST mux from its pin        at most 10 um        7.7 um, 3.4 um        26, 31
+partition setup WNS, SS               +63 ps (estimate)    +42.1 ps              26
+partition hold WNS, FF                at least 0           +9.5 ps               26
+top setup WNS, SS, func and bist      at least 0           +47.4 ps              31
+top hold WNS, FF                      at least 0           +6.8 ps               31
+IR drop, partition                    at most 1.0%         0.37%, 0.32%          26
+IR drop, top                          at most 2.0%         1.31%, 1.58%          31
+flat setup SS, hold FF                at least 0           +40.8 ps, +6.5 ps     32
+partition power, workload, TT                              34.7 mW               26
 ====================================  ===================  ====================  ==========
 
 The cell counts are far below the estimates at every stash depth, so the

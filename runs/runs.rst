@@ -1,12 +1,16 @@
 Runs
 ====
 
-Every layout run that decided something, in order. Slacks are at SS with
-placement parasitics and ideal clocks, 5% OCV, 10% on the SRAMs and 24 ps of
-setup uncertainty, so they are estimates until the clock tree and routing
-exist. The top's runs use an early abstract of the placed partition. No run
-has reached detailed routing yet, so overflow and DRC counts are not
-available (n/a).
+Every layout run that decided something, in order. Up to run 15, slacks are
+at SS with placement parasitics and ideal clocks, 5% OCV, 10% on the SRAMs
+and 24 ps of setup uncertainty, and the top's runs use an early abstract of
+the placed partition. From run 16 the layouts are routed, and the slacks
+are the sign-off command's (extracted parasitics, propagated clocks, setup
+at SS and hold at the worst of SS, TT and FF), or, where the run was not
+signed off, the flow's own at global route (marked grt). Overflow is that of
+global routing after repair, and DRC counts the router's markers and the
+deck's judged rules. Paths through the SRAMs rest on their typical-only
+views.
 
 ====  ===========================  ===========  =========  ========  =========  ========  =====  =============================
 #     run                          stage        WNS (ps)   TNS (ps)  hold (ps)  overflow  DRC    area
@@ -26,11 +30,32 @@ available (n/a).
 13    top, pin field moved         detail pl.   -10.9      -142.4    +21.9      n/a       n/a    305.9 um square
 14    level, BIST output stage     global pl.   +38.7      0         +20.6      n/a       n/a    146.9 x 129.6 um, 51.9%
 15    top, BIST output stage       detail pl.   +5.5       0         +21.2      n/a       n/a    305.9 um square, 50.7%
+16    level, first route           det. route   +31 grt    0         n/a        0         4      146.9 x 129.6 um
+17    level, first sign-off        sign-off     +38.1      0         -20.3      0         0, 0   52.9%; FAIL (3 checks)
+18    level, trial of fixes        sign-off     +38.3      0         +10.8      0         n/a    ``--only`` four checks
+19    level, second sign-off       sign-off     +38.3      0         +10.8      0         0, 0   52.75%; PASS
+20    top, first route             det. route   +32.9 grt  0         +11.7 grt  0         0      305.9 um square
+21    top, scan_en free            clock tree   -152.7     -44,165   +10.1      n/a       n/a    305.9 um square
+22    top, IR at bumps             sign-off     +53.3      0         +4.8       0         n/a    IR 2.59%, 2.96%
+23    top, wider band straps       sign-off     +19.8      0         +10.8      0         n/a    IR 5.12%, 5.73%
+24    top, 2 um mesh every 10 um   sign-off     n/a        n/a       n/a        0         n/a    IR 3.21%, 2.38%
+25    top, band at half pitch      det. route   +49.4 grt  0         +11.6 grt  0         0      52.18% (over 52%)
+26    level, derived outline       sign-off     +42.1      0         +9.5       0         0, 0   147.3 x 129.6 um, 52.75%; PASS
+27    top, derived outline         sign-off     +34.5      0         +6.4       0         9667   51.82%; FAIL (3 checks)
+28    flat timing of 26 and 27     flat         +24.4      0         +9.0       n/a       n/a    every mode, SS and FF
+29    top, M7 straps               det. route   +48.9 grt  0         +10.7 grt  0         0      306.2 um square
+30    top, M7 straps, sign-off     sign-off     +47.4      0         +6.8       0         0, 0   FAIL on stale pending rows
+31    top, sign-off                sign-off     +47.4      0         +6.8       0         0, 0   51.82%; IR 1.31%, 1.58%
+32    flat timing of 26 and 31     flat         +40.8      0         +6.5       n/a       n/a    every mode, SS and FF
 ====  ===========================  ===========  =========  ========  =========  ========  =====  =============================
 
 The top's WNS is the worse of func and bist; shift had at least +370 ps in
 every top run. Records: ``level_size.rst`` (runs 1, 2, 8, 9),
 ``level_place.rst`` (runs 3, 4, 9, 11, 14), ``top_place.rst`` (runs 5 to
-7, 10, 12, 13 and 15). Runs 14 and 15 are the current layouts.
+7, 10, 12, 13 and 15), ``routing.rst`` (runs 16 to 32, with the check lines of the current
+layouts' sign-off runs in ``signoff_reports.rst``). Runs 26 and 31 are
+the current layouts, and run 32 their flat timing. ``signoff.csv`` holds the
+figures that each whole sign-off run recorded (written by the sign-off
+command's ``--record``).
 Bench and mutant runs that changed the design or the bench are in
 ``bench.rst``.
