@@ -313,9 +313,9 @@ Die outline at RTL freeze
 
 At RTL freeze we derive the outline again from the routed layouts of the
 frozen netlist, whose clock trees, hold buffers and repairs the first cut
-could not count. The partition's cells, taps and SRAMs took 9,421 um2 and
-the top's cells, taps and SRAMs in the band 7,456 um2 (runs 19 and 25 of
-``runs/runs.rst``). The die is the smallest square that meets 53% in the
+could not count. The partition's cells, taps and SRAMs took 9,421 um2 (run
+19 of ``runs/runs.rst``) and the top's cells, taps and SRAMs in the band
+7,488 um2 (run 31). The die is the smallest square that meets 53% in the
 partitions, 52% in the band and plain channels of at most 12 um.
 
 ===================================  ===================================  ================
@@ -324,17 +324,17 @@ item                                 derivation                           value
 partition core needed                9,421 / 0.53                         17,776 um2
 partition core height                58 rows of 2.16 um                   125.28 um
 partition core width                 17,776 / 125.28, on 0.432 um steps   at least 142.13 um
-band area needed                     7,456 / 0.52                         14,340 um2
-die side, by the band                s (s - 2 x 129.6) = 14,340           306.05 um
-die side, on whole 0.27 um rows                                           306.18 um
-partition core width, by the         (306.18 - 12) / 2 - 2 x 2.16,        142.99 um
+band area needed                     7,488 / 0.52                         14,400 um2
+die side, by the band                s (s - 2 x 129.6) = 14,400           306.22 um
+die side, on whole 0.27 um rows                                           306.45 um
+partition core width, by the         (306.45 - 12) / 2 - 2 x 2.16,        142.99 um
 channel                              on 0.432 um steps
 partition die                        142.99 + 4.32 by 125.28 + 4.32       147.31 x 129.6 um
-plain channel                        306.18 - 2 x 147.31                  11.56 um
-band                                 306.18 - 2 x 129.6                   46.98 um
+plain channel                        306.45 - 2 x 147.31                  11.83 um
+band                                 306.45 - 2 x 129.6                   47.25 um
 partition utilisation                9,421 / (142.99 x 125.28)            52.6%
-band utilisation                     7,456 / (306.18 x 46.98)             51.8%
-die area                             306.18 x 306.18                      93,746 um2
+band utilisation                     7,488 / (306.45 x 47.25)             51.7%
+die area                             306.45 x 306.45                      93,912 um2
 ===================================  ===================================  ================
 
 The band's area, not its SRAMs, sets the die: the SRAMs with their rows
@@ -342,6 +342,9 @@ need only 46.32 um of height. The partition then widens by 0.43 um, one
 step, so that the channel across stays within 12 um. ``flow/top/outline.py``
 computes the side from the partition's abstract and the band area given in
 ``flow/top/config.mk``, and stops if the channel would exceed its limit.
+A first derivation from run 25's band (7,456 um2, a 306.18 um die) left
+the routed top of run 31 at 52.05%, since its repairs added 32 um2; the
+outline above comes from run 31.
 
 Pins
 ~~~~

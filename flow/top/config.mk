@@ -22,13 +22,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 # The die is the smallest square that holds two partitions across and two
 # partitions and the spine band up. The band holds the 42 um SRAMs with 2.16
 # um of rows above and below, and has room for the top's cells at 52%: at
-# RTL freeze its cells, taps and SRAMs took 7,456 um2 once routed, so the
-# band needs 14,340 um2. The plain channel across is what is left, at most
+# RTL freeze its cells, taps and SRAMs took 7,488 um2 once routed, so the
+# band needs 14,400 um2. The plain channel across is what is left, at most
 # 12 um. The core is the whole die, since the partitions reach its edges,
 # and rows are kept only in the band.
 export TOP_CHANNEL = 12.0
 export TOP_BAND_CLEARANCE = 2.16
-export TOP_BAND_AREA = 14340
+export TOP_BAND_AREA = 14400
 TOP_OUTLINE := $(shell python3 $(TOP_FLOW)/outline.py $(LEVEL_LEF) \
   $(FLOW_HOME)/platforms/$(PLATFORM)/lef/fakeram_256x64.lef \
   --channel $(TOP_CHANNEL) --band-area $(TOP_BAND_AREA) --clearance $(TOP_BAND_CLEARANCE) --core-margin 0)
