@@ -541,7 +541,7 @@ Figures from the layouts
 ------------------------
 
 The planned values come from the first cut in this document, the measured
-ones from the runs named (``runs/runs.rst``). Runs 26 and 31 are whole
+ones from the runs named (``runs/runs.rst``). Runs 26 and 33 are whole
 sign-off runs of the routed levels at the outline derived at RTL freeze;
 paths through the SRAMs, power and IR drop rest on the SRAMs' typical-only
 views and are estimates.
@@ -552,23 +552,23 @@ figure                                planned              measured             
 partition cells, synthesis            22,000               9,036 (stash 16)      synth-level
 partition cells, routed, no fill                           11,795                26
 top cells, own, synthesis             13,000               7,916                 synth-top
-top cells, own, routed, no fill                            11,605                31
+top cells, own, routed, no fill                            11,474                33
 partition outline (die)               148 x 131 um         147.31 x 129.6 um     26
-top die                               308 x 308 um         306.18 x 306.18 um    31
+top die                               308 x 308 um         306.45 x 306.45 um    33
 partition utilisation                 53% (limit 53%)      52.75%                26
-top utilisation (band)                50.7% (limit 52%)    51.82%                31
-plain channels                        at most 12 um        11.54 um              31
+top utilisation (band)                50.7% (limit 52%)    51.57%                33
+plain channels                        at most 12 um        11.78 um              33
 partition chains                      6, at most 700       6 x 312 to 313        26
-top chains                            8, at most 700       8 x 292 to 311        31
-SLVT share, partition and top         at most 35%          3.0%, 5.2%            26, 31
-farthest BIST mux from its pin        at most 10 um        7.7 um, 3.4 um        26, 31
+top chains                            8, at most 700       8 x 292 to 311        33
+SLVT share, partition and top         at most 35%          3.0%, 3.7%            26, 33
+farthest BIST mux from its pin        at most 10 um        7.7 um, 4.0 um        26, 33
 partition setup WNS, SS               +63 ps (estimate)    +42.1 ps              26
 partition hold WNS, FF                at least 0           +9.5 ps               26
-top setup WNS, SS, func and bist      at least 0           +47.4 ps              31
-top hold WNS, FF                      at least 0           +6.8 ps               31
+top setup WNS, SS, func and bist      at least 0           +32.0 ps              33
+top hold WNS, FF                      at least 0           +1.5 ps               33
 IR drop, partition                    at most 1.0%         0.37%, 0.32%          26
-IR drop, top                          at most 2.0%         1.31%, 1.58%          31
-flat setup SS, hold FF                at least 0           +40.8 ps, +6.5 ps     32
+IR drop, top                          at most 2.0%         1.31%, 1.59%          33
+flat setup SS, hold FF                at least 0           +32.5 ps, +1.1 ps     34
 partition power, workload, TT                              34.7 mW               26
 ====================================  ===================  ====================  ==========
 

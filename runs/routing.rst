@@ -260,7 +260,7 @@ IR drop with the partition  3.21%, 2.70%   1.68%, 1.90%
 (``make ir-sum``)
 DRC markers, judged rules   9,667          0
 crossings without entry     134            0
-band utilisation            51.82%         51.82%
+band utilisation            51.82%         52.05%
 top logic cells             n/a            7,896
 power (workload, TT)        188.0 mW       188.2 mW
 ==========================  =============  =============
@@ -290,3 +290,44 @@ shift  FF      +641.6 ps       +6.5 ps          the same
 Flat, the worst setup lies inside a partition copy at +40.8 ps, 1.3 ps under
 the partition's own +42.1 ps, and hold at +6.5 ps, against +6.8 ps in the
 top's own run. Flat timing was run at SS and FF only; TT was not run.
+
+Runs 33 and 34: the outline again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The M7 straps changed the top's repairs, and run 31's band came to 52.05%
+(7,488 um2 of cells, taps and SRAMs over 14,384 um2) in the project's own
+utilisation check, over its 52%, while the sign-off command passed. The
+outline was derived again from run 31 (``doc/plan.rst``): the band needs
+14,400 um2, and the die grows from 306.18 to 306.45 um square, with the
+partitions unchanged and the channel at 11.83 um.
+
+The rebuilt top (run 33) reads 51.57% in the band and a channel of
+11.78 um, and its whole sign-off ended SIGNOFF PASS::
+
+    SIGNOFF PASS mrl_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================  =============  =============
+figure                      run 31         run 33
+==========================  =============  =============
+die side                    306.18 um      306.45 um
+band utilisation            52.05%         51.57%
+setup slack, SS             +47.4 ps       +32.0 ps
+hold slack, FF              +6.8 ps        +1.5 ps
+IR drop, VDD and VSS        1.31%, 1.58%   1.31%, 1.59%
+IR drop with the partition  1.68%, 1.90%   1.68%, 1.91%
+DRC markers, judged rules   0              0
+mutants caught              27/30, 18/20   27/30, 18/20
+==========================  =============  =============
+
+Setup and hold are tightest on the west inputs (``w_req_data[41]`` and
+``w_req_data[37]`` to their input flops), whose port budget leaves 280 ps
+from the pins at SS; hold at FF keeps only 1.5 ps there, less than the
+flow's 10 ps margin, which the flow judged on its own parasitics before
+detailed routing; the difference was not traced further. The scan shift check passed all 32
+chains on run 33's netlists, and the band's BIST muxes lie at most 4.0 um
+from their SRAM pins.
+
+Flat timing of runs 26 and 33 (run 34): setup +32.5 ps at SS (the west
+input above), +449.2 ps in shift; hold +1.1 ps at FF on the same input and
++10.9 ps at SS, in every mode. The flat hold is 0.4 ps under the top's own
+figure, on a path inside the top.

@@ -45,16 +45,18 @@ views.
 28    flat timing of 26 and 27     flat         +24.4      0         +9.0       n/a       n/a    every mode, SS and FF
 29    top, M7 straps               det. route   +48.9 grt  0         +10.7 grt  0         0      306.2 um square
 30    top, M7 straps, sign-off     sign-off     +47.4      0         +6.8       0         0, 0   FAIL on stale pending rows
-31    top, sign-off                sign-off     +47.4      0         +6.8       0         0, 0   51.82%; IR 1.31%, 1.58%
+31    top, sign-off                sign-off     +47.4      0         +6.8       0         0, 0   52.05% (over 52%); PASS
 32    flat timing of 26 and 31     flat         +40.8      0         +6.5       n/a       n/a    every mode, SS and FF
+33    top, 306.45 um die           sign-off     +32.0      0         +1.5       0         0, 0   51.57%; PASS
+34    flat timing of 26 and 33     flat         +32.5      0         +1.1       n/a       n/a    every mode, SS and FF
 ====  ===========================  ===========  =========  ========  =========  ========  =====  =============================
 
 The top's WNS is the worse of func and bist; shift had at least +370 ps in
 every top run. Records: ``level_size.rst`` (runs 1, 2, 8, 9),
 ``level_place.rst`` (runs 3, 4, 9, 11, 14), ``top_place.rst`` (runs 5 to
-7, 10, 12, 13 and 15), ``routing.rst`` (runs 16 to 32, with the check lines of the current
-layouts' sign-off runs in ``signoff_reports.rst``). Runs 26 and 31 are
-the current layouts, and run 32 their flat timing. ``signoff.csv`` holds the
+7, 10, 12, 13 and 15), ``routing.rst`` (runs 16 to 34, with the check lines of the current
+layouts' sign-off runs in ``signoff_reports.rst``). Runs 26 and 33 are
+the current layouts, and run 34 their flat timing. ``signoff.csv`` holds the
 figures that each whole sign-off run recorded (written by the sign-off
 command's ``--record``).
 Bench and mutant runs that changed the design or the bench are in

@@ -17,16 +17,16 @@ mrl_level,wire_length_um,173264
 mrl_top,bench_bist_cycles,10420
 mrl_top,bench_lookup_latency_cycles,12
 mrl_top,bench_lookups_per_kcycle,977.3
-mrl_top,cell_area_um2,1789.32
-mrl_top,core_area_um2,14384.3
-mrl_top,die_area_um2,93746.2
+mrl_top,cell_area_um2,1768.25
+mrl_top,core_area_um2,14479.8
+mrl_top,die_area_um2,93911.6
 mrl_top,excepted_endpoints,816
 mrl_top,exceptions,23
-mrl_top,hold_slack_ns,0.00679
+mrl_top,hold_slack_ns,0.001543
 mrl_top,max_delays_ns,0.8
 mrl_top,period_ns,0.8
-mrl_top,power_mw,188.151
-mrl_top,setup_slack_ns,0.047429
+mrl_top,power_mw,188.035
+mrl_top,setup_slack_ns,0.03204
 mrl_top,synth_cells,7904
 mrl_top,timed_endpoints,17618
-mrl_top,wire_length_um,144129
+mrl_top,wire_length_um,140997
