@@ -3,7 +3,7 @@ Rhyolite-MRL integration notes
 
 Rhyolite-MRL is the multicast route lookup engine of one ingress pipeline. The
 router holds eight copies of it, one per pipeline, linked by a register ring.
-Each copy is a hard block of 306.18 x 306.18 um in ASAP7 and is placed
+Each copy is a hard block of 306.45 x 306.45 um in ASAP7 and is placed
 unchanged. It takes parser requests on its west edge, gives results to the
 replication engine on its east edge, and has the ring, scan, clocks and resets
 on its south edge. Ports, frames and registers are specified in the interface
@@ -167,8 +167,9 @@ Power
 
 The block has one supply, VDD and VSS, with no power switches. An M8 and M9
 mesh covers the whole block, 2 um straps of each rail every 10 um, and is fed
-from the router's bump array. Via stacks through M7 take it down to the
-partitions' M6 supply pins and to the M5 and M6 straps of the spine band.
+from the router's bump array. M7 straps of 0.544 um under the M9 straps take
+it down to the partitions' M6 supply pins and to the M5 and M6 straps of the
+spine band.
 
 The block's drop is analysed with the router's bumps in a checkerboard of
 VDD and VSS at a 40 um pitch, each on a 16 um pad that touches the M9 straps
