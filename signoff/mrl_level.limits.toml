@@ -30,3 +30,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.024]
+
+# Partition outline at RTL freeze: 147.31 x 129.6 um, from 53% utilisation.
+[[goal]]
+figure = "die_area_um2"
+max = 19092

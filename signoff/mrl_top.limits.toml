@@ -91,3 +91,9 @@ max = 14
 [[goal]]
 figure = "bench_bist_cycles"
 max = 49999
+
+# Die outline at RTL freeze: a 306.45 um square, from 52% utilisation in the
+# spine band and 53% in the partitions with 12 um plain channels.
+[[goal]]
+figure = "die_area_um2"
+max = 93912
