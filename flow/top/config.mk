@@ -36,6 +36,11 @@ export DIE_AREA = $(wordlist 1,4,$(TOP_OUTLINE))
 export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
 
 # Floorplan
+# The band's M5 straps, which the SRAM placement also keeps clear of the
+# ends of the SRAMs' M4 supply stripes
+export BAND_STRAP_WIDTH = 0.12
+export BAND_STRAP_PITCH = 2.16
+export BAND_STRAP_OFFSET = 1.08
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl

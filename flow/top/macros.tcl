@@ -100,18 +100,72 @@ set sram_channel 10.8
 set back_gap 0.54
 set pair_width [expr {2 * $sram_width + $sram_channel}]
 
-set x [expr {$core_left + $edge_strip}]
-foreach {first second} $first_stride {
-  place_macro -macro_name $first -location [list $x $sram_y] -orientation MY
-  place_macro -macro_name $second -location [list [expr {$x + $sram_width + $sram_channel}] $sram_y] -orientation R0
-  set x [expr {$x + $pair_width + $back_gap}]
+# The band's M5 straps, VDD and VSS in turn, reach the SRAMs' M4 supply
+# stripes by vias where they cross them. A strap over a stripe's end
+# overlaps it too little for a cut, and the grid leaves that crossing out
+# (PDN-0110), so each SRAM is moved east until both ends of its stripes lie
+# in the middle of a gap between straps.
+set strap_step [expr {$::env(BAND_STRAP_PITCH) / 2.0}]
+set strap_origin [expr {$core_left + $::env(BAND_STRAP_OFFSET)}]
+set strap_width $::env(BAND_STRAP_WIDTH)
+
+set sram_master [[$block findInst [lindex $first_stride 0]] getMaster]
+set stripe_left $sram_width
+set stripe_right 0
+foreach mterm [$sram_master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M4"} {
+        set stripe_left [expr {min($stripe_left, [$box xMin] / double($dbu))}]
+        set stripe_right [expr {max($stripe_right, [$box xMax] / double($dbu))}]
+      }
+    }
+  }
+}
+if {$stripe_right <= $stripe_left} {
+  utl::error FLW 944 "no M4 supply stripes found on [$sram_master getName]"
+}
+set stripe_length [expr {$stripe_right - $stripe_left}]
+# Gap left of the stripes' west end, in the middle of the room that both
+# ends leave: ((step - length mod step) - width) / 2 past a strap's edge
+set stripe_residue [expr {fmod($stripe_length, $strap_step)}]
+set stripe_start [expr {$strap_width / 2 + ($strap_step - $stripe_residue - $strap_width) / 2}]
+
+proc clear_of_straps {x inset origin step start} {
+  set phase [expr {fmod($x + $inset - $origin - $start, $step)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $step}]
+  }
+  if {$phase < 1e-6 || $step - $phase < 1e-6} {
+    return $x
+  }
+  return [expr {$x + $step - $phase}]
 }
 
-set x [expr {$core_right - $edge_strip - 2 * $pair_width - $back_gap}]
+# The stripes are symmetric about the SRAM's centre, so their west inset is
+# the same in both orientations.
+set inset $stripe_left
+set x [clear_of_straps [expr {$core_left + $edge_strip}] $inset $strap_origin $strap_step $stripe_start]
+foreach {first second} $first_stride {
+  place_macro -macro_name $first -location [list $x $sram_y] -orientation MY
+  set x [clear_of_straps [expr {$x + $sram_width + $sram_channel}] $inset $strap_origin $strap_step $stripe_start]
+  place_macro -macro_name $second -location [list $x $sram_y] -orientation R0
+  set x [clear_of_straps [expr {$x + $sram_width + $back_gap}] $inset $strap_origin $strap_step $stripe_start]
+}
+
+# The route table ends at the east strip; the group's width is what the
+# first stride's came out as.
+set group_width [expr {$x - $back_gap - ($core_left + $edge_strip)}]
+set x [clear_of_straps [expr {$core_right - $edge_strip - $group_width - $strap_step}] \
+  $inset $strap_origin $strap_step $stripe_start]
 foreach {first second} $route_table {
   place_macro -macro_name $first -location [list $x $sram_y] -orientation MY
-  place_macro -macro_name $second -location [list [expr {$x + $sram_width + $sram_channel}] $sram_y] -orientation R0
-  set x [expr {$x + $pair_width + $back_gap}]
+  set x [clear_of_straps [expr {$x + $sram_width + $sram_channel}] $inset $strap_origin $strap_step $stripe_start]
+  place_macro -macro_name $second -location [list $x $sram_y] -orientation R0
+  set x [clear_of_straps [expr {$x + $sram_width + $back_gap}] $inset $strap_origin $strap_step $stripe_start]
 }
 
 foreach name [concat $first_stride $route_table] {

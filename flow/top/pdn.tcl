@@ -13,7 +13,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # The band's SRAMs and cells draw their current through the M5-M6 crossings,
 # each of one or two cuts, so the band's straps stand at half the
 # partition's pitch, which gives four times the crossings.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width $::env(BAND_STRAP_WIDTH) -pitch $::env(BAND_STRAP_PITCH) \
+  -offset $::env(BAND_STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 2.24 -offset 1.12
 # The mesh carries the partitions' current from the bumps, 40 um apart, at
 # M9's 0.4 ohm a square: at 1.6 um every 20 um the partitions' pins dropped
