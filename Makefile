@@ -211,14 +211,39 @@ $(LEVEL)/route/done: $(LEVEL)/route/inputs.sha
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call check_logs,$(LEVEL)/orfs/logs/asap7/mrl_level/base/5_*.log)
 	cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/5_2_route.log $(dir $@)
+	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route_routed.odb
+	touch $@
+
+# Timing ECO on the routed partition: hold repair on extracted parasitics,
+# with the flow's margins, and routing of the nets it changed. It writes the
+# routed database that the final stage reads.
+
+ECO_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+eco_margins = $(foreach margin,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN,\
+  $(margin)=$(shell sed -n 's/^export $(margin) *= *//p' $1/config.mk))
+
+.PHONY: eco-level
+eco-level: $(LEVEL)/eco/done
+
+$(LEVEL)/eco/inputs.sha: $(LEVEL)/route/done FORCE
+	$(call stamp,$@,$(LEVEL)/route/inputs.sha $(ORFS_RESULTS)/5_route_routed.odb flow/common/eco_hold.tcl tools/eco_repair.tcl)
+
+$(LEVEL)/eco/done: $(LEVEL)/eco/inputs.sha
+	$(call layout_script,flow/common/eco_hold.tcl,$(dir $@)eco.log,\
+	  ECO_IN=$(ORFS_RESULTS)/5_route_routed.odb ECO_OUT=$(ORFS_RESULTS)/5_route.odb ECO_SDC=$(LEVEL_FLOW_SDC) \
+	  ECO_SLOW_LIBS="$(SS_LIBS) $(SRAM_LIBS)" ECO_FAST_LIBS="$(FF_LIBS) $(SRAM_LIBS)" ECO_RULES=$(ECO_RULES) \
+	  ECO_DONT_USE="$(LAYOUT_DONT_USE)" ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M6 ECO_REPAIR=tools/eco_repair.tcl \
+	  $(call eco_margins,$(LEVEL_FLOW)) ECO_REPORTS=$(abspath $(dir $@)))
+	$(call check_logs,$(dir $@)eco.log)
+	grep -h 'FLW-097' $(dir $@)eco.log
 	touch $@
 
 # Final report, extraction and GDS; the hand-off files go to final/
 
 final-level: $(LEVEL)/final/mrl_level.def
 
-$(LEVEL)/final/inputs.sha: $(LEVEL)/route/done FORCE
-	$(call stamp,$@,$(LEVEL)/route/inputs.sha $(ORFS_RESULTS)/5_route.odb flow/common/export.tcl)
+$(LEVEL)/final/inputs.sha: $(LEVEL)/eco/done FORCE
+	$(call stamp,$@,$(LEVEL)/eco/inputs.sha $(ORFS_RESULTS)/5_route.odb flow/common/export.tcl)
 
 $(LEVEL)/final/mrl_level.def: $(LEVEL)/final/inputs.sha
 	@mkdir -p $(dir $@)

@@ -108,14 +108,35 @@ $(TOP)/route/done: $(TOP)/route/inputs.sha
 	$(call layout_top,$(TOP)/orfs,$(TOP_FLOW_SDC),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call check_logs,$(TOP)/orfs/logs/asap7/mrl_top/base/5_*.log)
 	cp $(TOP)/orfs/logs/asap7/mrl_top/base/5_2_route.log $(dir $@)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
+	touch $@
+
+# Timing ECO on the routed top, as on the partition, with each corner's
+# partition view
+
+.PHONY: eco-top
+eco-top: $(TOP)/eco/done
+
+$(TOP)/eco/inputs.sha: $(TOP)/route/done FORCE
+	$(call stamp,$@,$(TOP)/route/inputs.sha $(TOP_RESULTS)/5_route_routed.odb flow/common/eco_hold.tcl tools/eco_repair.tcl)
+
+$(TOP)/eco/done: $(TOP)/eco/inputs.sha
+	$(call layout_script_top,flow/common/eco_hold.tcl,$(dir $@)eco.log,\
+	  ECO_IN=$(TOP_RESULTS)/5_route_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_FLOW_SDC) \
+	  ECO_SLOW_LIBS="$(SS_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL_LIB)" \
+	  ECO_FAST_LIBS="$(FF_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL_LIB_FAST)" ECO_RULES=$(ECO_RULES) \
+	  ECO_DONT_USE="$(LAYOUT_DONT_USE)" ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 ECO_REPAIR=tools/eco_repair.tcl \
+	  $(call eco_margins,$(TOP_FLOW)) ECO_REPORTS=$(abspath $(dir $@)))
+	$(call check_logs,$(dir $@)eco.log)
+	grep -h 'FLW-097' $(dir $@)eco.log
 	touch $@
 
 # Final report, extraction and GDS with the partitions merged in
 
 final-top: $(TOP)/final/mrl_top.def
 
-$(TOP)/final/inputs.sha: $(TOP)/route/done FORCE
-	$(call stamp,$@,$(TOP)/route/inputs.sha $(TOP_RESULTS)/5_route.odb $(LEVEL_GDS) flow/common/export.tcl $(TOP_FLOW)/final_rc.tcl)
+$(TOP)/final/inputs.sha: $(TOP)/eco/done FORCE
+	$(call stamp,$@,$(TOP)/eco/inputs.sha $(TOP_RESULTS)/5_route.odb $(LEVEL_GDS) flow/common/export.tcl $(TOP_FLOW)/final_rc.tcl)
 
 $(TOP)/final/mrl_top.def: $(TOP)/final/inputs.sha
 	@mkdir -p $(dir $@)
