@@ -1,4 +1,4 @@
-# Written by scripts/bump_sources.py --die 305.91
+# Written by scripts/bump_sources.py --die 306.45
 # The router's bumps stand in a checkerboard of VDD and VSS at 40 um. Each pad,
 # 16 um square, feeds the M9 straps of its rail that pass under it, at points 4 um apart.
 [power]
