@@ -219,14 +219,14 @@ $(LEVEL)/route/done: $(LEVEL)/route/inputs.sha
 # routed database that the final stage reads.
 
 ECO_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-eco_margins = $(foreach margin,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN,\
-  $(margin)=$(shell sed -n 's/^export $(margin) *= *//p' $1/config.mk))
+eco_margins = SETUP_SLACK_MARGIN=$(shell sed -n 's/^export SETUP_SLACK_MARGIN *= *//p' $1/config.mk) \
+  HOLD_SLACK_MARGIN=$(shell sed -n 's/^export ECO_HOLD_SLACK_MARGIN *= *//p' $1/config.mk)
 
 .PHONY: eco-level
 eco-level: $(LEVEL)/eco/done
 
 $(LEVEL)/eco/inputs.sha: $(LEVEL)/route/done FORCE
-	$(call stamp,$@,$(LEVEL)/route/inputs.sha $(ORFS_RESULTS)/5_route_routed.odb flow/common/eco_hold.tcl tools/eco_repair.tcl)
+	$(call stamp,$@,$(LEVEL)/route/inputs.sha $(ORFS_RESULTS)/5_route_routed.odb flow/common/eco_hold.tcl tools/eco_repair.tcl,$(call eco_margins,$(LEVEL_FLOW)))
 
 $(LEVEL)/eco/done: $(LEVEL)/eco/inputs.sha
 	$(call layout_script,flow/common/eco_hold.tcl,$(dir $@)eco.log,\
@@ -364,11 +364,15 @@ SIGNOFF_STEPS := views-level signoff-level final-top views-top signoff-top scan-
                  reset-x flat-timing ir-sum
 
 .PHONY: signoff signoff-level signoff-top
+# Each whole run records its figures in runs/signoff.csv; a release run is
+# 'make signoff SIGNOFF_RUN=--release', which compares them with the file.
+SIGNOFF_RUN ?= --record
+
 signoff-level:
-	signoff run signoff/mrl_level.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/mrl_level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN)
 
 signoff-top:
-	signoff run signoff/mrl_top.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/mrl_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN)
 
 signoff:
 	@failed=""; \

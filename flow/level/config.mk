@@ -48,6 +48,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # worse than the partition alone, and routing costs setup.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# The ECO on the routed database repairs hold on extracted parasitics to 2 ps
+# past that: on the same parasitics the sign-off timer read hold up to 1.1 ps
+# below the router's on the partition, and 2.6 ps on a west input of the top.
+export ECO_HOLD_SLACK_MARGIN = 12
 
 # Clock tree
 # Port delays count from the built tree, so timing is repaired after the SDC

@@ -59,6 +59,10 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_report.tcl
 # Repair margins, as in the partition
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# The ECO on the routed database repairs hold on extracted parasitics to 2 ps
+# past that: on the same parasitics the sign-off timer read hold up to 1.1 ps
+# below the router's on the partition, and 2.6 ps on a west input of the top.
+export ECO_HOLD_SLACK_MARGIN = 12
 
 # Clock tree
 # The partitions' views carry their own tree's delay, which the tree builder

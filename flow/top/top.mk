@@ -118,7 +118,7 @@ $(TOP)/route/done: $(TOP)/route/inputs.sha
 eco-top: $(TOP)/eco/done
 
 $(TOP)/eco/inputs.sha: $(TOP)/route/done FORCE
-	$(call stamp,$@,$(TOP)/route/inputs.sha $(TOP_RESULTS)/5_route_routed.odb flow/common/eco_hold.tcl tools/eco_repair.tcl)
+	$(call stamp,$@,$(TOP)/route/inputs.sha $(TOP_RESULTS)/5_route_routed.odb flow/common/eco_hold.tcl tools/eco_repair.tcl,$(call eco_margins,$(TOP_FLOW)))
 
 $(TOP)/eco/done: $(TOP)/eco/inputs.sha
 	$(call layout_script_top,flow/common/eco_hold.tcl,$(dir $@)eco.log,\
