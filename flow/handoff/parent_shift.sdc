@@ -1,0 +1,57 @@
+# Parent of the engine, scan shift mode: the tester drives and strobes every
+# pin at 40% of the 5.0 ns period (ps, fF)
+
+# Clocks
+create_clock -name clk -period 5000 [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_propagated_clock [get_clocks {clk ring_clk}]
+# Outside flops on the engine's clock arrival, as in the functional mode
+create_clock -name clk_outside -period 5000
+create_clock -name ring_outside -period 5000
+set_clock_uncertainty -setup 24 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_clock_groups -asynchronous -group {clk clk_outside} -group {ring_clk ring_outside}
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Mode
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Scan pins
+# Chain 7 holds the ring domain's flops and every other chain is on clk.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  if {$chain != 7} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+  }
+}
+set core_scan_inputs [get_ports $core_scan_inputs]
+set core_scan_outputs [get_ports $core_scan_outputs]
+set ring_scan_inputs [get_ports {scan_in[7]}]
+set ring_scan_outputs [get_ports {scan_out[7]}]
+set_input_delay -clock clk_outside -max 2000 $core_scan_inputs
+set_input_delay -clock clk_outside -min 0 $core_scan_inputs
+set_output_delay -clock clk_outside -max 2000 $core_scan_outputs
+set_output_delay -clock clk_outside -min 0 $core_scan_outputs
+set_input_delay -clock ring_outside -max 2000 $ring_scan_inputs
+set_input_delay -clock ring_outside -min 0 $ring_scan_inputs
+set_output_delay -clock ring_outside -max 2000 $ring_scan_outputs
+set_output_delay -clock ring_outside -min 0 $ring_scan_outputs
+
+# Functional ports, strobed as the scan pins
+set_input_delay -clock clk_outside -max 2000 [get_ports {w_req_valid w_req_data[*]}]
+set_input_delay -clock clk_outside -min 0 [get_ports {w_req_valid w_req_data[*]}]
+set_output_delay -clock clk_outside -max 2000 [get_ports {w_req_credit e_res_valid e_res_data[*]}]
+set_output_delay -clock clk_outside -min 0 [get_ports {w_req_credit e_res_valid e_res_data[*]}]
+set_input_delay -clock ring_outside -max 2000 [get_ports {s_ring_in[*]}]
+set_input_delay -clock ring_outside -min 0 [get_ports {s_ring_in[*]}]
+set_output_delay -clock ring_outside -max 2000 [get_ports {s_ring_out[*]}]
+set_output_delay -clock ring_outside -min 0 [get_ports {s_ring_out[*]}]
