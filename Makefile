@@ -238,12 +238,13 @@ $(LEVEL)/eco/done: $(LEVEL)/eco/inputs.sha
 	grep -h 'FLW-097' $(dir $@)eco.log
 	touch $@
 
-# Final report, extraction and GDS; the hand-off files go to final/
+# Final report, extraction and GDS; the hand-off files go to final/, the GDS
+# written again without dates so that the same layout gives the same bytes
 
 final-level: $(LEVEL)/final/mrl_level.def
 
 $(LEVEL)/final/inputs.sha: $(LEVEL)/eco/done FORCE
-	$(call stamp,$@,$(LEVEL)/eco/inputs.sha $(ORFS_RESULTS)/5_route.odb flow/common/export.tcl)
+	$(call stamp,$@,$(LEVEL)/eco/inputs.sha $(ORFS_RESULTS)/5_route.odb flow/common/export.tcl scripts/gds_no_date.py)
 
 $(LEVEL)/final/mrl_level.def: $(LEVEL)/final/inputs.sha
 	@mkdir -p $(dir $@)
@@ -251,7 +252,7 @@ $(LEVEL)/final/mrl_level.def: $(LEVEL)/final/inputs.sha
 	$(call layout_script,flow/common/export.tcl,$(dir $@)export.log,\
 	  EXPORT_ODB=$(ORFS_RESULTS)/6_final.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(dir $@)mrl_level.v \
 	  EXPORT_PROOF_NETLIST=$(dir $@)mrl_level_proof.v)
-	cp $(ORFS_RESULTS)/6_final.gds $(dir $@)mrl_level.gds
+	python3 scripts/gds_no_date.py $(ORFS_RESULTS)/6_final.gds $(dir $@)mrl_level.gds
 	cp $(ORFS_RESULTS)/6_final.spef $(dir $@)mrl_level.spef
 	$(call check_logs,$(LEVEL)/orfs/logs/asap7/mrl_level/base/6_*.log)
 	cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/6_report.log $(dir $@)
@@ -294,6 +295,7 @@ $(BUILD)/synth_top/mrl_top.v: $(BUILD)/synth_top/inputs.sha
 	$(call synthesize,mrl_top,$(dir $@),$(TOP_SDC),$(dir $@)files.f,,mrl_level,mrl_sram_256x64)
 
 -include flow/top/top.mk
+include flow/handoff.mk
 
 # Pictures of the routed levels
 

@@ -131,12 +131,13 @@ $(TOP)/eco/done: $(TOP)/eco/inputs.sha
 	grep -h 'FLW-097' $(dir $@)eco.log
 	touch $@
 
-# Final report, extraction and GDS with the partitions merged in
+# Final report, extraction and GDS with the partitions merged in, written
+# again without dates
 
 final-top: $(TOP)/final/mrl_top.def
 
 $(TOP)/final/inputs.sha: $(TOP)/eco/done FORCE
-	$(call stamp,$@,$(TOP)/eco/inputs.sha $(TOP_RESULTS)/5_route.odb $(LEVEL_GDS) flow/common/export.tcl $(TOP_FLOW)/final_rc.tcl)
+	$(call stamp,$@,$(TOP)/eco/inputs.sha $(TOP_RESULTS)/5_route.odb $(LEVEL_GDS) flow/common/export.tcl $(TOP_FLOW)/final_rc.tcl scripts/gds_no_date.py)
 
 $(TOP)/final/mrl_top.def: $(TOP)/final/inputs.sha
 	@mkdir -p $(dir $@)
@@ -144,7 +145,7 @@ $(TOP)/final/mrl_top.def: $(TOP)/final/inputs.sha
 	$(call layout_script_top,flow/common/export.tcl,$(dir $@)export.log,\
 	  EXPORT_ODB=$(TOP_RESULTS)/6_final.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(dir $@)mrl_top.v \
 	  EXPORT_PROOF_NETLIST=$(dir $@)mrl_top_proof.v)
-	cp $(TOP_RESULTS)/6_final.gds $(dir $@)mrl_top.gds
+	python3 scripts/gds_no_date.py $(TOP_RESULTS)/6_final.gds $(dir $@)mrl_top.gds
 	cp $(TOP_RESULTS)/6_final.spef $(dir $@)mrl_top.spef
 	$(call check_logs,$(TOP)/orfs/logs/asap7/mrl_top/base/6_*.log)
 	cp $(TOP)/orfs/logs/asap7/mrl_top/base/6_report.log $(dir $@)
