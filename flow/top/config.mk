@@ -46,6 +46,7 @@ export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_clip.tcl
 
 # Routing layers: signals on M1 to M7, M8 and M9 for power only
 export MIN_ROUTING_LAYER = M2
@@ -55,6 +56,13 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/place_report.tcl
+
+# Spare cells for metal-only fixes: a cluster of SPARE_CELLS and one tie cell
+# at most SPARE_PITCH um from the next
+export SPARE_PITCH = 26
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+                     INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
 
 # Repair margins, as in the partition
 export SETUP_SLACK_MARGIN = 10
