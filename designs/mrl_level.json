@@ -56,9 +56,9 @@
       "+test=workload",
       "+test=latency",
       "+test=bist",
-      "+test=bist_stuck +stuck_in=u_level3 +stuck_at=u_subtable2 +stuck_row=41 +stuck_bit=197 +stuck_until_ns=12000",
+      "+test=bist_stuck +stuck_in=u_level3 +stuck_at=u_subtable2 +stuck_row=41 +stuck_bit=197 +decoder_in=u_level1 +decoder_at=u_subtable1 +decoder_row=4 +decoder_also=2 +stuck_until_ns=12000",
       "+test=bist_stuck +stuck=u_subtable0,u_subtable1,u_subtable2,u_subtable3,u_leaf0,u_leaf1,u_fs0,u_fs1,u_fs2,u_fs3,u_route0,u_route1,u_route2,u_route3 +stuck_row=0 +stuck_bit=255 +stuck_until_ns=12000 +stuck_spread",
-      "+test=bist_stuck +stuck=u_subtable1,u_leaf0,u_fs2,u_route1 +stuck_in=u_level2 +stuck_at=u_subtable3 +stuck_row=255 +stuck_bit=128 +stuck_until_ns=12000",
+      "+test=bist_stuck +stuck=u_subtable1,u_leaf0,u_fs2,u_route1 +stuck_in=u_level2 +stuck_at=u_subtable3 +stuck_row=255 +stuck_bit=128 +stuck_until_ns=12000 +readback",
       "+test=ops",
       "+test=ring",
       "+test=core_reset +seed=1",

@@ -28,9 +28,16 @@ pin rises. The clock of a domain must run while its reset is asserted for at
 least four cycles.
 
 Each domain's reset state also crosses to the other domain as a one-bit level
-through a two-flop synchroniser. The core holds its level for 16 core cycles
-after its own reset ends, which is longer than three ring periods, so the ring
-side always sees a core reset however short it is.
+through a two-flop synchroniser, so the other domain sees a change from its
+second clock edge after the change. The core holds its level for 16 core
+cycles after its own reset ends, which is longer than three ring periods, so
+the ring side always sees a core reset however short it is. ``RING_STATUS``
+shows the ring side's view, and a read returns the value at the ring edge
+that samples the read's check byte on ``s_ring_in``. For example, when
+``rst_n`` rises at a falling ``clk`` edge, the core leaves reset at the second
+rising edge after it and drops its level at the 18th. A read whose check byte
+is sampled at the second ring edge after that drop returns 0, and one sampled
+a ring cycle earlier returns 1.
 
 West port: requests
 -------------------
@@ -387,7 +394,9 @@ Writing 1 to ``BIST_CMD`` starts a run, in these steps:
 5. The results are gathered into ``BIST_RESULT``, ``BIST_FAIL`` is their OR,
    ``BIST_DONE`` is set and ``BIST_BUSY`` cleared.
 
-After a run every SRAM holds zeros and every stash is empty, so all tables are
+The last writes of a run use the solid-0 background, so after a run every SRAM
+word is zero and every stash is empty. Every first-stride entry, leaf and
+bucket slot is then invalid and every route entry is zero, so all tables are
 empty. Lookups stay disabled until the control plane has reloaded the tables
 and written ``LOOKUP_EN``. Requests that arrived on credits already held wait
 in the buffer, and are looked up after that write in the reloaded tables. The

@@ -24,11 +24,23 @@ module mrl_tb;
   // judged from the fourth edge on.
   localparam int RESET_ACTED = 4;
 
+  // The core shows itself in reset for this many cycles after its own reset
+  // ends. Releases are placed so that the end of that hold lies at least
+  // EDGE_MARGIN_NS from every ring edge.
+  localparam int CORE_HOLD = 16;
+  localparam real EDGE_MARGIN_NS = 0.3;
+
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h01;
   localparam logic [7:0] REG_BIST_CMD = 8'h02;
   localparam logic [7:0] REG_STATUS = 8'h03;
+  localparam logic [7:0] REG_STICKY = 8'h04;
   localparam logic [7:0] REG_BIST_RESULT = 8'h05;
+  localparam logic [7:0] REG_OP_COUNT = 8'h06;
+  localparam logic [7:0] REG_RING_STATUS = 8'h40;
+
+  localparam logic [7:0] CMD_FS_WRITE = 8'h10;
+  localparam logic [7:0] CMD_NODE_INSERT = 8'h13;
 
   // Run options
   string test_name;
@@ -80,6 +92,11 @@ module mrl_tb;
   int     ring_reset_count;
   bit     core_judge;
   bit     ring_judge;
+  real    ring_edge_ns;
+  real    ring_edge_period_ns;
+  int     hold_checks;
+  bit     readback;
+  bit     readback_done;
 
   // Lookup keys: request bits [55:16] and result segments per state
   logic [39:0] key_data[$];
@@ -206,7 +223,7 @@ module mrl_tb;
     return text;
   endfunction
 
-  // BIST result that the stuck-bit plusargs of the SRAM models call for. An
+  // BIST result that the fault plusargs of the SRAM models call for. An
   // empty instance name stands for every instance of that SRAM name, as in the
   // models: the spine's own SRAMs, or that SRAM in all four levels.
   function automatic int name_index(string name, string prefix);
@@ -247,45 +264,63 @@ module mrl_tb;
     if (index >= 0 && level >= 1 && level <= 4) begin
       return 32'h1 << (8 + 6 * (level - 1) + index);
     end
-    fail($sformatf("no SRAM is named by %s/%s in the stuck-bit plusargs", in_name, at_name));
+    fail($sformatf("no SRAM is named by %s/%s in the fault plusargs", in_name, at_name));
     return 32'h0;
   endfunction
 
-  function automatic logic [31:0] stuck_expectation();
+  // SRAMs named by one IN/AT pair and by a comma-separated list of them
+  function automatic logic [31:0] named_bits(string in_name, string at_name, string list);
     logic [31:0] bits;
-    string       at_name;
-    string       in_name;
-    string       list;
     string       pair;
     int          slash;
     bits = 32'h0;
-    if ($value$plusargs("stuck_at=%s", at_name)) begin
-      in_name = "";
-      void'($value$plusargs("stuck_in=%s", in_name));
+    if (at_name.len() > 0) begin
       bits |= sram_bits(in_name, at_name);
     end
-    if ($value$plusargs("stuck=%s", list)) begin
-      pair = "";
-      for (int position = 0; position <= list.len(); position++) begin
-        if (position == list.len() || list[position] == ",") begin
-          slash = -1;
-          for (int i = 0; i < pair.len(); i++) begin
-            if (pair[i] == "/") begin
-              slash = i;
-            end
+    pair = "";
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list[position] == ",") begin
+        slash = -1;
+        for (int i = 0; i < pair.len(); i++) begin
+          if (pair[i] == "/") begin
+            slash = i;
           end
-          if (slash < 0) begin
-            bits |= sram_bits("", pair);
-          end else begin
-            bits |= sram_bits(slash == 0 ? "" : pair.substr(0, slash - 1), pair.substr(slash + 1, pair.len() - 1));
-          end
-          pair = "";
-        end else begin
-          pair = {pair, string'(list[position])};
         end
+        if (pair.len() > 0 && slash < 0) begin
+          bits |= sram_bits("", pair);
+        end else if (pair.len() > 0) begin
+          bits |= sram_bits(slash == 0 ? "" : pair.substr(0, slash - 1), pair.substr(slash + 1, pair.len() - 1));
+        end
+        pair = "";
+      end else begin
+        pair = {pair, string'(list[position])};
       end
     end
     return bits;
+  endfunction
+
+  // Stuck bits and address-decoder faults
+  function automatic logic [31:0] fault_expectation();
+    string at_name;
+    string in_name;
+    string list;
+    logic [31:0] bits;
+
+    at_name = "";
+    in_name = "";
+    list = "";
+    void'($value$plusargs("stuck_at=%s", at_name));
+    void'($value$plusargs("stuck_in=%s", in_name));
+    void'($value$plusargs("stuck=%s", list));
+    bits = named_bits(in_name, at_name, list);
+
+    at_name = "";
+    in_name = "";
+    list = "";
+    void'($value$plusargs("decoder_at=%s", at_name));
+    void'($value$plusargs("decoder_in=%s", in_name));
+    void'($value$plusargs("decoder=%s", list));
+    return bits | named_bits(in_name, at_name, list);
   endfunction
 
   // Clocks
@@ -576,6 +611,10 @@ module mrl_tb;
   always @(posedge ring_clk) begin
     logic [8:0] word;
     ring_cycle++;
+    if (ring_cycle > 1) begin
+      ring_edge_period_ns = $realtime - ring_edge_ns;
+    end
+    ring_edge_ns = $realtime;
     if (!ring_rst_n) begin
       ring_reset_count++;
     end else begin
@@ -752,18 +791,17 @@ module mrl_tb;
     end
   endtask
 
-  // Memory BIST from the ring, with the result checked against the stuck-bit plusargs
-  task automatic run_bist(logic [8:0] during[$]);
+  // Memory BIST from the ring, with the result checked against the fault plusargs
+  task automatic bist_once(logic [8:0] during[$], output logic [31:0] expected);
     logic [31:0] status;
     logic [31:0] data;
-    logic [31:0] expected;
     longint      start;
     longint      cycles;
     int          reads;
     bit          faulty;
 
     faulty = stuck_until_ns == 0.0 || $realtime < stuck_until_ns;
-    expected = faulty ? stuck_expectation() : 32'h0;
+    expected = faulty ? fault_expectation() : 32'h0;
     unbounded = 1'b1;
     register_write(REG_BIST_CMD, 32'h1, -1);
     start = cycle;
@@ -786,7 +824,7 @@ module mrl_tb;
     end
     cycles = cycle - start;
     if (faulty && stuck_until_ns != 0.0 && $realtime >= stuck_until_ns) begin
-      fail($sformatf("the stuck bits end at %0.0f ns, inside a BIST run", stuck_until_ns));
+      fail($sformatf("the SRAM faults end at %0.0f ns, inside a BIST run", stuck_until_ns));
     end
     if (cycles > bist_cycles_max) begin
       bist_cycles_max = cycles;
@@ -813,6 +851,123 @@ module mrl_tb;
     register_check(REG_CONTROL, 32'h1, 32'h0);
   endtask
 
+  // With +readback, the first BIST run with no SRAM fault is followed by a
+  // readback of the tables, and then by a core reset and a second run
+  task automatic run_bist(logic [8:0] during[$]);
+    logic [31:0] expected;
+    logic [8:0]  none[$];
+    bist_once(during, expected);
+    if (readback && !readback_done && expected == 0) begin
+      readback_done = 1'b1;
+      bist_readback();
+      core_reset_assert(0);
+      wait_core(30);
+      core_reset_release(1'b0);
+      register_poll(REG_RING_STATUS, 32'h1, 32'h0, 50);
+      bist_once(none, expected);
+    end
+  endtask
+
+  function automatic void table_frame(logic [7:0] command, logic [79:0] payload, ref logic [8:0] words[$]);
+    words.delete();
+    words.push_back(9'h100);
+    words.push_back({1'b0, command});
+    for (int i = 9; i >= 0; i--) begin
+      words.push_back({1'b0, payload[8 * i +: 8]});
+    end
+    words.push_back(9'h000);
+    words[12] = {1'b0, frame_check(words)};
+  endfunction
+
+  // A lookup key of the bench's own, with one result in every table state
+  function automatic int own_key(logic [3:0] vrf, logic [27:0] group, logic [7:0] in_port, logic [17:0] result);
+    key_data.push_back({vrf, group, in_port});
+    key_first.push_back(segment_state.size());
+    key_count.push_back(1);
+    segment_state.push_back(0);
+    segment_result.push_back(result);
+    return key_data.size() - 1;
+  endfunction
+
+  // What the ring can read back of the tables that BIST leaves. Lookups show
+  // the valid bit of every first-stride entry, and the route entries and leaves
+  // that entries and nodes written now point to: a route entry its group index
+  // and RPF port, a leaf only its valid bit. The first insert of each level
+  // must go into a bucket.
+  task automatic bist_readback();
+    logic [31:0] data;
+    logic [8:0]  words[$];
+    logic [9:0]  fs_word;
+    logic [63:0] fs_data;
+    logic [11:0] fs_entry[$];
+    logic [10:0] route_index;
+    logic [3:0]  vrf;
+    logic [26:0] tag;
+    logic [27:0] group;
+    logic [7:0]  in_port;
+    logic [17:0] result;
+    int          prefix_bits;
+    bit          written;
+
+    // The operations below move OP_COUNT and LAST_OP, which only a core reset
+    // returns to what the case script expects
+    register_read(REG_OP_COUNT, data);
+    if (data[15:0] !== 16'h0) begin
+      fail($sformatf("the table readback needs OP_COUNT at 0, it reads %08h", data));
+    end
+    register_check(REG_STATUS, 32'hf00, 32'h0);
+    register_check(REG_STICKY, 32'hf, 32'h0);
+
+    // First-stride entries in every first-stride SRAM, pointing to route entries
+    // in every route SRAM and half
+    for (int sram = 0; sram < 4; sram++) begin
+      fs_word = {2'(sram), 8'h96};
+      for (int lane = 0; lane < 4; lane++) begin
+        route_index = {2'(lane), 8'h69 ^ 8'(sram >> 1), 1'(sram)};
+        fs_data[16 * lane +: 16] = {1'b1, 4'h0, route_index};
+        fs_entry.push_back({fs_word, 2'(lane)});
+      end
+      table_frame(CMD_FS_WRITE, {6'b0, fs_word, fs_data}, words);
+      ring_send(words, -1);
+    end
+    operation_done(0);
+
+    // A node in each level over 32 leaves that were not written, across the
+    // boundary of the two leaf SRAMs. Their VRFs differ from those of the
+    // first-stride entries above.
+    for (int level = 1; level <= 4; level++) begin
+      prefix_bits = 8 + 5 * (level - 1);
+      vrf = 4'(2 * level - 1);
+      tag = 27'({vrf, 28'($urandom)} >> (28 - prefix_bits));
+      table_frame(CMD_NODE_INSERT, {2'(level - 1), tag, 32'hffffffff, 11'd1008, 8'h00}, words);
+      ring_send(words, -1);
+      operation_done(1);
+      for (int stride = 0; stride < 32; stride++) begin
+        group = (28'(tag) & ((28'h1 << prefix_bits) - 1)) << (28 - prefix_bits);
+        group |= 28'(stride) << (15 - 5 * (level - 1));
+        group |= 28'($urandom) & ((28'h1 << (15 - 5 * (level - 1))) - 1);
+        explicit_key.push_back(own_key(vrf, group, 8'($urandom), 18'h0));
+      end
+    end
+
+    // Every first-stride entry
+    for (int entry = 0; entry < 4096; entry++) begin
+      written = 1'b0;
+      foreach (fs_entry[i]) begin
+        written |= fs_entry[i] == 12'(entry);
+      end
+      group = {8'(entry), 20'($urandom)};
+      in_port = (entry % 2 == 0) ? 8'h00 : 8'($urandom | 1);
+      result = written ? {16'h0, 1'b1, in_port == 8'h00} : 18'h0;
+      explicit_key.push_back(own_key(4'(entry >> 8), group, in_port, result));
+    end
+
+    register_write(REG_CONTROL, 32'h1, -1);
+    quiet = 1'b0;
+    drain();
+    note($sformatf("table readback: %0d lookups after BIST", 4096 + 4 * 32));
+  endtask
+
   task automatic enable_lookups(int state);
     if (flight_key.size() > 0) begin
       note($sformatf("%0d requests wait in the buffer for LOOKUP_EN", flight_key.size()));
@@ -837,14 +992,92 @@ module mrl_tb;
     quiet = 1'b1;
   endtask
 
-  // Released on a falling clock edge, optionally with requests in the six cycles after it
+  // Released on a falling clock edge, optionally with requests in the six
+  // cycles after it. Every release also checks the hold of the core's reset
+  // level. The core leaves reset at the second rising edge after rst_n rises
+  // and drops its level CORE_HOLD cycles later, and the ring side shows that
+  // from the second ring edge after the drop. A read of RING_STATUS whose check
+  // byte is taken at the ring edge before must read 1, and one taken at that
+  // edge must read 0; successive releases take turns.
   task automatic core_reset_release(bit probe);
+    real        decision_ns;
+    real        release_ns;
+    real        drop_ns;
+    real        edge_ns;
+    real        sample_ns;
+    real        push_ns;
+    int         idle_count;
+    bit         found;
+    bit         expect_set;
+    bit         received;
+    logic [8:0] idle[$];
+    logic [8:0] words[$];
+
+    // Ring free for the read, and a release whose drop lies clear of ring edges
+    ring_flush();
+    while (read_pending || ring_cycle < ring_last_end + FRAME_SPACING) begin
+      @(negedge ring_clk);
+    end
+    @(posedge clk);
+    decision_ns = $realtime;
+    found = 1'b0;
+    for (int cycles = 10; cycles < 20 && !found; cycles++) begin
+      release_ns = decision_ns + period_ns / 2.0 + cycles * period_ns;
+      drop_ns = release_ns + period_ns / 2.0 + (1 + CORE_HOLD) * period_ns;
+      edge_ns = ring_edge_ns + ring_edge_period_ns * real'($floor((drop_ns - ring_edge_ns) / ring_edge_period_ns) + 1.0);
+      found = edge_ns - drop_ns >= EDGE_MARGIN_NS && drop_ns - (edge_ns - ring_edge_period_ns) >= EDGE_MARGIN_NS;
+    end
+    if (!found) begin
+      fail("no core reset release leaves the end of the hold clear of the ring edges");
+    end
+    expect_set = hold_checks % 2 == 0;
+    hold_checks++;
+    sample_ns = expect_set ? edge_ns : edge_ns + ring_edge_period_ns;
+
+    // The read goes out behind idle bytes, so that the ring edge after its
+    // check byte is driven is the sampling edge
+    @(posedge ring_clk);
+    push_ns = $realtime;
+    idle_count = int'((sample_ns - push_ns) / ring_edge_period_ns) - 4;
+    if (idle_count < 0) begin
+      fail($sformatf("the RING_STATUS read for the hold check cannot reach ring edge %0.3f ns", sample_ns));
+    end
+    repeat (idle_count) idle.push_back(9'h000);
+    register_read_frame(REG_RING_STATUS, words);
+    reply_expected(REG_RING_STATUS);
+    ring_push(idle, -1);
+    ring_push(words, -1);
+
+    while ($realtime < release_ns - period_ns / 2.0 - 0.001) begin
+      @(posedge clk);
+    end
     if (probe) begin
       probe_cycles = 6;
     end
     core_release_request = 1'b1;
-    while (core_release_request || probe_cycles > 0) begin
+    @(posedge clk);
+    if (rst_n !== 1'b1 || $realtime > release_ns + period_ns / 2.0 + 0.001) begin
+      fail($sformatf("rst_n did not rise at %0.3f ns for the hold check", release_ns));
+    end
+    while (probe_cycles > 0) begin
       @(posedge clk);
+    end
+
+    while ($realtime < sample_ns - 0.001) begin
+      @(posedge ring_clk);
+    end
+    if ($realtime > sample_ns + 0.001 || s_ring_in !== words[3]) begin
+      fail($sformatf("the check byte of the hold check's read is not on s_ring_in at %0.3f ns", sample_ns));
+    end
+    ring_last_end = ring_cycle;
+    read_finish(received);
+    if (!received) begin
+      fail("no reply to the RING_STATUS read of the hold check");
+    end
+    note($sformatf("RING_STATUS reads %0d at %0.1f ns after rst_n rose", reply_data[0], sample_ns - release_ns));
+    if (reply_data[0] !== expect_set) begin
+      fail($sformatf("RING_STATUS reads %08h at %0.1f ns after rst_n rose, %0s the end of the core's %0d-cycle hold",
+                     reply_data, sample_ns - release_ns, expect_set ? "before" : "at", CORE_HOLD));
     end
   endtask
 
@@ -1344,6 +1577,7 @@ module mrl_tb;
     stuck_until_ns = 0.0;
     void'($value$plusargs("stuck_until_ns=%f", stuck_until_ns));
     ring_trace = $test$plusargs("ring_trace");
+    readback = $test$plusargs("readback");
     script_trace = $test$plusargs("script_trace");
     void'($urandom(seed));
 
@@ -1374,6 +1608,10 @@ module mrl_tb;
     reply_done = 1'b0;
     ring_cut_allowed = 1'b0;
     ring_last_end = 0;
+    ring_edge_ns = 0.0;
+    ring_edge_period_ns = 0.0;
+    hold_checks = 0;
+    readback_done = 1'b0;
     out_length = 0;
     next_handle = 16'(seed * 4099);
     state_started = 0;
@@ -1406,6 +1644,9 @@ module mrl_tb;
     path = {"tests/cases/", test_name, ".txt"};
     run_script(path);
     drain();
+    if (readback && !readback_done) begin
+      fail("+readback needs a BIST run with no SRAM fault, and the case script has none");
+    end
     if (!failed) begin
       note($sformatf("%0d results checked, longest reply delay %0d ring cycles", results_total, reply_delay_max));
       $display("BENCH PASS");
