@@ -130,16 +130,16 @@ Table formats
 Every table lives in SRAM words of 64 or 256 bits, and an all-zero word is
 empty. Writes from the ring carry whole words.
 
-=================  ====================================================================
-item               format
-=================  ====================================================================
-first-stride entry 16 bits: [15] valid, [14:11] zero, [10:0] route index
-leaf               16 bits, as a first-stride entry
-route entry        32 bits: [31:24] zero, [23:8] group_index, [7:0] rpf_port
-node slot          85 bits: [84] valid, [83:57] tag, [56:25] bitmap, [24:14] leaf base,
-                   [13:0] zero
-bucket             256 bits: slot n at bits [85n+84 : 85n] for n = 0 to 2, bit 255 zero
-=================  ====================================================================
+==================  ====================================================================
+item                format
+==================  ====================================================================
+first-stride entry  16 bits: [15] valid, [14:11] zero, [10:0] route index
+leaf                16 bits, as a first-stride entry
+route entry         32 bits: [31:24] zero, [23:8] group_index, [7:0] rpf_port
+node slot           85 bits: [84] valid, [83:57] tag, [56:25] bitmap, [24:14] leaf base,
+                    [13:0] zero
+bucket              256 bits: slot n at bits [85n+84 : 85n] for n = 0 to 2, bit 255 zero
+==================  ====================================================================
 
 =================  ==========  ======================  =====================================
 table              index       word address            place of the entry in the word
@@ -285,27 +285,27 @@ Registers
 Addresses below 0x40 are in the core domain, those from 0x40 in the ring
 domain. Reads of an unused address return 0, and writes to it are ignored.
 
-=======  ===============  ======  ==========================================================
-addr     name             access  content
-=======  ===============  ======  ==========================================================
-0x00     ``ID``           RO      0x4D524C01
-0x01     ``CONTROL``      RW      [0] ``LOOKUP_EN``. Cleared by a core reset and by a BIST
-                                  start. A write that sets it while BIST is busy is ignored.
-0x02     ``BIST_CMD``     WO      writing 1 to bit 0 starts a BIST run; reads 0
-0x03     ``STATUS``       RO      [0] ``OP_BUSY`` (an operation is queued or in flight),
-                                  [3:1] ``QUEUE_LEVEL`` (0 to 4), [4] ``BIST_BUSY``,
-                                  [5] ``BIST_DONE``, [6] ``BIST_FAIL``,
-                                  [11:8] ``LAST_OP`` (code of the last finished operation)
-0x04     ``STICKY``       RW1C    [0] ``INSERT_FAIL``, [1] ``QUEUE_FULL`` (an operation met
-                                  a full queue), [2] ``REQ_OVERRUN``, [3] ``BIST_DROP`` (an
-                                  operation was dropped for a BIST run)
-0x05     ``BIST_RESULT``  RO      one fail bit for each SRAM, as listed below
-0x06     ``OP_COUNT``     RO      [15:0] operations finished since the core reset, wrapping
-0x40     ``RING_STATUS``  RO      [0] the core is in reset, as the ring side sees it
-0x41     ``FRAME_ERRORS`` RW1C    [7:0] taken frames dropped for a bad check byte, command or
-                                  length, saturating at 255
-0x42     ``CORE_DROPS``   RW1C    [7:0] transfers and frames for the core dropped, saturating
-=======  ===============  ======  ==========================================================
+=======  ================  ======  ==========================================================
+addr     name              access  content
+=======  ================  ======  ==========================================================
+0x00     ``ID``            RO      0x4D524C01
+0x01     ``CONTROL``       RW      [0] ``LOOKUP_EN``. Cleared by a core reset and by a BIST
+                                   start. A write that sets it while BIST is busy is ignored.
+0x02     ``BIST_CMD``      WO      writing 1 to bit 0 starts a BIST run; reads 0
+0x03     ``STATUS``        RO      [0] ``OP_BUSY`` (an operation is queued or in flight),
+                                   [3:1] ``QUEUE_LEVEL`` (0 to 4), [4] ``BIST_BUSY``,
+                                   [5] ``BIST_DONE``, [6] ``BIST_FAIL``,
+                                   [11:8] ``LAST_OP`` (code of the last finished operation)
+0x04     ``STICKY``        RW1C    [0] ``INSERT_FAIL``, [1] ``QUEUE_FULL`` (an operation met
+                                   a full queue), [2] ``REQ_OVERRUN``, [3] ``BIST_DROP`` (an
+                                   operation was dropped for a BIST run)
+0x05     ``BIST_RESULT``   RO      one fail bit for each SRAM, as listed below
+0x06     ``OP_COUNT``      RO      [15:0] operations finished since the core reset, wrapping
+0x40     ``RING_STATUS``   RO      [0] the core is in reset, as the ring side sees it
+0x41     ``FRAME_ERRORS``  RW1C    [7:0] taken frames dropped for a bad check byte, command or
+                                   length, saturating at 255
+0x42     ``CORE_DROPS``    RW1C    [7:0] transfers and frames for the core dropped, saturating
+=======  ================  ======  ==========================================================
 
 RW1C bits are cleared by writing 1. Counters in RW1C registers are cleared by
 writing any non-zero value.
