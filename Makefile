@@ -98,7 +98,7 @@ $(LEVEL)/floorplan/floorplan.def: $(LEVEL)/floorplan/inputs.sha
 place-level: $(LEVEL)/place/place.def
 
 $(LEVEL)/place/inputs.sha: $(LEVEL)/floorplan/floorplan.def FORCE
-	$(call stamp,$@,$< $(LEVEL)/floorplan/inputs.sha flow/common/scan_stitch.tcl flow/common/place_report.tcl flow/common/export.tcl)
+	$(call stamp,$@,$< $(LEVEL)/floorplan/inputs.sha flow/common/scan_stitch.tcl flow/common/place_report.tcl flow/common/export.tcl flow/common/spares.tcl)
 
 $(LEVEL)/place/place.def: $(LEVEL)/place/inputs.sha
 	@mkdir -p $(dir $@)

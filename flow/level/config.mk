@@ -39,6 +39,13 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW)/place.tcl
 
+# Spare cells for metal-only fixes: a cluster of SPARE_CELLS and one tie cell
+# at most SPARE_PITCH um from the next
+export SPARE_PITCH = 26
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+                     INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+
 # Corners: repair sees the slow and the fast corner together
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

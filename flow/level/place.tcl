@@ -12,3 +12,5 @@ repair_design -case_ports
 repair_timing -setup
 
 source $::env(COMMON_FLOW)/place_report.tcl
+
+source $::env(COMMON_FLOW)/spares.tcl

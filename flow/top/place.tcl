@@ -9,3 +9,5 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+source $::env(COMMON_FLOW)/spares.tcl

@@ -43,7 +43,7 @@ $(TOP)/floorplan/floorplan.def: $(TOP)/floorplan/inputs.sha
 place-top: $(TOP)/place/place.def
 
 $(TOP)/place/inputs.sha: $(TOP)/floorplan/floorplan.def FORCE
-	$(call stamp,$@,$< $(TOP)/floorplan/inputs.sha flow/common/place_report.tcl flow/common/export.tcl)
+	$(call stamp,$@,$< $(TOP)/floorplan/inputs.sha flow/common/place_report.tcl flow/common/export.tcl flow/common/spares.tcl)
 
 $(TOP)/place/place.def: $(TOP)/place/inputs.sha
 	@mkdir -p $(dir $@)
