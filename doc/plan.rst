@@ -537,6 +537,93 @@ segments at RVT in the estimates, so SLVT is left to the timing repair, which
 uses it only where RVT and LVT cannot meet a path. The SLVT share is counted
 by a project script.
 
+Spare cells
+-----------
+
+Both levels carry spare gates, so that a late logic fix can be made by
+changing metal only. They stand in clusters on a regular grid over the
+standard-cell rows, in the partition over the core outside the SRAMs and at
+the top over the band, which holds the top's only rows. The clusters are
+placed after global placement and legalised with the other cells. Every input
+of a cluster is tied low by the cluster's own tie cell, and every spare is
+dont_touch, so that repair, the clock tree and detailed placement keep it.
+Names give the cluster and the kind, for example ``spare_7_nor2x1_2`` and its
+tie cell ``spare_7_tie``.
+
+=====================  =====  ==========
+cell                   count  area (um2)
+=====================  =====  ==========
+NAND2x1_ASAP7_75t_R    2      0.175
+NOR2x1_ASAP7_75t_R     2      0.175
+INVx1_ASAP7_75t_R      2      0.087
+BUFx2_ASAP7_75t_R      1      0.073
+TIELOx1_ASAP7_75t_R    1      0.044
+cluster                8      0.554
+=====================  =====  ==========
+
+A typical metal-only fix adds a term to a condition or turns a polarity, which
+takes a NAND2 or NOR2 and an inverter, with a buffer where the new wire is
+long. One cluster serves two such fixes, and a larger fix draws on the
+neighbouring clusters. The spares are x1 because the fractional drives are
+kept out of the layout flow, and RVT like most of the cells, since a metal
+change cannot move a cell to another threshold voltage.
+
+The spacing follows from how far a fix may reach at 1.25 GHz. Its new wires
+run on M2 to M4 from the logic to the nearest cluster and back. With the
+platform's wire values for those layers (on average 34 ohm and 0.18 fF per
+um) and an x1 NAND2 at SS (6.4 ps per fF), a wire of L um costs about
+1.13 L + 0.003 L\ :sup:`2` ps. On a grid of pitch P no point lies more than P
+from a cluster, counted along x and y.
+
+===========  =========  =========
+pitch (um)   each way   both ways
+===========  =========  =========
+13           15 ps      30 ps
+26           31 ps      63 ps
+52           67 ps      133 ps
+===========  =========  =========
+
+We allow a fix about 64 ps of wire, 8% of the period. In the routed trial
+builds 2.3% of the register data pins at each level had less setup slack than
+that at SS in func mode, so nearly any path can take a fix without other
+repair. The grid pitch is therefore at most 26 um (``SPARE_PITCH`` in each
+level's flow settings). The rows' extent is cut into the fewest equal steps
+within that pitch, and a grid point more than half a pitch from every row,
+deep inside an SRAM, gets no cluster.
+
+==========  ============================  ========  =====  ==========
+level       grid                          clusters  cells  area (um2)
+==========  ============================  ========  =====  ==========
+partition   6 x 5, 23.8 x 25.1 um steps   24        192    13.3
+top band    12 x 2, 25.5 x 23.6 um steps  24        192    13.3
+==========  ============================  ========  =====  ==========
+
+Before the spares the routed partition stood at 52.75% against its 53% limit
+(45 um2 to spare) and the band at 51.67% against 52% (48 um2). The spares take
+0.07 and 0.09 points. In trial builds through the whole flow, with and without
+spares, the utilisation came out as follows.
+
+==========================  ==============  ===========
+figure                      without spares  with spares
+==========================  ==============  ===========
+partition, placed           51.73%          51.81%
+partition, routed           52.75%          52.75%
+top band, placed            50.01%          50.11%
+top band, routed            51.67%          51.62%
+==========================  ==============  ===========
+
+The routed figures also move with the repair and the clock tree, which the
+spares disturb. In an earlier trial at a pitch of 24 um the band's tree took
+92 more clock buffers than without spares, and the band came out 0.26 points
+higher, of which the spares themselves took 0.08.
+
+Spare flops are left out. In a trial build with one DFFHQNx1 in each cluster,
+its clock and data tied low, sign-off's equivalence checks and the proof of
+the placed netlist passed, but every flop must be a scan flop on a chain. The
+floorplan target check and the scan shift trace failed on the plain flops, and
+both also reject a scan flop that is in no chain. A fix that needs a new
+register therefore changes the base layers.
+
 Figures from the layouts
 ------------------------
 
