@@ -66,3 +66,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Spare cells: the instances spare_<cluster>_* (two NAND2, two NOR2, two
+# inverters, a buffer and the cluster's TIELO cell), placed by
+# flow/common/spares.tcl for metal-only fixes (plan, section Spare cells).
+# Their inputs are tied low and their outputs are open. The structure check
+# counts no constant output or unread input among them, so they need no
+# [[allow]] entry.

@@ -80,3 +80,10 @@ scheme = "qualified"
 from = ["u_control.u_ring_node.u_xfer.data_q"]
 to = ["u_control.u_regs.u_xfer.data_q"]
 reason = "transfer word held while its request is high, loaded on the synchronised request"
+
+# Spare cells: the instances spare_<cluster>_* (two NAND2, two NOR2, two
+# inverters, a buffer and the cluster's TIELO cell), placed by
+# flow/common/spares.tcl for metal-only fixes (plan, section Spare cells).
+# Their inputs are tied low and their outputs are open. The structure check
+# counts no constant output or unread input among them, so they need no
+# [[allow]] entry.
