@@ -67,11 +67,12 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_layout,$(level))))
 
 # Timing views, each corner in a session of its own as the flow writes them,
 # and the abstract with the SS one. The abstract's obstructions take the
-# outline of all shapes, and the top's M9 straps end 9 nm past its south and
-# north edges, so they are clipped to the block's outline: otherwise the
-# obstruction on M3 to M5 stands in front of the south pins, and detailed
-# routing to them in a parent shorts against it. Then the pins are checked
-# against the integration notes.
+# outline of all shapes, so they are clipped to the block's outline: a shape
+# past the edge, such as the M9 straps that once ended 9 nm past the south
+# and north edges before the power grid was cut at the die edge, puts an
+# obstruction on M3 to M5 in front of the south pins, and detailed routing
+# to them in a parent shorts against it. Then the pins are checked against
+# the integration notes.
 
 define handoff_views
 $(HANDOFF)/$1/$1.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$1/$1_$(corner).lib) &: \
