@@ -2,31 +2,31 @@ name,figure,value
 mrl_level,bench_bist_cycles,10420
 mrl_level,bench_lookup_latency_cycles,12
 mrl_level,bench_lookups_per_kcycle,977.3
-mrl_level,cell_area_um2,1754.99
+mrl_level,cell_area_um2,1755.37
 mrl_level,core_area_um2,17914
 mrl_level,die_area_um2,19091.6
 mrl_level,excepted_endpoints,0
 mrl_level,exceptions,5
-mrl_level,hold_slack_ns,0.009489
+mrl_level,hold_slack_ns,0.011651
 mrl_level,period_ns,0.8
-mrl_level,power_mw,34.6723
-mrl_level,setup_slack_ns,0.042066
+mrl_level,power_mw,34.7007
+mrl_level,setup_slack_ns,0.040826
 mrl_level,synth_cells,9036
 mrl_level,timed_endpoints,14814
-mrl_level,wire_length_um,173264
+mrl_level,wire_length_um,173927
 mrl_top,bench_bist_cycles,10420
 mrl_top,bench_lookup_latency_cycles,12
 mrl_top,bench_lookups_per_kcycle,977.3
-mrl_top,cell_area_um2,1768.25
+mrl_top,cell_area_um2,1775.64
 mrl_top,core_area_um2,14479.8
 mrl_top,die_area_um2,93911.6
 mrl_top,excepted_endpoints,816
 mrl_top,exceptions,23
-mrl_top,hold_slack_ns,0.001543
+mrl_top,hold_slack_ns,0.010065
 mrl_top,max_delays_ns,0.8
 mrl_top,period_ns,0.8
-mrl_top,power_mw,188.035
-mrl_top,setup_slack_ns,0.03204
+mrl_top,power_mw,188.136
+mrl_top,setup_slack_ns,0.034477
 mrl_top,synth_cells,7904
 mrl_top,timed_endpoints,17618
-mrl_top,wire_length_um,140997
+mrl_top,wire_length_um,145893
