@@ -49,14 +49,22 @@ views.
 32    flat timing of 26 and 31     flat         +40.8      0         +6.5       n/a       n/a    every mode, SS and FF
 33    top, 306.45 um die           sign-off     +32.0      0         +1.5       0         0, 0   51.57%; PASS
 34    flat timing of 26 and 33     flat         +32.5      0         +1.1       n/a       n/a    every mode, SS and FF
+35    top, hold ECO on run 33      ECO          +25.3 eco  0         +10.7 eco  n/a       n/a    13 hold buffers
+36    level, ECO at 12 ps          sign-off     +42.1      0         +11.9      0         n/a    ``--only`` two checks
+37    top, SRAMs off strap edges   sign-off     +39.6      0         +12.3      0         n/a    ``--only`` two checks
+38    level, spares, ECO           sign-off     +40.8      0         +11.7      0         0, 0   147.3 x 129.6 um, 52.75%; PASS
+39    top, spares, ECO             sign-off     +34.5      0         +10.1      0         0, 0   51.62%; PASS
+40    flat timing of 38 and 39     flat         +29.2      0         +11.6      n/a       n/a    every mode, SS and FF
 ====  ===========================  ===========  =========  ========  =========  ========  =====  =============================
 
 The top's WNS is the worse of func and bist; shift had at least +370 ps in
 every top run. Records: ``level_size.rst`` (runs 1, 2, 8, 9),
 ``level_place.rst`` (runs 3, 4, 9, 11, 14), ``top_place.rst`` (runs 5 to
-7, 10, 12, 13 and 15), ``routing.rst`` (runs 16 to 34, with the check lines of the current
-layouts' sign-off runs in ``signoff_reports.rst``). Runs 26 and 33 are
-the current layouts, and run 34 their flat timing. ``signoff.csv`` holds the
+7, 10, 12, 13 and 15), ``routing.rst`` (runs 16 to 34) and ``closure.rst``
+(runs 35 to 40), with the check lines of the current layouts' sign-off runs
+in ``signoff_reports.rst``. Runs 38 and 39 are the current layouts, and
+run 40 their flat timing. In run 35, eco marks the router's own timer on
+the extraction that the ECO made. ``signoff.csv`` holds the
 figures that each whole sign-off run recorded (written by the sign-off
 command's ``--record``).
 Bench and mutant runs that changed the design or the bench are in
