@@ -349,9 +349,11 @@ outline above comes from run 31.
 Pins
 ~~~~
 
-Top pins use M3 and M5 on the south edge and M4 and M6 on the west and east
-edges, at a step of 0.144 um on each layer on the south edge and 0.192 um on
-the others.
+The pin script may place top pins on M3 and M5 on the south edge and on M4
+and M6 on the west and east edges, at a step of 0.144 um on each layer on
+the south edge and 0.192 um on the others. The routed layouts use M5 alone
+on the south edge and M4 alone on the west and east edges, and the hand-off
+checks the abstract against those layers (integration notes, section Pins).
 
 =====  ===========================================  ======  ================
 edge   ports                                        pins    room
@@ -447,7 +449,9 @@ top die                        M8, M9 mesh     M9 bump array, VDD and VSS
                                                alternating
 =============  ==============  ==============  ==================================
 
-The partitions' M5 straps cross the SRAMs' M4 supply stripes. Via stacks
+The partitions' M5 straps cross the SRAMs' M4 supply stripes. In the band the
+SRAMs are placed so that both ends of their M4 stripes fall between two M5
+straps, since a strap that only grazes a stripe's end gets no via. Via stacks
 through M7 join the mesh to the partitions' M6 pins and the band's straps.
 Signals use M1 to M6 in a partition and M1 to M7 at the top.
 
@@ -628,8 +632,9 @@ Figures from the layouts
 ------------------------
 
 The planned values come from the first cut in this document, the measured
-ones from the runs named (``runs/runs.rst``). Runs 26 and 33 are whole
-sign-off runs of the routed levels at the outline derived at RTL freeze;
+ones from the runs named (``runs/runs.rst``). Runs 38 and 39 are whole
+sign-off runs of the routed levels at the outline derived at RTL freeze,
+with the spare cells and the hold ECO, and run 40 is their flat timing;
 paths through the SRAMs, power and IR drop rest on the SRAMs' typical-only
 views and are estimates.
 
@@ -637,27 +642,35 @@ views and are estimates.
 figure                                planned              measured              run
 ====================================  ===================  ====================  ==========
 partition cells, synthesis            22,000               9,036 (stash 16)      synth-level
-partition cells, routed, no fill                           11,795                26
+partition cells, routed, no fill                           12,010                38
 top cells, own, synthesis             13,000               7,916                 synth-top
-top cells, own, routed, no fill                            11,474                33
-partition outline (die)               148 x 131 um         147.31 x 129.6 um     26
-top die                               308 x 308 um         306.45 x 306.45 um    33
-partition utilisation                 53% (limit 53%)      52.75%                26
-top utilisation (band)                50.7% (limit 52%)    51.57%                33
-plain channels                        at most 12 um        11.78 um              33
-partition chains                      6, at most 700       6 x 312 to 313        26
-top chains                            8, at most 700       8 x 292 to 311        33
-SLVT share, partition and top         at most 35%          3.0%, 3.7%            26, 33
-farthest BIST mux from its pin        at most 10 um        7.7 um, 4.0 um        26, 33
-partition setup WNS, SS               +63 ps (estimate)    +42.1 ps              26
-partition hold WNS, FF                at least 0           +9.5 ps               26
-top setup WNS, SS, func and bist      at least 0           +32.0 ps              33
-top hold WNS, FF                      at least 0           +1.5 ps               33
-IR drop, partition                    at most 1.0%         0.37%, 0.32%          26
-IR drop, top                          at most 2.0%         1.31%, 1.59%          33
-flat setup SS, hold FF                at least 0           +32.5 ps, +1.1 ps     34
-partition power, workload, TT                              34.7 mW               26
+top cells, own, routed, no fill                            11,884                39
+partition outline (die)               148 x 131 um         147.31 x 129.6 um     38
+top die                               308 x 308 um         306.45 x 306.45 um    39
+partition utilisation                 53% (limit 53%)      52.75%                38
+top utilisation (band)                50.7% (limit 52%)    51.62%                39
+plain channels                        at most 12 um        11.78 um              39
+partition chains                      6, at most 700       6 x 312 to 313        38
+top chains                            8, at most 700       8 x 292 to 311        39
+SLVT share, partition and top         at most 35%          2.6%, 5.5%            38, 39
+farthest BIST mux from its pin        at most 10 um        7.8 um, 3.5 um        38, 39
+partition setup WNS, SS               +63 ps (estimate)    +40.8 ps              38
+partition hold WNS, FF                at least 0           +11.7 ps              38
+top setup WNS, SS, func and bist      at least 0           +34.5 ps              39
+top hold WNS, FF                      at least 0           +10.1 ps              39
+IR drop, partition                    at most 1.0%         0.27%, 0.28%          38
+IR drop, top                          at most 2.0%         1.30%, 1.58%          39
+flat setup SS, hold FF                at least 0           +29.2 ps, +11.6 ps    40
+partition power, workload, TT                              34.7 mW               38
+top power, workload, TT, with SRAMs                        188.1 mW              39
 ====================================  ===================  ====================  ==========
+
+Against their limits the released layouts keep these margins: 0.25 points
+of utilisation in the partition (45 um2 of cells) and 0.38 points in the band
+(55 um2), 0.22 um of channel width, and less than 1 um2 of die area at both
+levels, since the outlines are the goals themselves. Timing keeps +34.5 ps
+of setup and +10.1 ps of hold at the top, and the drop summed over both
+levels stays 1.42 points below its 3% limit on VDD and 1.14 points on VSS.
 
 The cell counts are far below the estimates at every stash depth, so the
 partition takes the largest depth allowed, 16, and its outline and the
