@@ -13,23 +13,27 @@ interface), and the floorplan and budgets are derived in the plan
 (Rhyolite-MRL plan).
 
 Both levels are routed and signed off. The partition's whole sign-off run
-(run 26) and the top's (run 33) end SIGNOFF PASS, and flat timing of the two
-together (run 34) meets setup and hold in every mode at SS and FF. Every
+(run 38) and the top's (run 39) end SIGNOFF PASS, and flat timing of the two
+together (run 40) meets setup and hold in every mode at SS and FF. The
+hand-off views in ``build/handoff/`` are built from these two layouts and
+have been read back in a parent design (section Hand-off views). Every
 figure below names its run, as numbered in the run table (Runs), or the view
 it was read from.
 
 .. image:: pictures/mrl_top_routed.png
    :width: 320
-   :alt: The routed engine, with the four partitions and the spine band
+   :alt: The routed engine of run 39, with the four partitions and the spine band
 
 Outline and layers
 ------------------
 
-The die is 306.45 um square (run 33). The partitions fill the four quadrants
-and the 47.25 um spine band runs from the west edge to the east edge between
-them (plan, section Die outline at RTL freeze). Signals use M2 to M7 and the
-supply mesh uses M8 and M9. The abstract blocks M1 to M9 over the whole
-outline, so no router wire can cross the block.
+The die is 306.45 um square (run 39). The partitions, 147.312 x 129.6 um
+each (run 38), fill the four quadrants, and the 47.25 um spine band runs from
+the west edge to the east edge between them (plan, section Die outline at
+RTL freeze). The plain channels between the partition columns, north and
+south of the band, are 11.784 um wide and hold wires only (run 39). Signals
+use M2 to M7 and the supply mesh uses M8 and M9. The abstract blocks M1 to
+M9 over the whole outline, so no router wire can cross the block.
 
 Pins
 ----
@@ -38,17 +42,18 @@ Every signal pin lies on the west, east or south edge, and none on the north
 edge. The table gives each port group with its layer and the span of its pin
 centres, measured along the edge from the die's south-west corner (from the
 south-east corner on the east edge, which gives the same heights). Positions
-are those of run 33's layout, and every pin of each group is listed in
-section Pin positions at the end.
+are those of the abstract ``build/handoff/mrl_top/mrl_top.lef``, written from
+run 39's layout, and every pin of each group is listed in section Pin
+positions at the end.
 
 =====  ==========================  ====  =====  ========================
 edge   ports                       pins  layer  span of pin centres (um)
 =====  ==========================  ====  =====  ========================
 west   ``w_req_data[55:0]``        56    M4     130.668 to 175.788
-west   ``w_req_valid``             1     M4     135.276
-west   ``w_req_credit``            1     M4     137.772
-east   ``e_res_data[33:0]``        34    M4     130.668 to 139.788
-east   ``e_res_valid``             1     M4     133.740
+west   ``w_req_valid``             1     M4     131.052
+west   ``w_req_credit``            1     M4     140.364
+east   ``e_res_data[33:0]``        34    M4     130.668 to 138.540
+east   ``e_res_valid``             1     M4     132.876
 south  ``ring_clk``                1     M5     148.332
 south  ``ring_rst_n``              1     M5     148.428
 south  ``rst_n``                   1     M5     148.524
@@ -60,31 +65,37 @@ south  ``scan_en``                 1     M5     152.652
 south  ``clk``                     1     M5     152.748
 =====  ==========================  ====  =====  ========================
 
-The west data pins fall in two clusters, 41 bits between 130.668 and 136.236
-um and 15 bits between 170.316 and 175.788 um. The west and east pins are on
-M4 and the south pins on M5, each 0.024 um wide and 0.084 um deep, with
-neighbours at least 0.096 um apart.
+The west data pins fall in two clusters, 39 bits between 130.668 and 137.388
+um and 17 bits between 170.796 and 175.788 um, and the east data pins in
+two, 24 bits between 130.668 and 133.356 um and 10 bits between 136.044 and
+138.540 um. The west and east pins are on M4 and the south pins on M5, each
+0.024 um wide and 0.084 um deep, with neighbours at least 0.096 um apart. The
+layout uses no other pin layer.
 
 The layout flow places the pins inside fixed spans, 1 um inside the band on
-the west and east edges (130.600 to 175.850 um) and 1 um inside the south
-channel's mouth on the south edge (148.312 to 158.138 um). Within a span the
-order follows the wiring inside the block, and it changed between runs 31
-and 33, so the positions must always be taken from the abstract of the
-layout that is handed over.
+the west and east edges (130.600 to 175.850 um) and about 1 um inside the
+mouth of the south channel on the south edge (148.312 to 158.138 um, in a
+channel that runs from 147.312 to 159.096 um). ``make handoff`` checks every
+pin of the abstract against these edges, layers and spans. Within a span the
+order follows the wiring inside the block and moves with every layout (it
+changed again between runs 33 and 39), so the positions must always be taken
+from the abstract that is handed over.
 
 Clocks and port timing
 ----------------------
 
 ===============  ==================  ===========  =========================
-port             func and bist       scan shift   pin capacitance (views)
+port             func and bist       scan shift   pin capacitance (TT view)
 ===============  ==================  ===========  =========================
 ``clk``          1.25 GHz            200 MHz      16.6 fF
-``ring_clk``     250 MHz             200 MHz      14.7 fF
+``ring_clk``     250 MHz             200 MHz      18.5 fF
 ===============  ==================  ===========  =========================
 
-The two clocks are asynchronous. ``clk`` runs from its south pin up the
-south channel to the centre of the band, where the top's tree starts, and
-on into the four partitions' own trees.
+The pin capacitance changes little with the corner, 16.5 to 16.7 fF on
+``clk`` and 18.5 to 18.6 fF on ``ring_clk`` from SS to FF. The two clocks are
+asynchronous. ``clk`` runs from its south pin up the south channel to the
+centre of the band, where the top's tree starts, and on into the four
+partitions' own trees.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -93,47 +104,67 @@ The timing views carry the block's clock trees as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs on the two clock pins, the earliest and
 latest arrival at the block's registers. The table gives them for a rising
 edge with a 20 ps transition at the pin (they grow by about 6 ps at SS from
-20 to 40 ps), beside the mean arrival at the registers of the port paths
-that run 33 measured. The sign-off figure counts a BUFx4_ASAP7_75t_R driving
-the clock pin and the 5% late derate, while the views count neither and
-leave the driver and derate to the parent.
+20 to 40 ps). The views count no driver at the pin and no derate, and leave
+both to the parent.
 
-==============  ======  =====================  =====================
-clock           corner  views of run 31,       run 33, mean
-                        min to max
-==============  ======  =====================  =====================
-``clk``         SS      272.3 to 328.2 ps      343.3 ps
-``clk``         TT      198.2 to 247.9 ps      246.6 ps
-``clk``         FF      154.9 to 201.4 ps      191.5 ps
-``ring_clk``    SS      137.7 to 153.3 ps      195.5 ps
-``ring_clk``    TT      102.3 to 113.8 ps      136.3 ps
-``ring_clk``    FF      80.5 to 90.0 ps        103.7 ps
-==============  ======  =====================  =====================
+Beside them stand the figures that the port budgets rest on. The hand-off's
+clock arrival table (``build/handoff/mrl_top/mrl_top_clock_arrival.txt``)
+gives the early and late arrival at each clock's reference register and the
+mean arrival over all registers, and the last column is the mean that the
+sign-off command measured in run 39. Both are timed with the block's
+constraints, which put a BUFx4_ASAP7_75t_R on the clock pin and derate early
+paths by 0.95 and late ones by 1.05. All figures are in ps.
 
-The views now built were written from run 31's layout (section Open items).
-In run 33 the 106 registers on ``clk`` port paths lie within 8.2 ps of their
-mean at SS, and the 21 on ``ring_clk`` port paths within 0.9 ps.
+============  ======  =================  =================  ========  ========
+clock         corner  views, min to max  reference, early   mean,     mean,
+                                         to late            hand-off  run 39
+============  ======  =================  =================  ========  ========
+``clk``       SS      283.7 to 347.2     309.8 to 360.1     334.5     336.6
+``clk``       TT      207.7 to 258.4     219.5 to 254.5     236.8     241.3
+``clk``       FF      163.0 to 207.3     169.0 to 195.3     182.6     188.1
+``ring_clk``  SS      144.3 to 160.3     177.5 to 210.6     194.0     196.1
+``ring_clk``  TT      108.0 to 119.2     123.3 to 145.8     134.5     137.7
+``ring_clk``  FF      85.7 to 94.6       93.3 to 110.2      101.8     105.1
+============  ======  =================  =================  ========  ========
+
+The reference register is the one nearest the mean arrival at every corner.
+In the hand-off it is ``u_input.in_data_q[30]`` on ``clk`` and
+``u_control.u_ring_node.payload_q[31]`` on ``ring_clk``, and the stand-alone
+SDC files name its clock pin in every port delay but the resets'
+(``-reference_pin``). The sign-off command times one corner at a time and
+chooses the register at each, so in run 39 it counted from other registers
+(``u_input.in_data_q[4]`` on ``clk`` at FF, for example). In run 39 the 107
+registers on ``clk`` port paths lie within 10.2 ps of their mean at every
+corner (10.1 ps at SS), and the 21 on ``ring_clk`` port paths within 1.0 ps.
+
+Flat timing of the same ports, which the read-back sets beside the views
+(section Hand-off views), takes its own reference register at each corner
+on the same netlists and parasitics as run 40. Its ``clk`` reference arrives
+at 313.0 to 367.7 ps at SS and 176.6 to 207.0 ps at FF, with means over all
+registers of 340.4 and 191.8 ps, and its ``ring_clk`` reference at 179.5 to
+212.8 ps and 96.5 to 113.7 ps, with means of 196.1 and 105.1 ps.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Every port delay in the block's constraints is counted from the mean arrival
-of the clock at the block's registers, not from the clock pin (the
-constraints take it with ``at_mean_arrival``). The outside figures below
-therefore hold when the router's flops at the other end of each port see the
-clock edge at the same moment as the block's registers. In other words, the
-router's tree must reach the block's ``clk`` pin one insertion delay earlier
-than it reaches the parser's and the replication engine's flops. From the
-pin that delay is 272 to 328 ps at SS in the views, and run 33's means,
-which also count the buffer driving the pin, are 343 ps at SS, 247 ps at TT
-and 191 ps at FF. The views' clock tree arcs carry this delay for a clock
-tree tool that reads them.
+Every port delay in the block's constraints is counted from the clock's
+arrival at the reference register, which lies at the mean arrival of the
+clock at the block's registers, not from the clock pin (the constraints take
+it with ``at_mean_arrival``). The outside figures below therefore hold when
+the router's flops at the other end of each port see the clock edge at the
+same moment as the block's registers. In other words, the router's tree must
+reach the block's ``clk`` pin one insertion delay earlier than it reaches the
+parser's and the replication engine's flops. From the pin that delay is 284
+to 347 ps at SS in the views, and run 39's means, which also count the
+buffer driving the pin, are 337 ps at SS, 241 ps at TT and 188 ps at FF. The
+views' clock tree arcs carry this delay for a clock tree tool that reads
+them.
 
 A tree balanced to the clock pin instead would leave the block's registers
 late by the whole insertion delay. The east outputs and ``w_req_credit``
-would then leave 272 to 328 ps later at SS, so only 32 to 88 ps of the 360
-ps east budget would be left. The west inputs must hold for up to 220 ps
-after the edge at the pin at SS (130 ps at FF, in the views), which a short
+would then leave 284 to 347 ps later at SS, so only 13 to 76 ps of the 360
+ps east budget would be left. The west inputs must hold for up to 231 ps
+after the edge at the pin at SS (133 ps at FF, in the views), which a short
 path from a parser flop clocked by that same edge does not give.
 
 =========================  ============  ===============================  =============
@@ -159,38 +190,48 @@ and 10 fF on each output. The router must meet them outside the block.
 =================================  ==================================  ======
 result                             figure                              run
 =================================  ==================================  ======
-setup, SS, func and bist           +32.0 ps, ``w_req_data[41]`` to     33
+setup, SS, func and bist           +34.5 ps, ``w_req_data[30]`` to     39
                                    its input flop
-hold, FF, every mode               +1.5 ps, ``w_req_data[37]`` to      33
+hold, FF, every mode               +10.1 ps, ``w_req_data[15]`` to     39
                                    its input flop
-output setup, SS                   +106.8 ps, ``w_req_credit``         33
-output hold, FF                    +56.3 ps, ``w_req_credit``          33
-setup, SS, shift                   +449.2 ps                           33
-flat setup SS, flat hold FF        +32.5 ps, +1.1 ps                   34
+output setup, SS                   +98.7 ps, ``w_req_credit``          39
+output hold, FF                    +59.5 ps, ``w_req_credit``          39
+setup, SS, shift                   +463.9 ps                           39
+flat setup, func and bist          +29.2 ps at SS, +136.9 ps at FF     40
+flat setup, shift                  +463.9 ps at SS, +638.0 ps at FF    40
+flat hold, every mode              +27.6 ps at SS, +11.6 ps at FF      40
 =================================  ==================================  ======
+
+The worst flat setup path is the west input ``w_req_data[30]`` to its flop,
+as in the top's own run.
 
 Port arcs of the views
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The views (written from run 31's layout) time each port from the edge at
+The views (written from run 39's layout) time each port from the edge at
 the clock pin, so their arcs contain the insertion delay. That is why the
 west setup times are negative. The table gives the worst of each group at a
-20 ps transition on clock and data and a 10 fF load, without derate.
+20 ps transition on clock and data and a 10 fF load, without derate. The
+early clock to output times stand in the timing groups with an
+``sdf_cond``, as the views' header says.
 
 ======================  ==========================  ========  ========  ========
 ports                   arc                         SS (ps)   TT (ps)   FF (ps)
 ======================  ==========================  ========  ========  ========
-west inputs             setup                       -116.0    -99.2     -80.9
-west inputs             hold                        220.5     162.4     130.2
-``w_req_credit``        clock to output, late       431.6     309.8     239.9
-``w_req_credit``        clock to output, early      406.5     293.9     228.4
-east outputs            clock to output, late       560.4     394.6     299.5
-east outputs            clock to output, early      419.9     302.5     233.3
-``s_ring_in``           setup                       418.7     274.5     199.3
-``s_ring_in``           hold                        69.4      51.1      41.7
-``s_ring_out``          clock to output, late       358.8     249.5     186.6
-``s_ring_out``          clock to output, early      288.5     203.9     154.3
+west inputs             setup                       -134.5    -110.3    -88.6
+west inputs             hold                        231.2     170.7     133.2
+``w_req_credit``        clock to output, late       461.2     328.8     252.1
+``w_req_credit``        clock to output, early      434.4     312.2     240.7
+east outputs            clock to output, late       582.0     409.8     311.4
+east outputs            clock to output, early      441.1     319.5     248.7
+``s_ring_in``           setup                       409.3     264.5     189.1
+``s_ring_in``           hold                        68.1      50.2      41.3
+``s_ring_out``          clock to output, late       363.8     256.2     194.8
+``s_ring_out``          clock to output, early      316.1     222.3     167.7
 ======================  ==========================  ========  ========  ========
+
+The views' port slacks differ from flat timing by up to 46 ps, optimistic at
+the inputs and pessimistic at the outputs (section Hand-off views).
 
 Resets
 ------
@@ -289,17 +330,20 @@ reset.
 Since all engines have the same insertion delay, ``ring_clk`` can be
 balanced at the engines' pins. A link between two engines then has the 4.0
 ns period less the sender's clock to output and the receiver's setup. At SS
-in the views that leaves 4,000 - 358.8 - 418.7 = 3,222 ps for the wire, the
+in the views that leaves 4,000 - 363.8 - 409.3 = 3,227 ps for the wire, the
 ``ring_clk`` skew between the two pins and the router's uncertainty and
-derate. For hold at FF, the earliest output (154.3 ps) exceeds the largest
-hold (41.7 ps) by 112.6 ps, less the skew. The master's own ports must count
+derate. For hold at FF, the earliest output (167.7 ps) exceeds the largest
+hold (41.3 ps) by 126.4 ps, less the skew. The views read the ring input's
+setup up to 34.6 ps optimistic against flat timing (section Hand-off views),
+which this margin covers many times over. The master's own ports must count
 the insertion delay of the first and last engine (section Insertion delay).
 
 Power
 -----
 
 The block has one supply, VDD and VSS, with no power switches, and is fed
-from above through M9 only. In run 33's layout the supply pins are:
+from above through M9 only. In the abstract of run 39's layout the supply
+pins are:
 
 =====  =====  ======================================================
 pin    layer  shapes
@@ -321,28 +365,28 @@ The drop is analysed with the router's bumps in a checkerboard of VDD and
 VSS at a 40 um pitch, 64 bumps with centres at 20 um + 40 um x i from the
 south-west corner in each direction, and a VDD bump at that corner. Each
 bump is a 16 um pad that feeds the M9 straps of its rail passing under it at
-points 4 um apart, 312 points for VDD and 292 for VSS. The array is
-``signoff/mrl_top_bumps.toml``, written by ``scripts/bump_sources.py``. The
-router must feed the block at least as densely, because a sparser array
-raises the drop inside it.
+points 4 um apart, 312 points for VDD and 292 for VSS. These points are the
+supply sources of the top's sign-off (``power.sources``, written by
+``scripts/bump_sources.py --die 306.45``). The router must feed the block at
+least as densely, because a sparser array raises the drop inside it.
 
 The static drop budget is 3% per rail, counted from the bumps and shared out
 as 2.0% for the top (from the bumps to the partition pins and the band's
 cells) and 1.0% inside a partition. Drops are at TT (0.70 V) with the
 workload's activity. Any drop above the bumps belongs to the router.
 
-======================  ===============  ===============  ======  ===============
-level                   VDD              VSS              share   run
-======================  ===============  ===============  ======  ===============
-top                     1.31%, 9.14 mV   1.59%, 11.1 mV   2.0%    33
-partition               0.37%, 2.59 mV   0.32%, 2.23 mV   1.0%    26
-both, summed per rail   1.68%            1.91%            3.0%    ``make ir-sum``
-======================  ===============  ===============  ======  ===============
+======================  ================  ================  ======  ===============
+level                   VDD               VSS               share   run
+======================  ================  ================  ======  ===============
+top                     1.304%, 9.12 mV   1.577%, 11.04 mV  2.0%    39
+partition               0.272%, 1.90 mV   0.282%, 1.98 mV   1.0%    38
+both, summed per rail   1.575%            1.860%            3.0%    ``make ir-sum``
+======================  ================  ================  ======  ===============
 
 The top's worst VDD point lies in ``u_level3`` (73.656, 65.84 um) and its
-worst VSS point in ``u_level2`` (232.752, 242.85 um). The engine draws 188.0
-mW in the workload at TT (run 33), of which each partition counts the 34.7
-mW of its own run (26). Both power and drop rest on 5.5 mW for each SRAM
+worst VSS point in ``u_level2`` (232.752, 242.85 um). The engine draws 188.1
+mW in the workload at TT (run 39), of which each partition counts the 34.7
+mW of its own run (38). Both power and drop rest on 5.5 mW for each SRAM
 (section SRAM views).
 
 Test
@@ -364,8 +408,8 @@ ring. The master runs it on engine n in four steps, every frame with hop n.
 
 A run takes about 10,300 core cycles from the start write to ``BIST_DONE``,
 and the bench measured 10,420 cycles (8.3 us at 1.25 GHz) from the end of the
-start frame to the first reply that shows ``BIST_DONE`` (run 33's bench
-check). The start writes of all eight engines can go out back to back, since
+start frame to the first reply that shows ``BIST_DONE`` (the bench of runs 38
+and 39). The start writes of all eight engines can go out back to back, since
 writes are not acknowledged, and the polls then follow the read rule of the
 ring. A run clears every table and stash. Requests already in the buffer
 wait and are looked up in the reloaded tables. The bit order of
@@ -383,10 +427,11 @@ domain's flops and the others the core's, and no chain crosses domains.
 To shift, hold ``scan_en`` high, keep both resets high as the shift check
 did, and run both clocks at 200 MHz (5.0 ns). The tester drives and strobes
 every pin within 40% of the period (2.0 ns outside the block, as in the port
-budgets), and the relative phase of the two clocks is free. The shift check drove the inputs 2.0 ns
-after the ``clk`` edge, ran ``ring_clk`` 1.25 ns behind ``clk`` and shifted
-every chain of run 33's netlists without fault. A chain with an odd number
-of inversions gives out the complement of what was shifted in.
+budgets), and the relative phase of the two clocks is free. The shift check
+drove the inputs 2.0 ns after the ``clk`` edge, ran ``ring_clk`` 1.25 ns
+behind ``clk`` and shifted all 32 chains of the routed netlists of runs 38
+and 39 without fault. A chain with an odd number of inversions gives out the
+complement of what was shifted in.
 
 =============================  ============  =========  ==========
 chains                         clock         flops      output
@@ -408,8 +453,9 @@ Level partition
 The router does not touch the partition, and it is described here for the
 record.
 
-Each partition is 147.31 x 129.6 um (run 26). Its 151 signal pins lie on
-M5 along its south edge, with centres from 93.900 to 108.300 um from its
+Each partition is 147.312 x 129.6 um (run 38). In its abstract
+(``build/handoff/mrl_level/mrl_level.lef``) its 151 signal pins lie on M5
+along its south edge, with centres from 93.900 to 108.300 um from its
 south-west corner (39.012 to 53.412 um from its south-east corner), 0.096 um
 apart, in the order ``scan_in``, ``scan_en``, ``rst_n``, ``bist_start``,
 ``lk_*``, ``clk``, ``lr_*``, ``bist_done``, ``bist_fail``, ``bist_status``
@@ -421,7 +467,8 @@ pin field faces the band beside the south or north channel.
 
 Both sides of the spine interface register every port, so each side gets
 half of the 776 ps left after setup uncertainty. Like the top's, the
-partition's delays count from the mean clock arrival at its own registers.
+partition's delays count from the clock's arrival at a reference register
+near the mean arrival at its own registers.
 
 ================================  ======================  ========================
 ports                             func and bist           scan shift
@@ -436,12 +483,26 @@ on each output (plan, section Port budgets).
 =================================  ================================  ======
 result                             figure                            run
 =================================  ================================  ======
-mean ``clk`` arrival, SS, TT, FF   197.2, 136.8 and 102.7 ps         26
-setup, SS                          +42.1 ps                          26
-hold, FF                           +9.5 ps                           26
-utilisation                        52.75%                            26
-power, workload, TT                34.7 mW                           26
+mean ``clk`` arrival, SS, TT, FF   195.4, 135.3 and 101.5 ps         38
+setup, SS                          +40.8 ps                          38
+hold, FF                           +11.7 ps                          38
+utilisation                        52.75%                            38
+power, workload, TT                34.7 mW                           38
 =================================  ================================  ======
+
+The top's band stands at 51.62% (run 39).
+
+Spare cells
+-----------
+
+Each level carries 24 clusters of spare gates for metal-only fixes, each of
+two NAND2x1, two NOR2x1, two INVx1 and one BUFx2 with a TIELOx1 that ties
+their inputs low (plan, section Spare cells). They are named
+``spare_N_*`` (for example ``spare_7_nor2x1_2`` and its tie cell
+``spare_7_tie``) and stand in both netlists of the hand-off with their
+outputs open. They are part of the engine and must be kept. A metal-only fix
+wires them in, so it changes the metal of the GDS, the netlists and the
+timing views, and the engine is then handed over again.
 
 SRAM views
 ----------
@@ -461,61 +522,174 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views below into ``build/handoff/`` from the
-signed-off layouts.
+layouts of runs 38 and 39, in one folder per level
+(``build/handoff/mrl_top/`` and ``build/handoff/mrl_level/``). Each level has
+13 files, named after the level, and ``build/handoff/MANIFEST`` lists all 26
+with their size and checksum.
 
-=========================  ===============================================================
-view                       content
-=========================  ===============================================================
-GDS                        the whole engine with the four partitions merged in, written
-                           without a date, so that a rebuild gives the same checksum
-LEF                        outline, pins, and obstructions on M1 to M9
-Liberty                    timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
-                           FF (0.77 V, 0 C)
-netlist                    Verilog of ``mrl_top`` and ``mrl_level``
-netlist with supplies      the same with the VDD and VSS connections
-SPEF                       the top at max RC and at min RC, and the partition
-SDC                        one standalone file per mode (``func``, ``bist``,
-                           ``shift``) for ``mrl_top``
-partition SDC              the same three for ``mrl_level``, with its budgets
-manifest                   every file with its size and checksum
-=========================  ===============================================================
+=========================  ==============================  ===============================================
+view                       files of ``mrl_top``            content
+=========================  ==============================  ===============================================
+GDS                        ``mrl_top.gds``                 the whole engine with the four partitions
+                                                           merged in and the SRAMs as empty cells,
+                                                           written without a date, so that a rebuild
+                                                           gives the same checksum
+LEF                        ``mrl_top.lef``                 outline, pins, and obstructions on M1 to M9
+Liberty                    ``mrl_top_SS.lib``,             timing models at SS (0.63 V, 100 C), TT
+                           ``mrl_top_TT.lib``,             (0.70 V, 25 C) and FF (0.77 V, 0 C), with no
+                           ``mrl_top_FF.lib``              port drive and no derate
+netlist                    ``mrl_top.v``                   Verilog as routed
+netlist with supplies      ``mrl_top.pg.v``                the same with every instance's VDD and VSS
+                                                           joined
+SPEF                       ``mrl_top.max.spef``,           the routed layout at max RC and at min RC
+                           ``mrl_top.min.spef``
+SDC                        ``mrl_top_func.sdc``,           one standalone file per mode, every budget
+                           ``mrl_top_bist.sdc``,           as a number and counted from the reference
+                           ``mrl_top_shift.sdc``           register's clock pin
+clock arrival              ``mrl_top_clock_arrival.txt``   each clock's reference register, its early
+                                                           and late arrival and the mean arrival over
+                                                           all registers, at SS, TT and FF
+=========================  ==============================  ===============================================
 
-ASAP7 has one set of extraction rules, so the top's max-RC and min-RC files
-are expected to hold the same values (run 33 read 22.04 pF of wire
-capacitance at SS, TT and FF alike). The SDC files read no other file.
+The partition's folder holds the same views of ``mrl_level``, its SDC files
+with its own budgets. ASAP7 has one set of extraction rules, so the max-RC
+and min-RC files of a level are one extraction, with the same checksum in the
+manifest, and the corners' spread comes from the constraints' derates.
+Their extraction is the layout flow's own, from which the Liberty views were
+also written, and not the sign-off command's. Summed over its nets, the top's
+SPEF holds 24.65 pF and the partition's 33.28 pF, where the sign-off command's
+extraction read 22.86 pF (run 39) and 31.19 pF (run 38), at SS, TT and FF
+alike. Flat timing (run 40) uses the sign-off extraction. The SDC files read
+no other file, and each was read back at all three corners with the same
+slack and no new warning.
 
-``make readback`` places the engine in a parent outline in each allowed
-orientation and times its ports from the Liberty model.
+Read-back in a parent
+~~~~~~~~~~~~~~~~~~~~~
 
-**Placeholder, to be filled in from the first read-back:** the allowed
-orientations, and the read-back's port slacks at SS and FF for each of them.
+``make readback`` checks every file against the manifest and writes a parent
+design, ``mrl_parent``, with one instance of the engine (``u_engine``) and
+each of its 180 signal pins brought out to a parent port of the same name.
+For each allowed orientation it then runs these steps.
+
+1. It places the abstract in a parent outline 40 um larger on every side
+   (386.45 um square), with its origin on the parent's tracks, so that the
+   west and east pins fall on M4 tracks and the south pins on M5 tracks
+   (both on a 0.048 um pitch). R0 stands at (39.984, 39.984) um, a whole
+   number of pitches. In MX the mirrored y axis moves the pins by the
+   block's height, which is no whole number of pitches, so the script raises
+   the origin by what that leaves over the pitch, 6 nm, and MX stands at
+   (39.984, 39.990) um.
+2. It checks that every pin faces the parent's side that the pin table gives
+   its group. The west pins face left and the east pins right in both
+   orientations, and the south pins face the bottom in R0 and the top in MX.
+3. It places the parent's pins on those sides (M4 on the left and right, M5
+   on the bottom and top) and routes globally on M2 to M7. Every net must
+   stay in the margin on its pin's side, reaching at most 2 um into the
+   engine's outline, so every pin is reached straight from its own edge.
+4. It routes in detail to every pin, which must end without a violation
+   against the engine's obstructions or between the parent's wires.
+5. It builds a supply grid in the parent like the engine's own, M8 and M9
+   straps 2 um wide every 10 um, and the same straps on the pad layer above,
+   with vias from the pad layer to the parent's M9 and down to the engine's
+   M9 straps. The engine's M9 obstruction leaves its straps reachable only
+   from above, as the bumps reach them. VDD and VSS of the engine are joined
+   to these nets and the grid is checked for shapes cut off.
+
+Only R0 and MX are allowed. Both keep the west inputs and the east outputs
+on their sides, and MX turns the south pins north, so that two engines can
+share one channel. MY and R180 would put the requests on the east edge and
+the results on the west, and the read-back covers neither them nor any
+rotation. Both allowed orientations passed:
+
+::
+
+    readback R0: 180 pins on their sides and routed from there without violations, VDD and VSS joined
+    readback MX: 180 pins on their sides and routed from there without violations, VDD and VSS joined
+
+The ports are then timed from the views in the parent, in func and shift
+mode at SS and FF, with the budgets of section Port budgets, a
+BUFx4_ASAP7_75t_R on each input, 10 fF on each output, the constraints'
+uncertainty and derates, and no parent wires, so one run serves both
+orientations. The flops outside the engine are clocked at the reference
+register's early and late arrival from the clock arrival table. Flat timing
+of the same port groups, on the netlists and parasitics of run 40, stands
+beside each figure, and the comparison fails where a view misses a budget or
+where its flat runs differ from run 40's. It found no fault. Each figure is
+the worst slack of the group, in ps, and the error is the view's slack less
+the flat one.
+
+=====  ======  ==================  ======  ======  ======  ======  ======  ======
+mode   corner  ports               setup   flat    error   hold    flat    error
+=====  ======  ==================  ======  ======  ======  ======  ======  ======
+func   SS      west inputs         63.7    29.2    +34.5   39.6    27.6    +12.0
+func   SS      ``w_req_credit``    36.4    75.1    -38.7   84.7    94.9    -10.2
+func   SS      east outputs        67.6    105.7   -38.1   98.8    110.2   -11.4
+func   SS      ``s_ring_in``       1764.4  1729.8  +34.6   83.5    67.0    +16.5
+func   SS      ``s_ring_out``      2087.7  2112.8  -25.1   156.0   168.5   -12.5
+func   FF      west inputs         162.0   136.9   +25.1   16.3    11.8    +4.5
+func   FF      ``w_req_credit``    144.7   160.5   -15.8   39.3    34.6    +4.7
+func   FF      east outputs        241.5   257.0   -15.5   51.2    46.8    +4.4
+func   FF      ``s_ring_in``       2077.8  2057.2  +20.6   39.4    30.8    +8.6
+func   FF      ``s_ring_out``      2218.3  2229.8  -11.5   81.6    89.2    -7.6
+shift  SS      ``scan_in``         2635.5  2589.7  +45.8   50.6    32.9    +17.7
+shift  SS      ``scan_out``        2590.1  2614.3  -24.2   133.3   145.5   -12.2
+shift  FF      ``scan_in``         2802.6  2773.7  +28.9   25.3    22.4    +2.9
+shift  FF      ``scan_out``        2761.7  2773.6  -11.9   72.4    71.0    +1.4
+=====  ======  ==================  ======  ======  ======  ======  ======  ======
+
+``scan_en`` is held by case analysis in shift and has no figure. Every view
+slack meets its budget. The views are not exact, though. In setup they are
+optimistic at every input and pessimistic at every output. At SS the west
+inputs read 34.5 ps more slack in the view than flat (63.7 against 29.2 ps),
+the ring inputs 34.6 ps and the scan inputs in shift 45.8 ps, while the
+outputs read 11.5 to 38.7 ps less than flat. In hold the views are
+optimistic at every input, by 2.9 to 17.7 ps, and at ``w_req_credit`` and
+the east outputs at FF by 4.7 and 4.4 ps. A parent timed from these views
+must allow for this error at the inputs. Flat, the west inputs have 29.2 ps
+of setup at SS and 11.8 ps of hold at FF, not the views' 63.7 and 16.3 ps.
 
 Open items
 ----------
 
+Nothing is pending at sign-off. Both whole sign-off runs end SIGNOFF PASS
+(runs 38 and 39), and flat timing meets setup and hold in every mode (run
+40). The west inputs' hold is no longer thin. After a hold ECO on the routed
+database of each level it is +10.1 ps at FF in the top's run (39,
+``w_req_data[15]``), and flat hold is +11.6 ps at FF over all paths (40).
+These items remain open.
+
 * The SRAM views are typical only, so paths through the SRAMs, power and IR
   drop are estimates (section SRAM views).
-* Hold at FF is thin on the west inputs, +1.5 ps in the top's run (33,
-  ``w_req_data[37]``) and +1.1 ps flat (34). A fix is in progress.
-* The DRC deck ran on 193 of the top's 961 windows, as the sign-off command
-  draws them. The other windows were not checked.
-* Power and IR drop count 5.5 mW for each SRAM, against the 2 mW of the
-  requirements.
-* The views now built (abstract and timing) were written from run 31's
-  layout, at 306.18 um with the pins in other places. The clock and port arc
-  figures above come from them, and must be read again from the views that
-  ``make handoff`` writes from run 33's layout.
-* Eight mutants survive at the two levels, none reachable from the ports
-  with the SRAM models' stuck-at faults (Bench and mutant runs).
-* The partition has 9,030 logic cells against the plan's estimate of
-  22,000, even at the largest stash depth (16). Nothing was padded, and the
-  outlines were derived from the placed area.
+* Power and IR drop count each SRAM at its Liberty power plus 2 mW, 5.5 mW in
+  the workload, against the 2 mW that the requirements assume.
+* The DRC deck ran on a sample of windows, as the sign-off command draws
+  them, on 193 of the die's 961 windows at the top (run 39) and on 39 of 195
+  in the partition (run 38). The other windows were not checked.
+* ASAP7 has no LVS deck and no antenna rules. Sign-off traced the GDS's
+  metal and vias to the cells' pins and extracted no device, and at the top
+  it traced the partitions to their pins without looking inside them.
+* The kit's SRAMs have no layout. The GDS holds ``fakeram_256x64`` and
+  ``fakeram7_64x256`` as empty cells, and DRC and LVS took them as their LEF
+  pins.
+* The Liberty views are optimistic at the inputs, by up to 45.8 ps in setup
+  in shift and 34.5 ps at the west inputs in func at SS, and pessimistic at
+  the outputs by 11.5 to 38.7 ps (section Read-back in a parent).
+* The max-RC and min-RC SPEF files are equal, since the kit has one set of
+  extraction rules. They hold 7 to 8% more capacitance than the sign-off
+  command's extraction (section Hand-off views).
+* Six mutants survive. The partition's run caught 30 of 30 mutants and 18
+  of 20 control mutants (run 38), the top's 28 of 30 and 18 of 20 (run 39).
+  No test through the ports in legal operation tells any survivor apart, and
+  each reason is given in Bench and mutant runs (the list of survivors at
+  its end).
 
 Pin positions
 -------------
 
-Pin centres of run 33's layout, along the edge from the south-west corner
-(from the south-east corner on the east edge).
+Pin centres in the abstract ``build/handoff/mrl_top/mrl_top.lef`` (run 39's
+layout), along the edge from the south-west corner (from the south-east
+corner on the east edge). The lists were read from the abstract's pin
+shapes, one rectangle per pin.
 
 West edge, M4
 ~~~~~~~~~~~~~
@@ -523,64 +697,64 @@ West edge, M4
 ========  ==================  =====
 y (um)    port                layer
 ========  ==================  =====
-130.668   ``w_req_data[44]``  M4
-130.764   ``w_req_data[45]``  M4
-130.860   ``w_req_data[54]``  M4
-130.956   ``w_req_data[3]``   M4
-131.052   ``w_req_data[20]``  M4
-131.148   ``w_req_data[0]``   M4
-131.244   ``w_req_data[18]``  M4
-131.340   ``w_req_data[2]``   M4
-131.436   ``w_req_data[28]``  M4
-131.532   ``w_req_data[24]``  M4
-131.628   ``w_req_data[6]``   M4
-131.724   ``w_req_data[8]``   M4
-131.820   ``w_req_data[13]``  M4
-131.916   ``w_req_data[5]``   M4
-132.012   ``w_req_data[15]``  M4
-132.108   ``w_req_data[19]``  M4
-132.204   ``w_req_data[7]``   M4
-132.300   ``w_req_data[9]``   M4
-132.396   ``w_req_data[4]``   M4
-132.492   ``w_req_data[17]``  M4
-132.588   ``w_req_data[10]``  M4
-132.684   ``w_req_data[11]``  M4
-132.780   ``w_req_data[32]``  M4
-132.876   ``w_req_data[49]``  M4
-132.972   ``w_req_data[22]``  M4
-133.068   ``w_req_data[14]``  M4
-133.164   ``w_req_data[31]``  M4
-133.260   ``w_req_data[21]``  M4
-133.356   ``w_req_data[37]``  M4
-133.644   ``w_req_data[50]``  M4
-133.740   ``w_req_data[12]``  M4
-133.836   ``w_req_data[36]``  M4
-133.932   ``w_req_data[27]``  M4
-134.028   ``w_req_data[30]``  M4
-134.124   ``w_req_data[25]``  M4
-134.892   ``w_req_data[1]``   M4
-134.988   ``w_req_data[26]``  M4
-135.276   ``w_req_valid``     M4
-135.372   ``w_req_data[29]``  M4
-135.660   ``w_req_data[33]``  M4
-135.852   ``w_req_data[23]``  M4
-136.236   ``w_req_data[16]``  M4
-137.772   ``w_req_credit``    M4
-170.316   ``w_req_data[46]``  M4
-173.100   ``w_req_data[39]``  M4
-173.196   ``w_req_data[51]``  M4
-174.252   ``w_req_data[42]``  M4
-174.348   ``w_req_data[52]``  M4
-174.540   ``w_req_data[47]``  M4
-174.636   ``w_req_data[53]``  M4
-174.732   ``w_req_data[40]``  M4
-174.924   ``w_req_data[34]``  M4
-175.020   ``w_req_data[48]``  M4
-175.212   ``w_req_data[55]``  M4
-175.308   ``w_req_data[43]``  M4
-175.500   ``w_req_data[38]``  M4
-175.692   ``w_req_data[41]``  M4
-175.788   ``w_req_data[35]``  M4
+130.668   ``w_req_data[33]``  M4
+130.764   ``w_req_data[23]``  M4
+130.860   ``w_req_data[20]``  M4
+130.956   ``w_req_data[7]``   M4
+131.052   ``w_req_valid``     M4
+131.148   ``w_req_data[1]``   M4
+131.244   ``w_req_data[8]``   M4
+131.340   ``w_req_data[9]``   M4
+131.436   ``w_req_data[19]``  M4
+131.532   ``w_req_data[10]``  M4
+131.628   ``w_req_data[24]``  M4
+131.724   ``w_req_data[36]``  M4
+131.820   ``w_req_data[37]``  M4
+131.916   ``w_req_data[16]``  M4
+132.012   ``w_req_data[3]``   M4
+132.108   ``w_req_data[5]``   M4
+132.204   ``w_req_data[45]``  M4
+132.300   ``w_req_data[35]``  M4
+132.396   ``w_req_data[17]``  M4
+132.492   ``w_req_data[22]``  M4
+132.588   ``w_req_data[14]``  M4
+132.684   ``w_req_data[32]``  M4
+132.780   ``w_req_data[49]``  M4
+132.876   ``w_req_data[6]``   M4
+132.972   ``w_req_data[0]``   M4
+133.068   ``w_req_data[15]``  M4
+133.260   ``w_req_data[13]``  M4
+133.356   ``w_req_data[28]``  M4
+133.452   ``w_req_data[11]``  M4
+133.644   ``w_req_data[26]``  M4
+134.220   ``w_req_data[44]``  M4
+134.700   ``w_req_data[12]``  M4
+135.084   ``w_req_data[25]``  M4
+135.180   ``w_req_data[27]``  M4
+135.276   ``w_req_data[42]``  M4
+135.564   ``w_req_data[31]``  M4
+135.852   ``w_req_data[21]``  M4
+135.948   ``w_req_data[4]``   M4
+136.140   ``w_req_data[2]``   M4
+137.388   ``w_req_data[18]``  M4
+140.364   ``w_req_credit``    M4
+170.796   ``w_req_data[54]``  M4
+170.988   ``w_req_data[46]``  M4
+171.084   ``w_req_data[30]``  M4
+171.468   ``w_req_data[55]``  M4
+172.332   ``w_req_data[39]``  M4
+174.156   ``w_req_data[50]``  M4
+174.252   ``w_req_data[48]``  M4
+174.636   ``w_req_data[47]``  M4
+175.020   ``w_req_data[38]``  M4
+175.116   ``w_req_data[53]``  M4
+175.212   ``w_req_data[43]``  M4
+175.308   ``w_req_data[29]``  M4
+175.404   ``w_req_data[34]``  M4
+175.500   ``w_req_data[41]``  M4
+175.596   ``w_req_data[52]``  M4
+175.692   ``w_req_data[51]``  M4
+175.788   ``w_req_data[40]``  M4
 ========  ==================  =====
 
 East edge, M4
@@ -589,41 +763,41 @@ East edge, M4
 ========  ==================  =====
 y (um)    port                layer
 ========  ==================  =====
-130.668   ``e_res_data[24]``  M4
-130.764   ``e_res_data[21]``  M4
-130.860   ``e_res_data[27]``  M4
-130.956   ``e_res_data[28]``  M4
-131.052   ``e_res_data[30]``  M4
-131.148   ``e_res_data[3]``   M4
-131.244   ``e_res_data[16]``  M4
-131.340   ``e_res_data[7]``   M4
-131.436   ``e_res_data[4]``   M4
-131.628   ``e_res_data[9]``   M4
-131.724   ``e_res_data[20]``  M4
-131.820   ``e_res_data[15]``  M4
-132.108   ``e_res_data[12]``  M4
-132.204   ``e_res_data[5]``   M4
-132.300   ``e_res_data[22]``  M4
-132.396   ``e_res_data[19]``  M4
-132.492   ``e_res_data[33]``  M4
-132.588   ``e_res_data[1]``   M4
-132.684   ``e_res_data[0]``   M4
-132.780   ``e_res_data[17]``  M4
-132.876   ``e_res_data[8]``   M4
-132.972   ``e_res_data[25]``  M4
-133.068   ``e_res_data[26]``  M4
-133.164   ``e_res_data[14]``  M4
-133.548   ``e_res_data[18]``  M4
-133.740   ``e_res_valid``     M4
-133.932   ``e_res_data[13]``  M4
-134.124   ``e_res_data[32]``  M4
-134.220   ``e_res_data[10]``  M4
-136.044   ``e_res_data[11]``  M4
-136.140   ``e_res_data[6]``   M4
-136.812   ``e_res_data[2]``   M4
-136.908   ``e_res_data[29]``  M4
-138.156   ``e_res_data[31]``  M4
-139.788   ``e_res_data[23]``  M4
+130.668   ``e_res_data[10]``  M4
+130.764   ``e_res_data[2]``   M4
+130.860   ``e_res_data[12]``  M4
+130.956   ``e_res_data[7]``   M4
+131.052   ``e_res_data[20]``  M4
+131.148   ``e_res_data[1]``   M4
+131.244   ``e_res_data[22]``  M4
+131.340   ``e_res_data[30]``  M4
+131.532   ``e_res_data[8]``   M4
+131.628   ``e_res_data[16]``  M4
+131.724   ``e_res_data[23]``  M4
+131.916   ``e_res_data[3]``   M4
+132.012   ``e_res_data[14]``  M4
+132.108   ``e_res_data[9]``   M4
+132.204   ``e_res_data[0]``   M4
+132.300   ``e_res_data[15]``  M4
+132.396   ``e_res_data[27]``  M4
+132.492   ``e_res_data[24]``  M4
+132.588   ``e_res_data[25]``  M4
+132.684   ``e_res_data[31]``  M4
+132.780   ``e_res_data[5]``   M4
+132.876   ``e_res_valid``     M4
+132.972   ``e_res_data[6]``   M4
+133.068   ``e_res_data[4]``   M4
+133.356   ``e_res_data[11]``  M4
+136.044   ``e_res_data[28]``  M4
+136.716   ``e_res_data[26]``  M4
+136.812   ``e_res_data[17]``  M4
+136.908   ``e_res_data[19]``  M4
+137.292   ``e_res_data[33]``  M4
+137.580   ``e_res_data[13]``  M4
+137.868   ``e_res_data[21]``  M4
+137.964   ``e_res_data[32]``  M4
+138.060   ``e_res_data[29]``  M4
+138.540   ``e_res_data[18]``  M4
 ========  ==================  =====
 
 South edge, M5
@@ -689,17 +863,17 @@ x (um)    port               layer
 153.516   ``scan_in[1]``     M5
 155.148   ``scan_out[18]``   M5
 155.244   ``scan_out[19]``   M5
-155.340   ``scan_out[3]``    M5
-155.436   ``scan_out[6]``    M5
-155.532   ``scan_out[7]``    M5
-155.628   ``scan_out[26]``   M5
-155.724   ``scan_out[0]``    M5
-155.820   ``scan_out[2]``    M5
-155.916   ``scan_out[4]``    M5
-156.012   ``scan_out[1]``    M5
-156.108   ``scan_out[5]``    M5
-156.204   ``scan_out[27]``   M5
-156.300   ``scan_out[28]``   M5
+155.340   ``scan_out[26]``   M5
+155.436   ``scan_out[27]``   M5
+155.532   ``scan_out[1]``    M5
+155.628   ``scan_out[4]``    M5
+155.724   ``scan_out[3]``    M5
+155.820   ``scan_out[6]``    M5
+155.916   ``scan_out[7]``    M5
+156.012   ``scan_out[0]``    M5
+156.108   ``scan_out[2]``    M5
+156.204   ``scan_out[28]``   M5
+156.300   ``scan_out[5]``    M5
 156.396   ``scan_out[29]``   M5
 156.492   ``scan_out[30]``   M5
 156.588   ``scan_out[31]``   M5
