@@ -4,7 +4,10 @@ Sign-off reports
 The check lines of the whole sign-off runs of the current layouts, as the
 sign-off command printed them, without its notes. The full reports are
 written to ``build/signoff/NAME/report.json`` by ``make signoff``. Both runs
-were made by one ``make signoff`` from an empty build folder.
+were made by one ``make signoff`` from an empty build folder. The release
+run (runs 41 and 42, ``release.rst``) printed the same lines with
+``--release``, where ``record`` passed (17 and 18 items) and ``lock`` had
+nothing to compare in the clone.
 
 Partition, run 38
 -----------------

@@ -1,0 +1,89 @@
+Release run
+===========
+
+Release 1.0 is commit 960760a, tagged ``v1.0``. The release run built it
+from nothing and signed it off: a fresh clone of that commit with an empty
+build folder, then, in that clone, these commands one after the other::
+
+    make signoff SIGNOFF_RUN=--release
+    make handoff readback
+
+The first built both levels from synthesis to GDS and ran both whole
+sign-off runs with ``--release`` and without ``--record``, so that the
+check ``record`` compared every main figure with ``signoff.csv`` as
+committed from runs 38 and 39. It took 1 h 25 min on the build machine, of
+which the top's sign-off run took about 55 min, most of it in DRC. In the run
+table the partition's run is 41, the top's 42 and their flat timing 43.
+
+Verdicts
+--------
+
+::
+
+    signoff run signoff/mrl_level.toml -j 6 --release
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mrl_level: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/mrl_top.toml -j 6 --release
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mrl_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+    trace: 32 chains, 0 faults, 6.8 s
+    RESET-X PASS
+    flat func SS setup 29.2 ps (TNS 0.0) hold 27.6 ps (TNS 0.0)
+    flat func FF setup 136.9 ps (TNS 0.0) hold 11.6 ps (TNS 0.0)
+    flat shift SS setup 463.9 ps (TNS 0.0) hold 27.6 ps (TNS 0.0)
+    VDD: 1.304 (mrl_top) + 0.272 (mrl_level) = 1.575 % of the supply (at most 3.0) PASS
+    VSS: 1.577 (mrl_top) + 0.282 (mrl_level) = 1.860 % of the supply (at most 3.0) PASS
+    sign-off steps passed
+
+Both reports carry ``"release": true`` and the verdict PASS. The check
+``lock`` was not applicable in the clone, because the locked limits that it
+compares the project with are kept beside the working checkout only. The
+limit files in the release commit are those that runs 38 and 39 passed the
+check with, and ``signoff lock`` in the working checkout passed after the
+release run (``LOCK PASS``, 0 of 2 locked files missing or changed).
+
+Repeatability
+-------------
+
+Every figure in both reports equals that of runs 38 and 39, except the
+simulator's run time (19.5 s against 19.6 s at the partition, 18.6 s
+against 20.4 s at the top). Flat timing, the IR sum, the scan trace and the
+read-back's port table are the same as well. The flow runs at a fixed thread
+count (8 for the partition, 4 for the top), and with it the layouts repeat
+exactly.
+
+Hand-off
+--------
+
+``make handoff`` wrote 26 files into ``build/handoff/``, and every one has
+the same size and SHA-256 in the manifest as the hand-off built from runs 38
+and 39 in another folder. The GDS files, written without a date:
+
+=============  ===========  ================================================================
+file           bytes        SHA-256
+=============  ===========  ================================================================
+mrl_top.gds    45,863,722   609542297359ac3b088e0141473b10f14d81f44e9478b8c22a932a86562defe7
+mrl_level.gds  24,003,392   84cf30753160440008ad0a35954c746e38c62b01a06fa7587994ea97ae9d8b2d
+=============  ===========  ================================================================
+
+The read-back placed the engine in both allowed orientations::
+
+    readback R0: 180 pins on their sides and routed from there without violations, VDD and VSS joined
+    readback MX: 180 pins on their sides and routed from there without violations, VDD and VSS joined
+
+and its port table, the Liberty views against flat timing, is the one given
+in the integration notes (section Read-back in a parent).
+
+What the release leaves open
+----------------------------
+
+Nothing is pending at sign-off. These items stand, as the integration notes
+(section Open items) give them: the SRAMs' typical-only views, on which
+SRAM timing, power and IR drop rest; the SRAM power assumed at 5.5 mW in
+the workload against the requirements' 2 mW; DRC on the windows that the
+sign-off command draws (39 of 195 at the partition, 193 of 961 at the top);
+the kit's SRAMs without layout in the GDS; the Liberty views' error against
+flat timing; SPEF at maximum and minimum RC that are one extraction; and
+six surviving mutants.
