@@ -400,18 +400,28 @@ bench:
 ci-model:
 	python3 -m unittest model.test_mrl_model
 
+# Two sign-off runs of the same checks, one per level, side by side, each
+# with its own folder and log; the step fails if either run fails.
+# $(call signoff_pair,NAME,LEVEL ARGUMENTS,TOP ARGUMENTS)
+define signoff_pair
+	@mkdir -p $(BUILD)/ci
+	signoff run signoff/mrl_level.toml $2 --out $(BUILD)/ci/level_$1 -j $(SIGNOFF_CORES) > $(BUILD)/ci/level_$1.log 2>&1 & level=$$!; \
+	  signoff run signoff/mrl_top.toml $3 --out $(BUILD)/ci/top_$1 -j $(SIGNOFF_CORES) > $(BUILD)/ci/top_$1.log 2>&1 & top=$$!; \
+	  wait $$level; level_status=$$?; wait $$top; top_status=$$?; \
+	  cat $(BUILD)/ci/level_$1.log $(BUILD)/ci/top_$1.log; \
+	  echo "level_$1: exit $$level_status, top_$1: exit $$top_status"; \
+	  [ $$level_status -eq 0 ] && [ $$top_status -eq 0 ]
+endef
+
 ci-function:
 	signoff lock
-	signoff run signoff/mrl_level.toml --only lock,design,bench,coverage --out $(BUILD)/ci/level_function -j $(SIGNOFF_CORES)
-	signoff run signoff/mrl_top.toml --only lock,design,bench,coverage --out $(BUILD)/ci/top_function -j $(SIGNOFF_CORES)
+	$(call signoff_pair,function,--only lock$(comma)design$(comma)bench$(comma)coverage,--only lock$(comma)design$(comma)bench$(comma)coverage)
 
 ci-mutants:
-	signoff run signoff/mrl_level.toml --only mutants --out $(BUILD)/ci/level_mutants -j $(SIGNOFF_CORES)
-	signoff run signoff/mrl_top.toml --only mutants --out $(BUILD)/ci/top_mutants -j $(SIGNOFF_CORES)
+	$(call signoff_pair,mutants,--only mutants,--only mutants)
 
 ci-early: $(LEVEL)/place/place.def $(BUILD)/synth_top/mrl_top.v
-	signoff run signoff/mrl_level.toml --early $(LEVEL)/place/place.def --out $(BUILD)/ci/level_early -j $(SIGNOFF_CORES)
-	signoff run signoff/mrl_top.toml --early $(BUILD)/synth_top/mrl_top.v --out $(BUILD)/ci/top_early -j $(SIGNOFF_CORES)
+	$(call signoff_pair,early,--early $(LEVEL)/place/place.def,--early $(BUILD)/synth_top/mrl_top.v)
 
 ci: tools-present ci-model test-checks ci-function bench-4state reset-x test-reset-x ci-mutants ci-flow check-targets ci-early
 	@echo "ci passed"
