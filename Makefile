@@ -169,7 +169,7 @@ $(LEVEL)/equivalence/proved: $(LEVEL)/equivalence/inputs.sha
 
 LEVEL_SDC_VIEWS := $(LEVEL_SDC_DIR)/views.sdc
 
-.PHONY: cts-level grt-level route-level final-level views-level
+.PHONY: cts-level grt-level route-level final-level views-level views-level-signoff
 
 cts-level: $(LEVEL)/cts/done
 
@@ -261,16 +261,37 @@ $(LEVEL)/final/mrl_level.def: $(LEVEL)/final/inputs.sha
 # of its own, since with several corners loaded the fast view takes the slow
 # clock-to-output. The views' SDC has no port drive, which the model would
 # count into every arc.
+#
+# The layout views, from the flow's extraction and without derate, are the
+# ones the top's layout was built on, and stay so that it rebuilds the same.
+# The sign-off views, on which the top's sign-off times the four copies,
+# come from the parasitics of the partition's sign-off run on this layout,
+# and carry the derate in their setup and hold arcs. The model writer leaves
+# the clock-to-output arcs without derate, and the top's constraints derate
+# those themselves.
 
-views-level: $(foreach corner,SS TT FF,$(LEVEL)/final/mrl_level_$(corner).lib)
+views-level: $(foreach corner,SS TT FF,$(LEVEL)/final/layout/mrl_level_$(corner).lib)
 
-$(LEVEL)/final/mrl_level_%.lib: $(LEVEL)/final/mrl_level.def $(LEVEL_SDC_VIEWS) flow/common/views.tcl
+$(LEVEL)/final/layout/mrl_level_%.lib: $(LEVEL)/final/mrl_level.def $(LEVEL_SDC_VIEWS) flow/common/views.tcl
+	@mkdir -p $(dir $@)
 	$(call layout_script,flow/common/views.tcl,$(dir $@)views_$*.log,\
 	  VIEW_ODB=$(ORFS_RESULTS)/6_final.odb VIEW_LIBS="$($*_LIBS) $(SRAM_LIBS)" VIEW_SDC=$(LEVEL_SDC_VIEWS) \
-	  VIEW_SPEF=$(dir $@)mrl_level.spef VIEW_CORNER=$* VIEW_CELL=mrl_level VIEW_LIB=$@ \
-	  $(if $(filter SS,$*),VIEW_LEF=$(dir $@)mrl_level.lef))
+	  VIEW_SPEF=$(LEVEL)/final/mrl_level.spef VIEW_CORNER=$* VIEW_CELL=mrl_level VIEW_LIB=$@ \
+	  $(if $(filter SS,$*),VIEW_LEF=$(LEVEL)/final/mrl_level.lef))
 
-$(LEVEL)/final/mrl_level.lef: $(LEVEL)/final/mrl_level_SS.lib
+$(LEVEL)/final/mrl_level.lef: $(LEVEL)/final/layout/mrl_level_SS.lib
+
+LEVEL_SIGNOFF ?= $(BUILD)/signoff/mrl_level
+
+views-level-signoff: $(foreach corner,SS TT FF,$(LEVEL)/final/mrl_level_$(corner).lib)
+
+$(LEVEL)/final/mrl_level_%.lib: $(LEVEL)/final/mrl_level.def $(LEVEL_SDC_VIEWS) constraints/mrl_level/derate.sdc \
+                                flow/common/views.tcl $(LEVEL_SIGNOFF)/parasitics/%.spef scripts/check_signoff_layout.py
+	python3 scripts/check_signoff_layout.py $(LEVEL_SIGNOFF)/report.json $(LEVEL)/final/mrl_level.def
+	$(call layout_script,flow/common/views.tcl,$(dir $@)views_$*.log,\
+	  VIEW_ODB=$(ORFS_RESULTS)/6_final.odb VIEW_LIBS="$($*_LIBS) $(SRAM_LIBS)" \
+	  VIEW_SDC="$(LEVEL_SDC_VIEWS) constraints/mrl_level/derate.sdc" VIEW_SPEF=$(LEVEL_SIGNOFF)/parasitics/$*.spef \
+	  VIEW_CORNER=$* VIEW_CELL=mrl_level VIEW_LIB=$@)
 
 # Continuous integration: the partition through global placement, its
 # checks, and the proof of that netlist
@@ -362,7 +383,7 @@ ir-sum:
 # sign-off command, partition first, then the project's own checks of the
 # routed design. Every step runs; the target fails if any of them failed.
 
-SIGNOFF_STEPS := views-level signoff-level final-top views-top signoff-top scan-shift-level scan-shift-top \
+SIGNOFF_STEPS := views-level signoff-level views-level-signoff final-top signoff-top scan-shift-level scan-shift-top \
                  reset-x flat-timing ir-sum
 
 .PHONY: signoff signoff-level signoff-top

@@ -9,11 +9,11 @@ TOP_FLOW := flow/top
 TOP_RESULTS = $(TOP)/orfs/results/asap7/mrl_top/base
 TOP_REPORTS = $(TOP)/orfs/reports/asap7/mrl_top/base
 
-# The partition's hand-off views: abstract, GDS, and a timing view at each
-# corner
+# The partition's abstract and GDS, and the timing views at the slow and
+# fast corners that the layout is built on
 LEVEL_LEF ?= $(LEVEL)/final/mrl_level.lef
-LEVEL_LIB ?= $(LEVEL)/final/mrl_level_SS.lib
-LEVEL_LIB_FAST ?= $(LEVEL)/final/mrl_level_FF.lib
+LEVEL_LIB ?= $(LEVEL)/final/layout/mrl_level_SS.lib
+LEVEL_LIB_FAST ?= $(LEVEL)/final/layout/mrl_level_FF.lib
 LEVEL_GDS ?= $(LEVEL)/final/mrl_level.gds
 TOP_NETLIST ?= $(BUILD)/synth_top/mrl_top.v
 TOP_FLOW_SDC := constraints/mrl_top/flow.sdc
@@ -149,21 +149,6 @@ $(TOP)/final/mrl_top.def: $(TOP)/final/inputs.sha
 	cp $(TOP_RESULTS)/6_final.spef $(dir $@)mrl_top.spef
 	$(call check_logs,$(TOP)/orfs/logs/asap7/mrl_top/base/6_*.log)
 	cp $(TOP)/orfs/logs/asap7/mrl_top/base/6_report.log $(dir $@)
-
-# Hand-off views of the engine: its abstract and a timing view at each
-# corner, each written in a session of its own, as the partition's are
-
-.PHONY: views-top
-views-top: $(foreach corner,SS TT FF,$(TOP)/final/mrl_top_$(corner).lib)
-
-$(TOP)/final/mrl_top_%.lib: $(TOP)/final/mrl_top.def constraints/mrl_top/views.sdc flow/common/views.tcl
-	$(call layout_script_top,flow/common/views.tcl,$(dir $@)views_$*.log,\
-	  VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
-	  VIEW_LIBS="$($*_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL)/final/mrl_level_$*.lib" \
-	  VIEW_SDC=constraints/mrl_top/views.sdc VIEW_SPEF=$(dir $@)mrl_top.spef VIEW_CORNER=$* VIEW_CELL=mrl_top \
-	  VIEW_LIB=$@ $(if $(filter SS,$*),VIEW_LEF=$(dir $@)mrl_top.lef))
-
-$(TOP)/final/mrl_top.lef: $(TOP)/final/mrl_top_SS.lib
 
 # Floorplan and scan targets of the placed levels. CI places the partition
 # only, so check-targets holds that one; check-targets-top holds the top.
