@@ -11,10 +11,14 @@ HANDOFF_TOP_DIR ?= $(BUILD)/top
 HANDOFF_LEVELS := mrl_top mrl_level
 HANDOFF_MODES := func bist shift
 HANDOFF_CORNERS := SS TT FF
+READBACK_CORNERS := SS FF
+READBACK_MODES := func shift
 
 # Each level's routed results: final/ of its flow, and the flow's database
 handoff_final = $(if $(filter mrl_top,$1),$(HANDOFF_TOP_DIR),$(LEVEL))/final
 handoff_odb = $(if $(filter mrl_top,$1),$(HANDOFF_TOP_DIR),$(LEVEL))/orfs/results/asap7/$1/base/6_final.odb
+# and the sign-off run of that layout, whose extraction the hand-off takes
+handoff_signoff = $(BUILD)/signoff/$1
 
 # Liberty of one level at one corner: the kit's cells with the SRAMs' typical
 # view, and at the top the partition's own view from the hand-off
@@ -36,11 +40,13 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 	@echo "$$(wc -l < $@) files in $(HANDOFF)"
 
 # GDS without write dates, so that the same layout gives the same bytes; the
-# netlist as exported, and one with every instance's supply pins joined.
-# The platform has one extraction model (one DensityModel in its rules, one
-# layer RC set in setRC.tcl), so the maximum and the minimum RC parasitics
-# are the same extraction, and the corners' spread is the constraints' net
-# derate.
+# netlist that sign-off exported from the layout and flat timing reads, and
+# one with every instance's supply pins joined.
+# The parasitics are those that each level's sign-off run extracted from this
+# layout, which flat timing reads too. The platform has one extraction model,
+# so sign-off writes the same extraction for every corner; the maximum
+# (slow) and the minimum (fast) files are therefore equal, and the corners'
+# spread is the constraints' net derate.
 
 define handoff_layout
 $(HANDOFF)/$1/$1.gds: $(call handoff_final,$1)/$1.def scripts/gds_no_date.py
@@ -48,9 +54,10 @@ $(HANDOFF)/$1/$1.gds: $(call handoff_final,$1)/$1.def scripts/gds_no_date.py
 	$(HANDOFF_PYTHON) scripts/gds_no_date.py $(call handoff_final,$1)/$1.gds $$@
 	python3 scripts/gds_no_date.py --check $$@
 
-$(HANDOFF)/$1/$1.v: $(call handoff_final,$1)/$1.def
+$(HANDOFF)/$1/$1.v: $(call handoff_final,$1)/$1.def $(call handoff_signoff,$1)/layout/final.v
 	@mkdir -p $(HANDOFF)/$1
-	cp $(call handoff_final,$1)/$1.v $$@
+	python3 scripts/check_signoff_layout.py $(call handoff_signoff,$1)/report.json $(call handoff_final,$1)/$1.def
+	cp $(call handoff_signoff,$1)/layout/final.v $$@
 
 $(HANDOFF)/$1/$1.pg.v: $(call handoff_final,$1)/$1.def flow/handoff/supply_netlist.tcl scripts/check_supply_netlist.py
 	@mkdir -p $(HANDOFF)/$1 $(HANDOFF_WORK)/$1
@@ -58,57 +65,131 @@ $(HANDOFF)/$1/$1.pg.v: $(call handoff_final,$1)/$1.def flow/handoff/supply_netli
 	  NETLIST_ODB=$(call handoff_odb,$1) NETLIST_OUT=$$@)
 	python3 scripts/check_supply_netlist.py $$@
 
-$(HANDOFF)/$1/$1.max.spef $(HANDOFF)/$1/$1.min.spef &: $(call handoff_final,$1)/$1.def
+$(HANDOFF)/$1/$1.max.spef $(HANDOFF)/$1/$1.min.spef &: $(call handoff_final,$1)/$1.def \
+    $(call handoff_signoff,$1)/parasitics/SS.spef $(call handoff_signoff,$1)/parasitics/FF.spef
 	@mkdir -p $(HANDOFF)/$1
-	cp $(call handoff_final,$1)/$1.spef $(HANDOFF)/$1/$1.max.spef
-	cp $(call handoff_final,$1)/$1.spef $(HANDOFF)/$1/$1.min.spef
+	python3 scripts/check_signoff_layout.py $(call handoff_signoff,$1)/report.json $(call handoff_final,$1)/$1.def
+	cp $(call handoff_signoff,$1)/parasitics/SS.spef $(HANDOFF)/$1/$1.max.spef
+	cp $(call handoff_signoff,$1)/parasitics/FF.spef $(HANDOFF)/$1/$1.min.spef
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_layout,$(level))))
 
 # Timing views, each corner in a session of its own as the flow writes them,
-# and the abstract with the SS one. The abstract's obstructions take the
-# outline of all shapes, so they are clipped to the block's outline: a shape
-# past the edge, such as the M9 straps that once ended 9 nm past the south
-# and north edges before the power grid was cut at the die edge, puts an
-# obstruction on M3 to M5 in front of the south pins, and detailed routing
-# to them in a parent shorts against it. Then the pins are checked against
-# the integration notes.
+# from the sign-off parasitics, with the derate of the constraints. The model
+# writer folds the derate into the setup and hold arcs only.
+#
+# The partition's views are those of its sign-off (the same session as the
+# Makefile's views-level-signoff): a parent, the top, derates their
+# clock-to-output arcs with its own constraints.
+#
+# The engine's views start the same way (the base views) and then take their
+# port arcs from flat timing of the engine with its partitions in place: each
+# setup, hold and clock-to-output arc is moved by the difference between the
+# port's slack in flat timing and in the reference parent on the base view
+# (scripts/view_shifts.py). The arcs then carry the derate of every path, the
+# common clock path credit against the reference register, and the delay of
+# the clock pins' own wire as a driver sees it, which the parent cannot see
+# through the pins' lumped capacitance. A parent must therefore time the
+# engine's arcs without a derate of its own (integration notes). Every port
+# must then read in the reference parent what flat timing reads.
+#
+# The abstract comes with the SS view. Its obstructions take the outline of
+# all shapes, so they are clipped to the block's outline: a shape past the
+# edge, such as the M9 straps that once ended 9 nm past the south and north
+# edges before the power grid was cut at the die edge, puts an obstruction on
+# M3 to M5 in front of the south pins, and detailed routing to them in a
+# parent shorts against it. Then the pins are checked against the
+# integration notes.
+
+handoff_view_sdc = constraints/$1/views.sdc constraints/$1/derate.sdc
+handoff_view_lib = $(if $(filter mrl_top,$1),$(HANDOFF_WORK)/mrl_top/base/mrl_top_$2.lib,$(HANDOFF)/$1/$1_$2.lib)
+HANDOFF_BASE := $(HANDOFF_WORK)/mrl_top/base
 
 define handoff_views
-$(HANDOFF)/$1/$1.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$1/$1_$(corner).lib) &: \
-    $(call handoff_final,$1)/$1.def constraints/$1/views.sdc flow/common/views.tcl scripts/clip_lef_obs.py \
-    scripts/check_lef_pins.py scripts/lef_pins_$1.txt \
-    $(if $(filter mrl_top,$1),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mrl_level/mrl_level_$(corner).lib))
-	@mkdir -p $(HANDOFF)/$1 $(HANDOFF_WORK)/$1
+$(HANDOFF)/$1/$1.lef $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view_lib,$1,$(corner))) &: \
+    $(call handoff_final,$1)/$1.def $(call handoff_view_sdc,$1) flow/common/views.tcl scripts/clip_lef_obs.py \
+    scripts/check_lef_pins.py scripts/lef_pins_$1.txt scripts/check_signoff_layout.py \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signoff,$1)/parasitics/$(corner).spef) \
+    $(if $(filter mrl_top,$1),$(HANDOFF_WORK)/mrl_top/block_arrival.txt \
+      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mrl_level/mrl_level_$(corner).lib))
+	@mkdir -p $(HANDOFF)/$1 $(HANDOFF_WORK)/$1 $(HANDOFF_BASE)
+	python3 scripts/check_signoff_layout.py $(call handoff_signoff,$1)/report.json $(call handoff_final,$1)/$1.def
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_script,flow/common/views.tcl,$(HANDOFF_WORK)/$1/views_$(corner).log,\
-	  VIEW_ODB=$(call handoff_odb,$1) VIEW_LIBS="$(call handoff_libs,$1,$(corner))" VIEW_SDC=constraints/$1/views.sdc \
-	  VIEW_SPEF=$(call handoff_final,$1)/$1.spef VIEW_CORNER=$(corner) VIEW_CELL=$1 VIEW_LIB=$(HANDOFF)/$1/$1_$(corner).lib \
+	  VIEW_ODB=$(call handoff_odb,$1) VIEW_LIBS="$(call handoff_libs,$1,$(corner))" VIEW_SDC="$(call handoff_view_sdc,$1)" \
+	  VIEW_SPEF=$(call handoff_signoff,$1)/parasitics/$(corner).spef VIEW_CORNER=$(corner) VIEW_CELL=$1 \
+	  VIEW_LIB=$(call handoff_view_lib,$1,$(corner)) \
+	  $(if $(filter mrl_top,$1),VIEW_ARRIVAL=$(HANDOFF_BASE)/arrival_$(corner).txt \
+	    VIEW_ARRIVAL_PINS="$$$$(awk '$$$$2 == "$(corner)" { print $$$$1, $$$$6 }' $(HANDOFF_WORK)/mrl_top/block_arrival.txt)") \
 	  $(if $(filter SS,$(corner)),VIEW_LEF=$(HANDOFF_WORK)/$1/$1.lef));)
 	python3 scripts/clip_lef_obs.py $(HANDOFF_WORK)/$1/$1.lef $(HANDOFF)/$1/$1.lef
 	python3 scripts/check_lef_pins.py $(HANDOFF)/$1/$1.lef scripts/lef_pins_$1.txt
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_views,$(level))))
 
-# Constraints of every mode, read on the routed layout with the tree built
-# at all three corners and written with every budget as a number. The port
-# budgets count from a register's clock pin, which stays in the written file;
-# the clock arrival table gives that register's arrival, and the mean over all
-# registers, at every corner. Each file must read back with the same slack and
-# no new warning.
+# The engine's port arcs. The reference parent on the base views gives each
+# port's slack at every corner and mode; with flat timing's it gives the
+# shifts, and the parent on the final views must then read flat timing's
+# slacks. $(call engine_parent,VIEW_DIR,CORNER,MODE,OUT)
+engine_parent = $(call handoff_script,flow/handoff/readback_timing.tcl,$4.log,\
+  READBACK_HANDOFF=$1 READBACK_CORNER=$2 READBACK_MODE=$3 READBACK_LIBS="$($2_LIBS)" \
+  READBACK_PARENT=$(HANDOFF_BASE)/parent.v READBACK_SDC=flow/handoff/parent_$3.sdc \
+  READBACK_REPORT=$4.ports READBACK_PINS=$4.pins)
+ENGINE_FLAT = $(foreach mode,$(READBACK_MODES),$(HANDOFF_WORK)/flat/$(mode)_$1.pins)
 
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mrl_top/mrl_top_$(corner).lib) &: \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)/mrl_top_$(corner).lib $(call ENGINE_FLAT,$(corner))) \
+    $(HANDOFF)/mrl_top/mrl_top.lef $(HANDOFF)/mrl_top/mrl_top_clock_arrival.txt \
+    flow/handoff/readback_timing.tcl flow/handoff/port_groups.tcl $(foreach mode,$(READBACK_MODES),flow/handoff/parent_$(mode).sdc) \
+    scripts/view_shifts.py scripts/liberty_views.py scripts/wrap_macro.py
+	@mkdir -p $(HANDOFF_BASE)/mrl_top
+	python3 scripts/wrap_macro.py $(HANDOFF)/mrl_top/mrl_top.lef $(HANDOFF_BASE)/parent.v --parent mrl_parent
+	ln -sfn $(abspath $(HANDOFF))/mrl_top/mrl_top.lef $(abspath $(HANDOFF))/mrl_top/mrl_top_clock_arrival.txt $(HANDOFF_BASE)/mrl_top/
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  ln -sfn ../mrl_top_$(corner).lib $(HANDOFF_BASE)/mrl_top/mrl_top_$(corner).lib; \
+	  $(foreach mode,$(READBACK_MODES),$(call engine_parent,$(HANDOFF_BASE),$(corner),$(mode),$(HANDOFF_BASE)/$(mode)_$(corner));) \
+	  python3 scripts/view_shifts.py --corner $(corner) --target $(call ENGINE_FLAT,$(corner)) \
+	    --lib $(HANDOFF_BASE)/mrl_top_$(corner).lib --table $(HANDOFF)/mrl_top/mrl_top_clock_arrival.txt \
+	    --block-table $(HANDOFF_WORK)/mrl_top/block_arrival.txt --base $(HANDOFF_BASE)/arrival_$(corner).txt \
+	    --view $(foreach mode,$(READBACK_MODES),$(HANDOFF_BASE)/$(mode)_$(corner).pins) --out $(HANDOFF_BASE)/shifts_$(corner).txt; \
+	  python3 scripts/liberty_views.py shift --lib $(HANDOFF_BASE)/mrl_top_$(corner).lib \
+	    --shifts $(HANDOFF_BASE)/shifts_$(corner).txt --out $(HANDOFF)/mrl_top/mrl_top_$(corner).lib \
+	    --joined $(HANDOFF_BASE)/joined_$(corner).txt; \
+	  $(foreach mode,$(READBACK_MODES),$(call engine_parent,$(HANDOFF),$(corner),$(mode),$(HANDOFF_BASE)/final_$(mode)_$(corner));) \
+	  python3 scripts/view_shifts.py --corner $(corner) --target $(call ENGINE_FLAT,$(corner)) --check \
+	    --lib $(HANDOFF)/mrl_top/mrl_top_$(corner).lib --table $(HANDOFF)/mrl_top/mrl_top_clock_arrival.txt \
+	    --view $(foreach mode,$(READBACK_MODES),$(HANDOFF_BASE)/final_$(mode)_$(corner).pins) \
+	    --joined $(HANDOFF_BASE)/joined_$(corner).txt \
+	    || { rm -f $(HANDOFF)/mrl_top/mrl_top_$(corner).lib; exit 1; };)
+
+# The engine's clock arrival table, from flat timing
+$(HANDOFF)/mrl_top/mrl_top_clock_arrival.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat/func_$(corner).ports) \
+    scripts/flat_arrival_table.py
+	@mkdir -p $(dir $@)
+	python3 scripts/flat_arrival_table.py --out $@ $(filter %.ports,$^)
+
+# Constraints of every mode, read on the routed layout with the tree built
+# and the sign-off parasitics at all three corners, and written with every
+# budget as a number. The port budgets count from a register's clock pin,
+# which stays in the written file; the clock arrival table gives that
+# register's arrival, and the mean over all registers, at every corner. Each
+# file must read back with the same slack and no new warning. The engine's
+# hand-off table is flat timing's (above), and this one, over the top's own
+# registers, serves its views' clock tree arcs.
+
+handoff_block_arrival = $(if $(filter mrl_top,$1),$(HANDOFF_WORK)/mrl_top/block_arrival.txt,$(HANDOFF)/$1/$1_clock_arrival.txt)
 handoff_sdc_run = $(call handoff_script,flow/handoff/mode_sdc.tcl,$(HANDOFF_WORK)/$1/$2,\
-  SDC_ODB=$(call handoff_odb,$1) SDC_SPEF=$(call handoff_final,$1)/$1.spef SDC_CORNERS="$3" \
+  SDC_ODB=$(call handoff_odb,$1) SDC_SPEF=$(call handoff_signoff,$1)/parasitics/SS.spef SDC_CORNERS="$3" \
   $(foreach corner,$3,SDC_LIBS_$(corner)="$(call handoff_libs,$1,$(corner))") SDC_IN=$4 $5)
 
 define handoff_constraints
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$1/$1_$(mode).sdc) $(HANDOFF)/$1/$1_clock_arrival.txt &: \
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$1/$1_$(mode).sdc) $(call handoff_block_arrival,$1) &: \
     $(call handoff_final,$1)/$1.def $(foreach mode,$(HANDOFF_MODES),constraints/$1/$(mode).sdc) \
-    flow/handoff/mode_sdc.tcl scripts/check_standalone_sdc.py \
+    flow/handoff/mode_sdc.tcl scripts/check_standalone_sdc.py $(call handoff_signoff,$1)/parasitics/SS.spef \
     $(if $(filter mrl_top,$1),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mrl_level/mrl_level_$(corner).lib))
 	@mkdir -p $(HANDOFF)/$1 $(HANDOFF_WORK)/$1
 	$(foreach mode,$(HANDOFF_MODES),\
 	  $(call handoff_sdc_run,$1,$(mode).log,$(HANDOFF_CORNERS),constraints/$1/$(mode).sdc,SDC_OUT=$(HANDOFF)/$1/$1_$(mode).sdc \
-	    $(if $(filter func,$(mode)),SDC_ARRIVAL=$(HANDOFF)/$1/$1_clock_arrival.txt)); \
+	    $(if $(filter func,$(mode)),SDC_ARRIVAL=$(call handoff_block_arrival,$1))); \
 	  $(foreach corner,$(HANDOFF_CORNERS),\
 	    $(call handoff_sdc_run,$1,$(mode)_$(corner)_back.log,$(corner),$(HANDOFF)/$1/$1_$(mode).sdc);) \
 	  python3 scripts/check_standalone_sdc.py $(HANDOFF)/$1/$1_$(mode).sdc --source-log $(HANDOFF_WORK)/$1/$(mode).log \
@@ -123,13 +204,15 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_constraints,$(level))))
 # and FF against the budgets of the notes, beside flat timing of the same
 # paths. R0 and MX keep the west inputs and the east outputs on their sides;
 # MX turns the south pins north, so that two engines can share one channel.
+# The partition's views are read the same way: the engine's netlist,
+# parasitics and stand-alone constraints from the hand-off, timed on the
+# partition's views and flat with the partition's netlist and parasitics,
+# over the paths through the four copies' port groups.
 
 READBACK_HANDOFF ?= $(HANDOFF)
 READBACK := $(HANDOFF_WORK)/readback
 READBACK_ORIENTATIONS := R0 MX
 READBACK_MARGIN := 40
-READBACK_CORNERS := SS FF
-READBACK_MODES := func shift
 
 # Parent netlist from the abstract, after the hand-off's files are checked
 # against its list: $(call readback_parent,HANDOFF_DIR,WORK_DIR)
@@ -156,9 +239,26 @@ readback: $(HANDOFF)/MANIFEST $(foreach mode,$(READBACK_MODES),$(foreach corner,
 	    READBACK_HANDOFF=$(READBACK_HANDOFF) READBACK_CORNER=$(corner) READBACK_MODE=$(mode) \
 	    READBACK_LIBS="$($(corner)_LIBS)" READBACK_PARENT=$(READBACK)/parent.v READBACK_SDC=flow/handoff/parent_$(mode).sdc \
 	    READBACK_REPORT=$(READBACK)/ports/$(mode)_$(corner).ports);))
+	@mkdir -p $(READBACK)/levels $(READBACK)/levels_flat
+	$(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),\
+	  $(call handoff_script,flow/handoff/level_ports.tcl,$(READBACK)/levels/$(mode)_$(corner).log,\
+	    LEVEL_FLAT=0 LEVEL_LIBS="$($(corner)_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(READBACK_HANDOFF)/mrl_level/mrl_level_$(corner).lib" \
+	    LEVEL_TOP_NETLIST=$(READBACK_HANDOFF)/mrl_top/mrl_top.v LEVEL_TOP_SPEF=$(READBACK_HANDOFF)/mrl_top/mrl_top.$(if $(filter FF,$(corner)),min,max).spef \
+	    LEVEL_SDC=$(READBACK_HANDOFF)/mrl_top/mrl_top_$(mode).sdc LEVEL_MODE=$(mode) LEVEL_CORNER=$(corner) \
+	    LEVEL_REPORT=$(READBACK)/levels/$(mode)_$(corner).ports); \
+	  $(call handoff_script,flow/handoff/level_ports.tcl,$(READBACK)/levels_flat/$(mode)_$(corner).log,\
+	    LEVEL_FLAT=1 FLAT_LIBS="$($(corner)_LIBS) $(SRAM_LIBS)" \
+	    FLAT_TOP_NETLIST=$(READBACK_HANDOFF)/mrl_top/mrl_top.v FLAT_LEVEL_NETLIST=$(READBACK_HANDOFF)/mrl_level/mrl_level.v \
+	    FLAT_TOP_SPEF=$(READBACK_HANDOFF)/mrl_top/mrl_top.$(if $(filter FF,$(corner)),min,max).spef \
+	    FLAT_LEVEL_SPEF=$(READBACK_HANDOFF)/mrl_level/mrl_level.$(if $(filter FF,$(corner)),min,max).spef \
+	    FLAT_SDC=$(READBACK_HANDOFF)/mrl_top/mrl_top_$(mode).sdc FLAT_MODE=$(mode) FLAT_CORNER=$(corner) \
+	    FLAT_REPORT=$(abspath $(READBACK))/levels_flat/$(mode)_$(corner) \
+	    LEVEL_MODE=$(mode) LEVEL_CORNER=$(corner) LEVEL_REPORT=$(READBACK)/levels_flat/$(mode)_$(corner).ports);))
 	cat $(foreach orientation,$(READBACK_ORIENTATIONS),$(READBACK)/$(orientation).txt)
 	python3 flow/handoff/compare_ports.py --view $(READBACK)/ports --flat $(HANDOFF_WORK)/flat \
 	  --flat-summary $(HANDOFF_FLAT_SUMMARY) --out $(READBACK)/ports.txt
+	python3 flow/handoff/compare_ports.py --view $(READBACK)/levels --flat $(READBACK)/levels_flat --out $(READBACK)/levels.txt \
+	  --title "Port slack (ps) of the partition's Liberty views in the top, four copies, against flat timing"
 
 # Port slacks of flat timing, from the same netlists, parasitics and script
 # as the flat timing step, whose own reports give the worst paths of each
@@ -169,19 +269,26 @@ HANDOFF_FLAT_TOP ?= $(BUILD)/signoff/mrl_top
 HANDOFF_FLAT_LEVEL ?= $(BUILD)/signoff/mrl_level
 HANDOFF_FLAT_SUMMARY ?= $(BUILD)/flat
 
-flat-ports: $(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),$(HANDOFF_WORK)/flat/$(mode)_$(corner).ports))
+flat-ports: $(foreach mode,$(READBACK_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat/$(mode)_$(corner).ports))
 
-$(HANDOFF_WORK)/flat/%.ports: $(HANDOFF_FLAT_SUMMARY)/%.txt $(HANDOFF_FLAT_TOP)/layout/final.v \
-                              $(HANDOFF_FLAT_LEVEL)/layout/final.v flow/common/flat_timing.tcl \
-                              flow/handoff/flat_ports.tcl flow/handoff/port_groups.tcl
+define flat_ports
 	@mkdir -p $(dir $@)
-	$(call handoff_script,flow/handoff/flat_ports.tcl,$(HANDOFF_WORK)/flat/$*.log,\
-	  FLAT_LIBS="$($(lastword $(subst _, ,$*))_LIBS) $(SRAM_LIBS)" \
+	$(call handoff_script,flow/handoff/flat_ports.tcl,$(HANDOFF_WORK)/flat/$1.log,\
+	  FLAT_LIBS="$($2_LIBS) $(SRAM_LIBS)" \
 	  FLAT_TOP_NETLIST=$(HANDOFF_FLAT_TOP)/layout/final.v FLAT_LEVEL_NETLIST=$(HANDOFF_FLAT_LEVEL)/layout/final.v \
-	  FLAT_TOP_SPEF=$(HANDOFF_FLAT_TOP)/parasitics/$(lastword $(subst _, ,$*)).spef \
-	  FLAT_LEVEL_SPEF=$(HANDOFF_FLAT_LEVEL)/parasitics/$(lastword $(subst _, ,$*)).spef \
-	  FLAT_SDC=constraints/mrl_top/$(firstword $(subst _, ,$*)).sdc FLAT_MODE=$(firstword $(subst _, ,$*)) \
-	  FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_REPORT=$(abspath $(HANDOFF_WORK)/flat)/$*)
+	  FLAT_TOP_SPEF=$(HANDOFF_FLAT_TOP)/parasitics/$2.spef FLAT_LEVEL_SPEF=$(HANDOFF_FLAT_LEVEL)/parasitics/$2.spef \
+	  FLAT_SDC=constraints/mrl_top/$3.sdc FLAT_MODE=$3 FLAT_CORNER=$2 FLAT_REPORT=$(abspath $(HANDOFF_WORK)/flat)/$1)
+endef
+FLAT_PORTS_INPUTS := $(HANDOFF_FLAT_TOP)/layout/final.v $(HANDOFF_FLAT_LEVEL)/layout/final.v \
+  flow/common/flat_timing.tcl flow/handoff/flat_ports.tcl flow/handoff/port_groups.tcl
+
+$(HANDOFF_WORK)/flat/%.ports $(HANDOFF_WORK)/flat/%.pins &: $(HANDOFF_FLAT_SUMMARY)/%.txt $(FLAT_PORTS_INPUTS)
+	$(call flat_ports,$*,$(lastword $(subst _, ,$*)),$(firstword $(subst _, ,$*)))
+
+# At TT, which the flat timing step does not run, the ports serve the
+# engine's TT view alone.
+$(HANDOFF_WORK)/flat/%_TT.ports $(HANDOFF_WORK)/flat/%_TT.pins &: $(FLAT_PORTS_INPUTS)
+	$(call flat_ports,$*_TT,TT,$*)
 
 # Each check of the hand-off on a bad input. The dated GDS is drawn here, not
 # taken from the flow, whose final stage may come to write GDS without dates.
@@ -207,16 +314,29 @@ test-handoff: $(HANDOFF)/MANIFEST
 	! python3 scripts/check_standalone_sdc.py $(HANDOFF)/mrl_top/mrl_top_func.sdc --source-log $(HANDOFF_WORK)/mrl_top/func.log \
 	  --back-log $(HANDOFF_TESTS)/func_SS_warned.log > $(HANDOFF_TESTS)/warned.txt
 	grep -q 'STA-0366, which the original constraints did not give' $(HANDOFF_TESTS)/warned.txt
-	@echo "ok: the hand-off checks fail on a dated GDS, a netlist without supplies, a moved pin, a sourced SDC and a new warning"
+	! python3 scripts/check_signoff_layout.py $(call handoff_signoff,mrl_top)/report.json \
+	  $(call handoff_final,mrl_level)/mrl_level.def > $(HANDOFF_TESTS)/foreign.txt
+	grep -q 'mrl_level.def is not among the run.s inputs' $(HANDOFF_TESTS)/foreign.txt
+	! python3 scripts/view_shifts.py --corner SS --check --lib $(HANDOFF_BASE)/mrl_top_SS.lib \
+	  --table $(HANDOFF)/mrl_top/mrl_top_clock_arrival.txt \
+	  --target $(foreach mode,$(READBACK_MODES),$(HANDOFF_WORK)/flat/$(mode)_SS.pins) \
+	  --view $(foreach mode,$(READBACK_MODES),$(HANDOFF_BASE)/$(mode)_SS.pins) > $(HANDOFF_TESTS)/base_view.txt
+	grep -q '^FAULT SS func w_req_data.* setup: view' $(HANDOFF_TESTS)/base_view.txt
+	@echo "ok: the hand-off checks fail on a dated GDS, a netlist without supplies, a moved pin, a sourced SDC, a new warning,"
+	@echo "ok: parasitics of another layout, and an engine view whose port arcs are not taken from flat timing"
 
 # The read-back on bad abstracts, each in a folder of its own with the SS
 # view beside it: a pin moved to the north edge, the VDD straps taken off M9,
 # and obstructions 9 nm past the south and north edges. And the port
-# comparison on a view that misses a budget.
+# comparison on a view that misses a budget, and on release 1.0's views,
+# which read inputs above and outputs below flat timing; and the partition's
+# comparison on its layout views, release 1.0's, after make readback.
 
 READBACK_BAD_CASES := moved:move:w_req_data[5]:FLW-0992 unfed:drop:VDD,M9:FLW-0994 grown:grow:0.009:FLW-0993
 
-test-readback: $(HANDOFF)/MANIFEST $(HANDOFF_WORK)/flat/func_SS.ports
+test-readback: $(HANDOFF)/MANIFEST $(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),\
+                 $(HANDOFF_WORK)/flat/$(mode)_$(corner).ports)) $(READBACK)/levels_flat/func_SS.ports \
+                 $(LEVEL)/final/layout/mrl_level_SS.lib
 	@mkdir -p $(HANDOFF_TESTS)
 	@for case in $(READBACK_BAD_CASES); do \
 	  IFS=: read -r name action detail message <<< "$$case"; \
@@ -238,3 +358,65 @@ test-readback: $(HANDOFF)/MANIFEST $(HANDOFF_WORK)/flat/func_SS.ports
 	  --flat-summary $(HANDOFF_FLAT_SUMMARY) --out $(HANDOFF_TESTS)/missed.txt > /dev/null
 	grep -q 'func SS west_in: the view misses the budget by 3.0 ps' $(HANDOFF_TESTS)/missed.txt
 	@echo "ok: the port comparison fails on a view that misses a budget"
+	! python3 flow/handoff/compare_ports.py --view tests/cases/handoff/views_1_0 --flat $(HANDOFF_WORK)/flat \
+	  --flat-summary $(HANDOFF_FLAT_SUMMARY) --out $(HANDOFF_TESTS)/views_1_0.txt > /dev/null
+	grep -q 'func SS west_in setup: the view reads 34.5 ps above flat timing' $(HANDOFF_TESTS)/views_1_0.txt
+	grep -q 'func SS credit_out setup: the view reads 38.7 ps below flat timing' $(HANDOFF_TESTS)/views_1_0.txt
+	@echo "ok: the port comparison fails on release 1.0's views, above and below flat timing"
+	rm -rf $(HANDOFF_TESTS)/levels_1_0 && mkdir -p $(HANDOFF_TESTS)/levels_1_0
+	$(call handoff_script,flow/handoff/level_ports.tcl,$(HANDOFF_TESTS)/levels_1_0/func_SS.log,\
+	  LEVEL_FLAT=0 LEVEL_LIBS="$(SS_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL)/final/layout/mrl_level_SS.lib" \
+	  LEVEL_TOP_NETLIST=$(HANDOFF)/mrl_top/mrl_top.v LEVEL_TOP_SPEF=$(HANDOFF)/mrl_top/mrl_top.max.spef \
+	  LEVEL_SDC=$(HANDOFF)/mrl_top/mrl_top_func.sdc LEVEL_MODE=func LEVEL_CORNER=SS \
+	  LEVEL_REPORT=$(HANDOFF_TESTS)/levels_1_0/func_SS.ports)
+	! python3 flow/handoff/compare_ports.py --view $(HANDOFF_TESTS)/levels_1_0 --flat $(READBACK)/levels_flat \
+	  --out $(HANDOFF_TESTS)/levels_1_0.txt > /dev/null
+	grep -q 'func SS level_bist_in hold: the view reads 17.8 ps above flat timing' $(HANDOFF_TESTS)/levels_1_0.txt
+	@echo "ok: the partition's comparison fails on its layout views, release 1.0's"
+
+# Account, term by term, for a hand-off's view error against flat timing at
+# the worst west input and east output of flat timing at each corner, in
+# setup and hold: make view-terms VIEW_TERMS_HANDOFF=FOLDER. The top alone is
+# timed as the views' writer times it, with the flow's and with sign-off's
+# parasitics, and with the derate, on the hand-off's partition views. For
+# release 1.0's views, give the parent's constraints of that release and
+# VIEW_TERMS_OPTIONS=--parent-derates, since its parent derated the views.
+
+VIEW_TERMS_HANDOFF ?= $(HANDOFF)
+VIEW_TERMS_PARENT_SDC ?= flow/handoff/parent_func.sdc
+VIEW_TERMS_OPTIONS ?=
+VIEW_TERMS := $(HANDOFF_WORK)/terms
+VIEW_TERMS_PORTS_SS := TERMS_WEST_SETUP='w_req_data[30]' TERMS_WEST_HOLD='w_req_data[15]' \
+  TERMS_EAST_SETUP=e_res_valid TERMS_EAST_HOLD='e_res_data[19]'
+VIEW_TERMS_PORTS_FF := TERMS_WEST_SETUP=w_req_valid TERMS_WEST_HOLD='w_req_data[15]' \
+  TERMS_EAST_SETUP=e_res_valid TERMS_EAST_HOLD='e_res_data[19]'
+
+# $(call view_terms_alone,CORNER,NAME,SPEF,SDC)
+view_terms_alone = $(call handoff_script,flow/handoff/view_terms.tcl,$(VIEW_TERMS)/alone_$2_$1.log,\
+  TERMS_KIND=alone $(VIEW_TERMS_PORTS_$1) TERMS_OUT=$(VIEW_TERMS)/alone_$2_$1 VIEW_ODB=$(call handoff_odb,mrl_top) \
+  VIEW_LIBS="$($1_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(VIEW_TERMS_HANDOFF)/mrl_level/mrl_level_$1.lib" \
+  VIEW_SDC="$4" VIEW_SPEF=$3)
+
+.PHONY: view-terms
+view-terms: $(foreach corner,$(READBACK_CORNERS),$(HANDOFF_FLAT_SUMMARY)/func_$(corner).txt)
+	@mkdir -p $(VIEW_TERMS)
+	python3 scripts/wrap_macro.py $(VIEW_TERMS_HANDOFF)/mrl_top/mrl_top.lef $(VIEW_TERMS)/parent.v --parent mrl_parent
+	$(foreach corner,$(READBACK_CORNERS),\
+	  $(call handoff_script,flow/handoff/view_terms.tcl,$(VIEW_TERMS)/flat_$(corner).log,\
+	    TERMS_KIND=flat $(VIEW_TERMS_PORTS_$(corner)) TERMS_OUT=$(VIEW_TERMS)/flat_$(corner) \
+	    FLAT_LIBS="$($(corner)_LIBS) $(SRAM_LIBS)" \
+	    FLAT_TOP_NETLIST=$(HANDOFF_FLAT_TOP)/layout/final.v FLAT_LEVEL_NETLIST=$(HANDOFF_FLAT_LEVEL)/layout/final.v \
+	    FLAT_TOP_SPEF=$(HANDOFF_FLAT_TOP)/parasitics/$(corner).spef FLAT_LEVEL_SPEF=$(HANDOFF_FLAT_LEVEL)/parasitics/$(corner).spef \
+	    FLAT_SDC=constraints/mrl_top/func.sdc FLAT_MODE=func FLAT_CORNER=$(corner) FLAT_REPORT=$(abspath $(VIEW_TERMS))/flat_$(corner)); \
+	  cmp $(VIEW_TERMS)/flat_$(corner).txt $(HANDOFF_FLAT_SUMMARY)/func_$(corner).txt; \
+	  $(call handoff_script,flow/handoff/view_terms.tcl,$(VIEW_TERMS)/parent_$(corner).log,\
+	    TERMS_KIND=parent $(VIEW_TERMS_PORTS_$(corner)) TERMS_OUT=$(VIEW_TERMS)/parent_$(corner) \
+	    READBACK_HANDOFF=$(VIEW_TERMS_HANDOFF) READBACK_CORNER=$(corner) READBACK_MODE=func READBACK_LIBS="$($(corner)_LIBS)" \
+	    READBACK_PARENT=$(VIEW_TERMS)/parent.v READBACK_SDC=$(VIEW_TERMS_PARENT_SDC) \
+	    READBACK_REPORT=$(VIEW_TERMS)/parent_$(corner).ports); \
+	  $(call view_terms_alone,$(corner),flow,$(call handoff_final,mrl_top)/mrl_top.spef,constraints/mrl_top/views.sdc); \
+	  $(call view_terms_alone,$(corner),signoff,$(call handoff_signoff,mrl_top)/parasitics/$(corner).spef,constraints/mrl_top/views.sdc); \
+	  $(call view_terms_alone,$(corner),derated,$(call handoff_signoff,mrl_top)/parasitics/$(corner).spef,\
+	    constraints/mrl_top/views.sdc constraints/mrl_top/derate.sdc); \
+	  python3 scripts/view_terms.py --dir $(VIEW_TERMS) --corner $(corner) $(VIEW_TERMS_OPTIONS) > $(VIEW_TERMS)/terms_$(corner).txt;)
+	cat $(foreach corner,$(READBACK_CORNERS),$(VIEW_TERMS)/terms_$(corner).txt)

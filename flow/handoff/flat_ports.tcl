@@ -16,3 +16,8 @@ foreach clock {clk ring_clk} {
   puts $channel $line
 }
 close $channel
+
+# Each port's slack, from which the engine's views take their port arcs
+set channel [open $::env(FLAT_REPORT).pins w]
+report_port_pins $::env(FLAT_MODE) $::env(FLAT_CORNER) $channel
+close $channel

@@ -64,3 +64,4 @@ if {[info exists ::env(SDC_ARRIVAL)]} {
   }
   close $channel
 }
+

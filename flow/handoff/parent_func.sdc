@@ -17,6 +17,9 @@ set_clock_groups -asynchronous -group {clk clk_outside} -group {ring_clk ring_ou
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The engine's views carry its own derate, so its arcs take none here.
+set_timing_derate -cell_delay -early 1.0 [get_cells u_engine]
+set_timing_derate -cell_delay -late 1.0 [get_cells u_engine]
 
 # Mode
 set_case_analysis 0 [get_ports scan_en]

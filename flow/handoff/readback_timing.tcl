@@ -39,3 +39,16 @@ set channel [open $::env(READBACK_REPORT) w]
 report_port_groups $mode $corner $channel
 close $channel
 report_checks -path_delay min_max -group_path_count 2 -format full_clock_expanded -digits 1 > $::env(READBACK_REPORT).rpt
+
+# Each port's slack and the clocks' arrival at the engine's pins, for the
+# views' arcs
+if {[info exists ::env(READBACK_PINS)]} {
+  set channel [open $::env(READBACK_PINS) w]
+  report_port_pins $mode $corner $channel
+  report_clock_arrivals $corner $channel {clk u_engine/clk ring_clk u_engine/ring_clk}
+  foreach clock {clk ring_clk} {
+    puts $channel [format "slew %s %s u_engine/%s %.3f" $corner $clock $clock \
+      [get_property [get_pins u_engine/$clock] slew_max_rise]]
+  }
+  close $channel
+}
