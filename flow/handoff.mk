@@ -43,7 +43,8 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 # netlist that sign-off exported from the layout and flat timing reads, and
 # one with every instance's supply pins joined.
 # The parasitics are those that each level's sign-off run extracted from this
-# layout, which flat timing reads too. The platform has one extraction model,
+# layout, which flat timing reads too, written without their date line. The
+# platform has one extraction model,
 # so sign-off writes the same extraction for every corner; the maximum
 # (slow) and the minimum (fast) files are therefore equal, and the corners'
 # spread is the constraints' net derate.
@@ -69,8 +70,8 @@ $(HANDOFF)/$1/$1.max.spef $(HANDOFF)/$1/$1.min.spef &: $(call handoff_final,$1)/
     $(call handoff_signoff,$1)/parasitics/SS.spef $(call handoff_signoff,$1)/parasitics/FF.spef
 	@mkdir -p $(HANDOFF)/$1
 	python3 scripts/check_signoff_layout.py $(call handoff_signoff,$1)/report.json $(call handoff_final,$1)/$1.def
-	cp $(call handoff_signoff,$1)/parasitics/SS.spef $(HANDOFF)/$1/$1.max.spef
-	cp $(call handoff_signoff,$1)/parasitics/FF.spef $(HANDOFF)/$1/$1.min.spef
+	sed '1,10s/^\*DATE .*/*DATE ""/' $(call handoff_signoff,$1)/parasitics/SS.spef > $(HANDOFF)/$1/$1.max.spef
+	sed '1,10s/^\*DATE .*/*DATE ""/' $(call handoff_signoff,$1)/parasitics/FF.spef > $(HANDOFF)/$1/$1.min.spef
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_layout,$(level))))
 
@@ -204,6 +205,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_constraints,$(level))))
 # and FF against the budgets of the notes, beside flat timing of the same
 # paths. R0 and MX keep the west inputs and the east outputs on their sides;
 # MX turns the south pins north, so that two engines can share one channel.
+# Flat timing of the engine from the hand-off's netlists and parasitics,
+# with the block's constraints, must repeat the flat timing step's figures.
 # The partition's views are read the same way: the engine's netlist,
 # parasitics and stand-alone constraints from the hand-off, timed on the
 # partition's views and flat with the partition's netlist and parasitics,
@@ -254,6 +257,18 @@ readback: $(HANDOFF)/MANIFEST $(foreach mode,$(READBACK_MODES),$(foreach corner,
 	    FLAT_SDC=$(READBACK_HANDOFF)/mrl_top/mrl_top_$(mode).sdc FLAT_MODE=$(mode) FLAT_CORNER=$(corner) \
 	    FLAT_REPORT=$(abspath $(READBACK))/levels_flat/$(mode)_$(corner) \
 	    LEVEL_MODE=$(mode) LEVEL_CORNER=$(corner) LEVEL_REPORT=$(READBACK)/levels_flat/$(mode)_$(corner).ports);))
+	@mkdir -p $(READBACK)/flat
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READBACK_CORNERS),\
+	  $(call handoff_script,flow/common/flat_timing.tcl,$(READBACK)/flat/$(mode)_$(corner).log,\
+	    FLAT_LIBS="$($(corner)_LIBS) $(SRAM_LIBS)" \
+	    FLAT_TOP_NETLIST=$(READBACK_HANDOFF)/mrl_top/mrl_top.v FLAT_LEVEL_NETLIST=$(READBACK_HANDOFF)/mrl_level/mrl_level.v \
+	    FLAT_TOP_SPEF=$(READBACK_HANDOFF)/mrl_top/mrl_top.$(if $(filter FF,$(corner)),min,max).spef \
+	    FLAT_LEVEL_SPEF=$(READBACK_HANDOFF)/mrl_level/mrl_level.$(if $(filter FF,$(corner)),min,max).spef \
+	    FLAT_SDC=constraints/mrl_top/$(mode).sdc FLAT_MODE=$(mode) FLAT_CORNER=$(corner) \
+	    FLAT_REPORT=$(abspath $(READBACK))/flat/$(mode)_$(corner)); \
+	  cmp $(READBACK)/flat/$(mode)_$(corner).txt $(HANDOFF_FLAT_SUMMARY)/$(mode)_$(corner).txt \
+	    || { echo "flat timing from the hand-off differs from the flat timing step"; exit 1; };))
+	cat $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READBACK_CORNERS),$(READBACK)/flat/$(mode)_$(corner).txt))
 	cat $(foreach orientation,$(READBACK_ORIENTATIONS),$(READBACK)/$(orientation).txt)
 	python3 flow/handoff/compare_ports.py --view $(READBACK)/ports --flat $(HANDOFF_WORK)/flat \
 	  --flat-summary $(HANDOFF_FLAT_SUMMARY) --out $(READBACK)/ports.txt

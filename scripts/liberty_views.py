@@ -8,7 +8,11 @@
       where an output's early arc would end later than its late one, both
       meet half way (--joined lists them with the gap)
   liberty_views.py arcs --lib LIB
-      list each pin's arcs, as the two commands above see them
+      list each pin's arcs, as the command above sees them
+  liberty_views.py table --lib LIB [--transition PS] [--load FF]
+      the worst arc of each port group, and the clock pins' capacitance and
+      clock tree arcs, at one transition on clock and data and one load,
+      as the integration notes give them
 """
 
 import argparse
@@ -220,6 +224,76 @@ def shift(args):
     print(f"{args.out}: {len(replacements)} arcs moved, {len(joined)} outputs' early and late arcs joined")
 
 
+GROUPS = (("west inputs", r"w_req_(valid|data\[\d+\])$"), ("w_req_credit", r"w_req_credit$"),
+          ("east outputs", r"e_res_"), ("s_ring_in", r"s_ring_in\["), ("s_ring_out", r"s_ring_out\["),
+          ("scan_in", r"scan_in\["), ("scan_out", r"scan_out\["))
+
+
+def templates(text):
+    """{template: [index_1, index_2]} of the library's table templates."""
+    found = {}
+    for name, body in re.findall(r"lu_table_template\((\w+)\)\s*\{(.*?)\}", text, re.S):
+        found[name] = [[float(number) for number in index.split(",")]
+                       for index in re.findall(r"index_\d\s*\(\s*\"([^\"]*)\"", body)]
+    return found
+
+
+def interpolate(axis, values, point):
+    if len(axis) == 1:
+        return values[0]
+    for index in range(1, len(axis)):
+        if point <= axis[index] or index == len(axis) - 1:
+            left, right = axis[index - 1], axis[index]
+            return values[index - 1] + (values[index] - values[index - 1]) * (point - left) / (right - left)
+
+
+def table_at(text, group, found_templates, first, second):
+    """A table's value at a point of its one or two indexes."""
+    body = text[group.start:group.end]
+    indexes = [[float(number) for number in index.split(",")]
+               for index in re.findall(r"index_\d\s*\(\s*\"([^\"]*)\"", body)] or found_templates[group.argument()]
+    values = numbers_of(body)
+    if len(indexes) == 1:
+        return interpolate(indexes[0], values, first)
+    rows = [values[row * len(indexes[1]):(row + 1) * len(indexes[1])] for row in range(len(indexes[0]))]
+    column = [interpolate(indexes[1], row, second) for row in rows]
+    return interpolate(indexes[0], column, first)
+
+
+def table(args):
+    text, found = read(args.lib)
+    found_templates = templates(text)
+    kinds = (("setup", "setup_rising", None, max), ("hold", "hold_rising", None, max),
+             ("clock to output, late", "rising_edge", False, max), ("clock to output, early", "rising_edge", True, min))
+    for label, pattern in GROUPS:
+        for name, timing_type, early, pick in kinds:
+            values = []
+            for pin, pin_arcs in found.items():
+                if not re.match(pattern, pin):
+                    continue
+                for _, kind, timing in pin_arcs:
+                    if kind != timing_type:
+                        continue
+                    if early is not None and (attribute(text, timing, "sdf_cond") is not None) != early:
+                        continue
+                    second = args.load if timing_type == "rising_edge" else args.transition
+                    for group in timing.children:
+                        if group.name() in DELAY_TABLES:
+                            values.append(table_at(text, group, found_templates, args.transition, second))
+            if values:
+                print(f"{label:14} {name:24} {pick(values):8.1f}")
+    for clock in ("clk", "ring_clk"):
+        cap = re.search(r"pin\(\"?%s\"?\)\s*\{[^}]*?\bcapacitance\s*:\s*([\d.]+)" % clock, text)
+        trees = {}
+        for _, kind, timing in found[clock]:
+            if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                rise = [group for group in timing.children if group.name() == "cell_rise"][0]
+                trees[kind] = table_at(text, rise, found_templates, args.transition, None)
+        print(f"{clock:14} {'pin capacitance':24} {float(cap.group(1)):8.1f}")
+        print(f"{clock:14} {'clock tree, min to max':24} {trees['min_clock_tree_path']:8.1f} "
+              f"{trees['max_clock_tree_path']:8.1f}")
+
+
 def arcs(args):
     text, found = read(args.lib)
     for pin, pin_arcs in found.items():
@@ -241,8 +315,12 @@ def main():
     command.add_argument("--joined", help="list of outputs whose early and late arcs were joined, with the gap")
     command = commands.add_parser("arcs")
     command.add_argument("--lib", required=True)
+    command = commands.add_parser("table")
+    command.add_argument("--lib", required=True)
+    command.add_argument("--transition", type=float, default=20.0)
+    command.add_argument("--load", type=float, default=10.0)
     args = parser.parse_args()
-    {"shift": shift, "arcs": arcs}[args.command](args)
+    {"shift": shift, "arcs": arcs, "table": table}[args.command](args)
     return 0
 
 
