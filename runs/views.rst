@@ -1,0 +1,186 @@
+Timing views against flat timing
+================================
+
+Release 1.0 handed over Liberty views of the engine that a parent timed with
+up to 45.8 ps more slack than flat timing at the inputs and up to 38.7 ps
+less at the outputs. This record covers runs 44 to 46, which found the
+cause, and the views that replace them. The layout, the RTL and the
+sign-off configurations are those of runs 38 and 39.
+
+Cause
+-----
+
+Run 45 took one west input and one east output, the worst of each in flat
+timing at SS and FF, and timed them in flat timing (run 40's netlists,
+parasitics and constraints), in the reference parent on release 1.0's views
+(the read-back's constraints, which derated the views' arcs), and in the top
+alone as the view writer timed it, with the flow's parasitics, with
+sign-off's, and with sign-off's and the derate. The command, on release
+1.0's hand-off folder and that release's parent constraints::
+
+    make view-terms VIEW_TERMS_HANDOFF=<release 1.0 hand-off> \
+        VIEW_TERMS_PARENT_SDC=<v1.0:flow/handoff/parent_func.sdc> VIEW_TERMS_OPTIONS=--parent-derates
+
+``scripts/view_terms.py`` reads the path reports and splits the view's
+slack less the flat one into terms that add up to it. Positive terms make
+the view optimistic. All figures are in ps.
+
+====================================  ========  ========  ========  ========  ========  ========  ========  ========
+term                                  SS west   SS west   SS east   SS east   FF west   FF west   FF east   FF east
+                                      setup     hold      setup     hold      setup     hold      setup     hold
+====================================  ========  ========  ========  ========  ========  ========  ========  ========
+reference register arrival            +7.6      -3.2      -3.2      +7.6      +11.7     -7.6      -7.6      +11.7
+input driver                          -0.5      +0.9      n/a       n/a       -0.1      +0.8      n/a       n/a
+clock pin driver                      +10.9     -12.4     -12.4     +10.9     +6.9      -7.8      -7.8      +6.9
+extraction, flow against sign-off     -8.2      +8.7      +6.6      -6.5      -4.4      +6.4      +6.2      -6.1
+derate on data and clock              +21.3     +19.3     -1.3      -1.7      +11.3     +11.4     -0.3      -0.5
+common clock path credit              0.0       0.0       -25.8     -25.8     0.0       0.0       -7.4      -7.4
+model tables and the rest             +3.4      -1.3      -2.0      +4.1      0.0       +1.3      +1.4      -0.2
+**view less flat**                    +34.5     +12.0     -38.1     -11.4     +25.4     +4.5      -15.5     +4.4
+====================================  ========  ========  ========  ========  ========  ========  ========  ========
+
+The paths are ``w_req_data[30]`` (``w_req_valid`` at FF) and
+``w_req_data[15]`` into their input flops, and ``e_res_valid`` and
+``e_res_data[19]`` from their output flops.
+
+At the inputs the missing derate is the largest term. The view writer folds
+the clock insertion into the setup and hold arcs, and with no derate in the
+views' constraints those arcs carried neither the late data nor the early
+capture clock. The parent's derate reaches only its own wires and the views'
+clock-to-output arcs, never a check arc. At SS that is 21.3 ps of the 34.5,
+about 5% of the data delay plus 5% of the 312 ps capture clock.
+
+At the outputs the derate is not the cause (-1.3 ps), since the parent does
+derate the clock-to-output arcs. The largest term is the common clock path
+credit. The port budgets count from a reference register inside the engine,
+so flat timing removes the derate on the clock path that the launching
+register shares with that register (``clk`` through ``clkbuf_2_0__f_clk``,
+25.8 ps at SS). The parent's outside flops sit on a virtual clock and share
+nothing with the views.
+
+Three smaller terms act on both sides. The parent drives the clock pin's
+lumped 16.5 fF with its BUFx4_ASAP7_75t_R in 28.5 to 32.0 ps at SS, where in
+flat timing the same driver sees the pin's 150 um wire shielded by its
+resistance and takes 17.6 to 19.6 ps. The clock arrival table came from the
+top alone on the flow's parasitics, while flat timing picks its reference
+register among all registers, the partitions' included (367.7 ps late at SS
+against the table's 360.1). And the views and their SPEF came from the
+flow's extraction, 24.65 pF at the top and 33.28 pF in the partition, where
+sign-off extracted 22.86 and 31.19 pF. On that partition SPEF, flat timing
+of the hand-off read 27.0 ps of setup at SS instead of 29.2.
+
+Fix
+---
+
+The views are now written from what flat timing reads
+(``flow/handoff.mk``).
+
+* Parasitics and netlists. The hand-off takes each level's SPEF (date line
+  blanked) and netlist from its sign-off run, after checking that the run
+  passed on the same DEF. Flat timing from the hand-off alone repeats the
+  flat timing step in every mode at SS and FF, and the read-back fails
+  otherwise.
+* The partition. Its views are written one corner a session from its
+  sign-off parasitics with ``constraints/mrl_level/derate.sdc``. The view
+  writer folds that derate into the setup and hold arcs and leaves the
+  clock-to-output arcs plain, which the top's constraints derate, as
+  before. The top's sign-off times the four copies on these views
+  (``views-level-signoff``). The top's layout keeps the views it was built
+  on (``build/level/final/layout/``), with the same recipe, so it rebuilds
+  byte for byte.
+* The engine. A base view is written the same way. Then the reference parent
+  times every port on it, flat timing times every port at SS, TT and FF in
+  func and shift mode, and each setup, hold and clock-to-output arc is moved
+  by the difference (``scripts/view_shifts.py``, ``scripts/liberty_views.py``).
+  The arcs so carry the derate, the common clock path credit and the clock
+  pin's wire, and a parent leaves its own derate off the engine's instance.
+  The clock arrival table is flat timing's. The clock tree arcs are moved so
+  that the parent's pin arrival plus the arc at the parent's transition
+  gives the top's arrival at its reference register, and the hand-off fails
+  unless the pin arrival and the two arcs span the table's mean arrival.
+  Where an output's early arc would end later than its late one, the two
+  would meet half way. No output needed that.
+
+After
+-----
+
+Run 44 timed the top with sign-off's ``--only timing`` on the partition's new
+views (``-D level=``): setup +34.477 ps and hold +10.065 ps, as in run 39,
+since the top's worst paths are its own west inputs. Run 46 built the hand-off
+and the read-back from runs 38 to 40 with the new views.
+
+================  ======  =========  ========  ===========  ===========
+ports             corner  1.0 setup  1.0 hold  1.0.1 setup  1.0.1 hold
+================  ======  =========  ========  ===========  ===========
+west inputs       SS      +34.5      +12.0     0.0          0.0
+``w_req_credit``  SS      -38.7      -10.2     0.0          -0.1
+east outputs      SS      -38.1      -11.4     0.0          0.0
+``s_ring_in``     SS      +34.6      +16.5     0.0          0.0
+``s_ring_out``    SS      -25.1      -12.5     0.0          0.0
+``scan_in``       SS      +45.8      +17.7     0.0          0.0
+``scan_out``      SS      -24.2      -12.2     0.0          0.0
+west inputs       FF      +25.1      +4.5      0.0          0.0
+``w_req_credit``  FF      -15.8      +4.7      0.0          0.0
+east outputs      FF      -15.5      +4.4      0.0          0.0
+``s_ring_in``     FF      +20.6      +8.6      0.0          0.0
+``s_ring_out``    FF      -11.5      -7.6      -0.1         0.0
+``scan_in``       FF      +28.9      +2.9      0.0          0.0
+``scan_out``      FF      -11.9      +1.4      0.0          0.0
+================  ======  =========  ========  ===========  ===========
+
+The table gives the view's slack less flat timing's for each port group
+(read-back, ``build/h_handoff/readback/ports.txt``). Release 1.0's figures
+are kept in ``tests/cases/handoff/views_1_0``, and ``make test-readback``
+shows the comparison failing on them. The engine's new figures are zero by
+construction, since its arcs are taken from flat timing at the read-back's
+conditions. The partition's views are not fitted to anything, and the
+read-back times them in the top (hand-off netlist, SPEF and stand-alone SDC)
+against flat timing of the paths through the copies' port groups:
+
+=====  ======  =====================  =========  ========  =========  ========
+mode   corner  group                  1.0 setup  1.0 hold  new setup  new hold
+=====  ======  =====================  =========  ========  =========  ========
+func   SS      ``lk_*`` in            +0.8       +12.6     -6.4       -1.7
+func   SS      ``lr_*`` out           -10.5      +6.0      -2.8       +1.6
+func   SS      ``bist_start`` in      +10.6      +17.8     -0.2       +0.1
+func   SS      ``bist_*`` out         -12.9      +7.0      -2.9       +2.1
+func   FF      ``lk_*`` in            -1.1       +7.2      -4.7       -0.5
+func   FF      ``lr_*`` out           -3.2       +1.4      -1.8       +0.7
+func   FF      ``bist_start`` in      +5.3       +10.0     -0.6       +0.5
+func   FF      ``bist_*`` out         -3.8       +2.7      -1.7       +1.2
+shift  SS      ``scan_in`` in         +17.4      +13.3     +1.4       -1.9
+shift  SS      ``scan_out`` out       -6.9       +5.6      -2.1       +1.4
+shift  FF      ``scan_in`` in         +8.2       +7.7      +0.7       -0.8
+shift  FF      ``scan_out`` out       -2.9       +1.9      -0.8       +0.7
+=====  ======  =====================  =========  ========  =========  ========
+
+The 1.0 columns are the layout views, on which the top's layout was built
+and which release 1.0 handed over. The new ones lie within -6.4 and +2.1 ps
+of flat timing, inside the bounds of -10 and +3 ps. The rest is the view
+writer's own: each arc is the worst over the paths behind a pin, taken at
+zero transition and load.
+
+``ring_clk`` at SS, read by the parent as its pin arrival (31.6 to 35.2 ps
+through the BUFx4 at a 74 ps transition) plus the clock tree arcs, spans
+186.1 to 205.7 ps around flat timing's and sign-off's mean of 196.1 ps.
+Release 1.0's arcs alone gave 144.3 to 160.3 ps at a 20 ps transition and
+left both the driver and the transition to the parent.
+
+What was not checked
+--------------------
+
+* The engine's arcs are exact at the read-back's conditions only: a
+  BUFx4_ASAP7_75t_R on every input and clock pin, 10 fF on every output and
+  the parent's derate off the engine. Elsewhere they follow the view
+  writer's tables around that point, and no other drive or load was timed.
+* The TT view's arcs come from flat timing at TT, which no sign-off run
+  judges.
+* The outputs' arcs include the common clock path credit against the
+  reference register, up to 25.8 ps at SS, as the block's own constraints
+  and sign-off count it. The router's flops share the engine's tree only
+  above the ``clk`` pin.
+* The top's layout was built and repaired on the partition's layout views,
+  which read hold up to 17.8 ps above flat timing. Sign-off on the new views
+  (run 44) and flat timing (run 40) meet hold in every mode.
+* The stand-alone SDC files count the port budgets from the top's own
+  reference register, and the clock arrival table from flat timing's.
