@@ -16,7 +16,10 @@ Both levels are routed and signed off. The partition's whole sign-off run
 (run 38) and the top's (run 39) end SIGNOFF PASS, and flat timing of the two
 together (run 40) meets setup and hold in every mode at SS and FF. The
 hand-off views in ``build/handoff/`` are built from these two layouts and
-have been read back in a parent design (section Hand-off views). Every
+their sign-off runs, and have been read back in a parent design (section
+Hand-off views). They are those of release 1.0.1, whose timing views read
+every port as flat timing does. Release 1.0's read inputs up to 45.8 ps
+optimistic and must not be used. Every
 figure below names its run, as numbered in the run table (Runs), or the view
 it was read from.
 
@@ -87,12 +90,12 @@ Clocks and port timing
 ===============  ==================  ===========  =========================
 port             func and bist       scan shift   pin capacitance (TT view)
 ===============  ==================  ===========  =========================
-``clk``          1.25 GHz            200 MHz      16.6 fF
-``ring_clk``     250 MHz             200 MHz      18.5 fF
+``clk``          1.25 GHz            200 MHz      15.9 fF
+``ring_clk``     250 MHz             200 MHz      18.4 fF
 ===============  ==================  ===========  =========================
 
-The pin capacitance changes little with the corner, 16.5 to 16.7 fF on
-``clk`` and 18.5 to 18.6 fF on ``ring_clk`` from SS to FF. The two clocks are
+The pin capacitance changes little with the corner, 15.8 to 16.0 fF on
+``clk`` and 18.4 to 18.5 fF on ``ring_clk`` from SS to FF. The two clocks are
 asynchronous. ``clk`` runs from its south pin up the south channel to the
 centre of the band, where the top's tree starts, and on into the four
 partitions' own trees.
@@ -102,47 +105,56 @@ Insertion delay
 
 The timing views carry the block's clock trees as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs on the two clock pins, the earliest and
-latest arrival at the block's registers. The table gives them for a rising
-edge with a 20 ps transition at the pin (they grow by about 6 ps at SS from
-20 to 40 ps). The views count no driver at the pin and no derate, and leave
-both to the parent.
+latest arrival at the block's registers, counted from the pin. The parent
+adds the delay of whatever drives the pin. The arcs are set so that a
+BUFx4_ASAP7_75t_R driving the pin, as the port budgets assume, gives the
+block's own arrival: the parent then reads the buffer's delay into the pin's
+lumped capacitance and the arcs at the buffer's transition, and together
+they equal the block's arrival with the same buffer driving the pin's wire
+inside the block. The table gives the arcs at a 20 ps transition, then what
+the reference parent reads with the buffer (its pin arrival, early and late,
+plus the two arcs at its transition, 65 to 74 ps at SS), beside the figures
+that the port budgets rest on.
 
-Beside them stand the figures that the port budgets rest on. The hand-off's
-clock arrival table (``build/handoff/mrl_top/mrl_top_clock_arrival.txt``)
-gives the early and late arrival at each clock's reference register and the
-mean arrival over all registers, and the last column is the mean that the
-sign-off command measured in run 39. Both are timed with the block's
+The hand-off's clock arrival table
+(``build/handoff/mrl_top/mrl_top_clock_arrival.txt``) gives, from flat timing
+of the engine with its partitions in place, the early and late arrival at
+each clock's reference register and the mean arrival over all registers, at
+every corner. The last column is the mean that the sign-off command
+measured in the top alone in run 39. Both are timed with the block's
 constraints, which put a BUFx4_ASAP7_75t_R on the clock pin and derate early
 paths by 0.95 and late ones by 1.05. All figures are in ps.
 
-============  ======  =================  =================  ========  ========
-clock         corner  views, min to max  reference, early   mean,     mean,
-                                         to late            hand-off  run 39
-============  ======  =================  =================  ========  ========
-``clk``       SS      283.7 to 347.2     309.8 to 360.1     334.5     336.6
-``clk``       TT      207.7 to 258.4     219.5 to 254.5     236.8     241.3
-``clk``       FF      163.0 to 207.3     169.0 to 195.3     182.6     188.1
-``ring_clk``  SS      144.3 to 160.3     177.5 to 210.6     194.0     196.1
-``ring_clk``  TT      108.0 to 119.2     123.3 to 145.8     134.5     137.7
-``ring_clk``  FF      85.7 to 94.6       93.3 to 110.2      101.8     105.1
-============  ======  =================  =================  ========  ========
+============  ======  ============  =============  =============  ========  ========
+clock         corner  views at      parent, with   reference,     mean,     mean,
+                      20 ps         the buffer     early to late  flat      run 39
+============  ======  ============  =============  =============  ========  ========
+``clk``       SS      280.6-346.4   318.3-387.5    313.0-367.7    340.4     336.6
+``clk``       TT      207.4-259.8   228.1-282.7    225.8-264.6    245.2     241.3
+``clk``       FF      164.2-210.0   177.2-224.5    176.6-207.0    191.8     188.1
+``ring_clk``  SS      140.4-156.4   186.1-205.7    179.5-212.8    196.1     196.1
+``ring_clk``  TT      105.3-116.3   130.7-144.0    126.4-149.0    137.7     137.7
+``ring_clk``  FF      84.0-92.8     99.7-110.1     96.5-113.7     105.1     105.1
+============  ======  ============  =============  =============  ========  ========
 
-The reference register is the one nearest the mean arrival at every corner.
-In the hand-off it is ``u_input.in_data_q[30]`` on ``clk`` and
-``u_control.u_ring_node.payload_q[31]`` on ``ring_clk``, and the stand-alone
-SDC files name its clock pin in every port delay but the resets'
-(``-reference_pin``). The sign-off command times one corner at a time and
-chooses the register at each, so in run 39 it counted from other registers
-(``u_input.in_data_q[4]`` on ``clk`` at FF, for example). In run 39 the 107
-registers on ``clk`` port paths lie within 10.2 ps of their mean at every
-corner (10.1 ps at SS), and the 21 on ``ring_clk`` port paths within 1.0 ps.
+The hand-off is built only if the parent's reading spans the mean arrival,
+as it does at every corner. On ``ring_clk`` at SS the parent reads 186.1 to
+205.7 ps around the sign-off command's 196.1 ps.
 
-Flat timing of the same ports, which the read-back sets beside the views
-(section Hand-off views), takes its own reference register at each corner
-on the same netlists and parasitics as run 40. Its ``clk`` reference arrives
-at 313.0 to 367.7 ps at SS and 176.6 to 207.0 ps at FF, with means over all
-registers of 340.4 and 191.8 ps, and its ``ring_clk`` reference at 179.5 to
-212.8 ps and 96.5 to 113.7 ps, with means of 196.1 and 105.1 ps.
+The reference register is the one nearest the mean arrival. Flat timing
+chooses it at each corner among all registers, so it is
+``u_input.g_store[6].data_q[7]`` on ``clk`` at SS but a partition's register
+at TT and FF (``u_level2/u_stash.g_entry[9].tag[10]`` at FF), and
+``u_control.u_ring_node.payload_q[78]`` on ``ring_clk`` at SS. The
+stand-alone SDC files are the block's own constraints resolved in the top
+alone with all three corners loaded, and name the register that suits every
+corner there in every port delay but the resets' (``-reference_pin``):
+``u_key.key_fs_select[11]`` on ``clk``, 311.8 to 361.0 ps at SS, and
+``u_control.u_ring_node.u_xfer.data_q[45]`` on ``ring_clk``. The sign-off
+command also times the top alone, one corner at a time, and chooses the
+register at each. In run 39 the 107 registers on ``clk`` port paths lie
+within 10.2 ps of their mean at every corner (10.1 ps at SS), and the 21 on
+``ring_clk`` port paths within 1.0 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -154,17 +166,17 @@ it with ``at_mean_arrival``). The outside figures below therefore hold when
 the router's flops at the other end of each port see the clock edge at the
 same moment as the block's registers. In other words, the router's tree must
 reach the block's ``clk`` pin one insertion delay earlier than it reaches the
-parser's and the replication engine's flops. From the pin that delay is 284
-to 347 ps at SS in the views, and run 39's means, which also count the
-buffer driving the pin, are 337 ps at SS, 241 ps at TT and 188 ps at FF. The
+parser's and the replication engine's flops. From the pin that delay is 281
+to 346 ps at SS in the views, and flat timing's means, which also count the
+buffer driving the pin, are 340 ps at SS, 245 ps at TT and 192 ps at FF. The
 views' clock tree arcs carry this delay for a clock tree tool that reads
 them.
 
 A tree balanced to the clock pin instead would leave the block's registers
 late by the whole insertion delay. The east outputs and ``w_req_credit``
-would then leave 284 to 347 ps later at SS, so only 13 to 76 ps of the 360
-ps east budget would be left. The west inputs must hold for up to 231 ps
-after the edge at the pin at SS (133 ps at FF, in the views), which a short
+would then leave 281 to 346 ps later at SS, so only 14 to 79 ps of the 360
+ps east budget would be left. The west inputs must hold for up to 248 ps
+after the edge at the pin at SS (146 ps at FF, in the views), which a short
 path from a parser flop clocked by that same edge does not give.
 
 =========================  ============  ===============================  =============
@@ -208,30 +220,36 @@ as in the top's own run.
 Port arcs of the views
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The views (written from run 39's layout) time each port from the edge at
-the clock pin, so their arcs contain the insertion delay. That is why the
-west setup times are negative. The table gives the worst of each group at a
-20 ps transition on clock and data and a 10 fF load, without derate. The
-early clock to output times stand in the timing groups with an
-``sdf_cond``, as the views' header says.
+The views time each port from the edge at the clock pin, so their arcs
+contain the insertion delay. That is why the west setup times are negative.
+Every setup, hold and clock-to-output arc is taken from flat timing of the
+engine (section Hand-off views), so it carries the derate that flat timing
+applies to data and clock alike, and a parent must time the engine's arcs
+without a derate of its own::
+
+    set_timing_derate -cell_delay -early 1.0 [get_cells u_engine]
+    set_timing_derate -cell_delay -late 1.0 [get_cells u_engine]
+
+The table gives the worst of each group at a 20 ps transition on clock and
+data and a 10 fF load. The early clock to output times stand in the timing
+groups with an ``sdf_cond``, as the views' header says.
 
 ======================  ==========================  ========  ========  ========
 ports                   arc                         SS (ps)   TT (ps)   FF (ps)
 ======================  ==========================  ========  ========  ========
-west inputs             setup                       -134.5    -110.3    -88.6
-west inputs             hold                        231.2     170.7     133.2
-``w_req_credit``        clock to output, late       461.2     328.8     252.1
-``w_req_credit``        clock to output, early      434.4     312.2     240.7
-east outputs            clock to output, late       582.0     409.8     311.4
-east outputs            clock to output, early      441.1     319.5     248.7
-``s_ring_in``           setup                       409.3     264.5     189.1
-``s_ring_in``           hold                        68.1      50.2      41.3
-``s_ring_out``          clock to output, late       363.8     256.2     194.8
-``s_ring_out``          clock to output, early      316.1     222.3     167.7
+west inputs             setup                       -111.1    -96.4     -79.1
+west inputs             hold                        248.4     185.1     146.1
+``w_req_credit``        clock to output, late       452.7     333.8     257.6
+``w_req_credit``        clock to output, early      433.0     304.6     236.6
+east outputs            clock to output, late       580.3     419.3     320.4
+east outputs            clock to output, early      440.7     312.1     244.6
+``s_ring_in``           setup                       441.2     286.6     206.2
+``s_ring_in``           hold                        84.6      63.2      51.6
+``s_ring_out``          clock to output, late       363.3     254.7     199.2
+``s_ring_out``          clock to output, early      313.2     225.6     168.8
 ======================  ==========================  ========  ========  ========
 
-The views' port slacks differ from flat timing by up to 46 ps, optimistic at
-the inputs and pessimistic at the outputs (section Hand-off views).
+``scripts/liberty_views.py table`` writes this table from a view.
 
 Resets
 ------
@@ -522,7 +540,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views below into ``build/handoff/`` from the
-layouts of runs 38 and 39, in one folder per level
+layouts of runs 38 and 39 and their sign-off runs, in one folder per level
 (``build/handoff/mrl_top/`` and ``build/handoff/mrl_level/``). Each level has
 13 files, named after the level, and ``build/handoff/MANIFEST`` lists all 26
 with their size and checksum.
@@ -536,32 +554,55 @@ GDS                        ``mrl_top.gds``                 the whole engine with
                                                            gives the same checksum
 LEF                        ``mrl_top.lef``                 outline, pins, and obstructions on M1 to M9
 Liberty                    ``mrl_top_SS.lib``,             timing models at SS (0.63 V, 100 C), TT
-                           ``mrl_top_TT.lib``,             (0.70 V, 25 C) and FF (0.77 V, 0 C), with no
-                           ``mrl_top_FF.lib``              port drive and no derate
-netlist                    ``mrl_top.v``                   Verilog as routed
+                           ``mrl_top_TT.lib``,             (0.70 V, 25 C) and FF (0.77 V, 0 C), whose
+                           ``mrl_top_FF.lib``              port arcs give flat timing's slack, derate
+                                                           included
+netlist                    ``mrl_top.v``                   Verilog as routed, as the sign-off run
+                                                           exported it
 netlist with supplies      ``mrl_top.pg.v``                the same with every instance's VDD and VSS
                                                            joined
-SPEF                       ``mrl_top.max.spef``,           the routed layout at max RC and at min RC
-                           ``mrl_top.min.spef``
+SPEF                       ``mrl_top.max.spef``,           the sign-off run's extraction at max RC and at
+                           ``mrl_top.min.spef``            min RC
 SDC                        ``mrl_top_func.sdc``,           one standalone file per mode, every budget
                            ``mrl_top_bist.sdc``,           as a number and counted from the reference
                            ``mrl_top_shift.sdc``           register's clock pin
 clock arrival              ``mrl_top_clock_arrival.txt``   each clock's reference register, its early
                                                            and late arrival and the mean arrival over
-                                                           all registers, at SS, TT and FF
+                                                           all registers, at SS, TT and FF, from flat
+                                                           timing
 =========================  ==============================  ===============================================
 
 The partition's folder holds the same views of ``mrl_level``, its SDC files
-with its own budgets. ASAP7 has one set of extraction rules, so the max-RC
-and min-RC files of a level are one extraction, with the same checksum in the
-manifest, and the corners' spread comes from the constraints' derates.
-Their extraction is the layout flow's own, from which the Liberty views were
-also written, and not the sign-off command's. Summed over its nets, the top's
-SPEF holds 24.65 pF and the partition's 33.28 pF, where the sign-off command's
-extraction read 22.86 pF (run 39) and 31.19 pF (run 38), at SS, TT and FF
-alike. Flat timing (run 40) uses the sign-off extraction. The SDC files read
-no other file, and each was read back at all three corners with the same
-slack and no new warning.
+with its own budgets and its clock arrival table from its own registers.
+The netlists and SPEF files are those that the sign-off runs exported and
+extracted (runs 38 and 39), and flat timing reads them too. Summed over its
+nets, the top's SPEF holds 22.86 pF and the partition's 31.19 pF. ASAP7 has
+one set of extraction rules, so the max-RC and min-RC files of a level are
+one extraction with the same checksum, and the corners' spread comes from
+the constraints' derates. Flat timing of the engine from these netlists and
+SPEF files alone, with the block's constraints, repeats the flat timing
+step's figures (run 40) in every mode at SS and FF, and the read-back checks
+that it does. The SDC files read no other file, and each was read back at all
+three corners with the same slack and no new warning.
+
+The timing views are written one corner a session from the sign-off
+parasitics, with the constraints' derate, which the view writer folds into
+the setup and hold arcs. The partition's views are the ones on which the
+top's sign-off times the four copies. The top applies its own derate to
+their clock-to-output arcs, as a parent does to any cell.
+
+The engine's views then take their port arcs from flat timing. The
+reference parent of the read-back times every port on the first views, flat
+timing times the same ports at SS, TT and FF in func and shift mode, and
+each setup, hold and clock-to-output arc is moved by the difference. The
+arcs so carry what flat timing applies and a Liberty view cannot say: the
+derate on both clock and data, the common clock path credit between the
+launching register and the reference register, and the delay of the clock
+pins' own wire as a driver sees it. They are exact at the read-back's
+conditions (a BUFx4_ASAP7_75t_R on every input and clock pin, 10 fF on every
+output, no derate on the engine) and follow the view writer's tables away
+from them. The hand-off is built only if the parent then reads every port's
+setup and hold slack within 0.5 ps of flat timing at every corner.
 
 Read-back in a parent
 ~~~~~~~~~~~~~~~~~~~~~
@@ -606,47 +647,82 @@ rotation. Both allowed orientations passed:
     readback R0: 180 pins on their sides and routed from there without violations, VDD and VSS joined
     readback MX: 180 pins on their sides and routed from there without violations, VDD and VSS joined
 
-The ports are then timed from the views in the parent, in func and shift
-mode at SS and FF, with the budgets of section Port budgets, a
-BUFx4_ASAP7_75t_R on each input, 10 fF on each output, the constraints'
-uncertainty and derates, and no parent wires, so one run serves both
-orientations. The flops outside the engine are clocked at the reference
-register's early and late arrival from the clock arrival table. Flat timing
-of the same port groups, on the netlists and parasitics of run 40, stands
-beside each figure, and the comparison fails where a view misses a budget or
-where its flat runs differ from run 40's. It found no fault. Each figure is
-the worst slack of the group, in ps, and the error is the view's slack less
-the flat one.
+Flat timing of the engine is then run from the hand-off's netlists and SPEF
+files, with the block's constraints, and must give the flat timing step's
+figures in every mode at SS and FF. It did:
+
+::
+
+    flat func SS setup 29.2 ps (TNS 0.0) hold 27.6 ps (TNS 0.0)
+    flat func FF setup 136.9 ps (TNS 0.0) hold 11.6 ps (TNS 0.0)
+    flat shift SS setup 463.9 ps (TNS 0.0) hold 27.6 ps (TNS 0.0)
+    flat shift FF setup 638.0 ps (TNS 0.0) hold 11.6 ps (TNS 0.0)
+
+and bist as func. The ports are then timed from the views in the parent, in
+func and shift mode at SS and FF, with the budgets of section Port budgets,
+a BUFx4_ASAP7_75t_R on each input, 10 fF on each output, the constraints'
+uncertainty and derates, no derate on the engine's arcs, and no parent
+wires, so one run serves both orientations. The flops outside the engine are
+clocked at the reference register's early and late arrival from the clock
+arrival table. Flat timing of the same port groups, on the netlists and
+parasitics of run 40, stands beside each figure. The comparison fails where
+a view misses a budget, where its flat runs differ from run 40's, or where a
+group's slack in the view lies more than 3 ps above flat timing's or more
+than 10 ps below it. It found no fault. Each figure is the worst slack of the
+group, in ps, and the error is the view's slack less the flat one.
 
 =====  ======  ==================  ======  ======  ======  ======  ======  ======
 mode   corner  ports               setup   flat    error   hold    flat    error
 =====  ======  ==================  ======  ======  ======  ======  ======  ======
-func   SS      west inputs         63.7    29.2    +34.5   39.6    27.6    +12.0
-func   SS      ``w_req_credit``    36.4    75.1    -38.7   84.7    94.9    -10.2
-func   SS      east outputs        67.6    105.7   -38.1   98.8    110.2   -11.4
-func   SS      ``s_ring_in``       1764.4  1729.8  +34.6   83.5    67.0    +16.5
-func   SS      ``s_ring_out``      2087.7  2112.8  -25.1   156.0   168.5   -12.5
-func   FF      west inputs         162.0   136.9   +25.1   16.3    11.8    +4.5
-func   FF      ``w_req_credit``    144.7   160.5   -15.8   39.3    34.6    +4.7
-func   FF      east outputs        241.5   257.0   -15.5   51.2    46.8    +4.4
-func   FF      ``s_ring_in``       2077.8  2057.2  +20.6   39.4    30.8    +8.6
-func   FF      ``s_ring_out``      2218.3  2229.8  -11.5   81.6    89.2    -7.6
-shift  SS      ``scan_in``         2635.5  2589.7  +45.8   50.6    32.9    +17.7
-shift  SS      ``scan_out``        2590.1  2614.3  -24.2   133.3   145.5   -12.2
-shift  FF      ``scan_in``         2802.6  2773.7  +28.9   25.3    22.4    +2.9
-shift  FF      ``scan_out``        2761.7  2773.6  -11.9   72.4    71.0    +1.4
+func   SS      west inputs         29.2    29.2    0.0     27.6    27.6    0.0
+func   SS      ``w_req_credit``    75.1    75.1    0.0     94.8    94.9    -0.1
+func   SS      east outputs        105.7   105.7   0.0     110.2   110.2   0.0
+func   SS      ``s_ring_in``       1729.8  1729.8  0.0     67.0    67.0    0.0
+func   SS      ``s_ring_out``      2112.8  2112.8  0.0     168.5   168.5   0.0
+func   FF      west inputs         136.9   136.9   0.0     11.8    11.8    0.0
+func   FF      ``w_req_credit``    160.5   160.5   0.0     34.6    34.6    0.0
+func   FF      east outputs        257.0   257.0   0.0     46.8    46.8    0.0
+func   FF      ``s_ring_in``       2057.2  2057.2  0.0     30.8    30.8    0.0
+func   FF      ``s_ring_out``      2229.7  2229.8  -0.1    89.2    89.2    0.0
+shift  SS      ``scan_in``         2589.7  2589.7  0.0     32.9    32.9    0.0
+shift  SS      ``scan_out``        2614.3  2614.3  0.0     145.5   145.5   0.0
+shift  FF      ``scan_in``         2773.7  2773.7  0.0     22.4    22.4    0.0
+shift  FF      ``scan_out``        2773.6  2773.6  0.0     71.0    71.0    0.0
 =====  ======  ==================  ======  ======  ======  ======  ======  ======
 
-``scan_en`` is held by case analysis in shift and has no figure. Every view
-slack meets its budget. The views are not exact, though. In setup they are
-optimistic at every input and pessimistic at every output. At SS the west
-inputs read 34.5 ps more slack in the view than flat (63.7 against 29.2 ps),
-the ring inputs 34.6 ps and the scan inputs in shift 45.8 ps, while the
-outputs read 11.5 to 38.7 ps less than flat. In hold the views are
-optimistic at every input, by 2.9 to 17.7 ps, and at ``w_req_credit`` and
-the east outputs at FF by 4.7 and 4.4 ps. A parent timed from these views
-must allow for this error at the inputs. Flat, the west inputs have 29.2 ps
-of setup at SS and 11.8 ps of hold at FF, not the views' 63.7 and 16.3 ps.
+``scan_en`` is held by case analysis in shift and has no figure. The views
+read what flat timing reads, to 0.1 ps, at the conditions that their arcs
+were taken at. Release 1.0's views read the west inputs 34.5 ps above flat
+timing at SS, the scan inputs 45.8 ps, and the outputs 11.5 to 38.7 ps below
+(Timing views against flat timing, runs 44 to 46).
+
+The partition's views are read the same way, from the hand-off alone. The
+engine's netlist, SPEF and stand-alone constraints are timed with the four
+copies on the partition's views, as the top's sign-off times them, and flat
+with the partition's netlist and SPEF. Each figure is the worst slack of the
+paths through that group of pins of any copy, and the error is again the
+views' slack less the flat one, which must lie within the same bounds.
+
+=====  ======  ======================  ======  ======  ======  ======  ======  ======
+mode   corner  partition pins          setup   flat    error   hold    flat    error
+=====  ======  ======================  ======  ======  ======  ======  ======  ======
+func   SS      ``lk_*`` inputs         162.0   168.4   -6.4    147.5   149.2   -1.7
+func   SS      ``lr_*`` outputs        253.0   255.8   -2.8    109.0   107.4   +1.6
+func   SS      ``bist_start``          409.1   409.3   -0.2    186.6   186.5   +0.1
+func   SS      ``bist_*`` outputs      322.3   325.2   -2.9    144.4   142.3   +2.1
+func   FF      ``lk_*`` inputs         476.1   480.8   -4.7    60.7    61.2    -0.5
+func   FF      ``lr_*`` outputs        521.4   523.2   -1.8    46.6    45.9    +0.7
+func   FF      ``bist_start``          604.2   604.8   -0.6    79.2    78.7    +0.5
+func   FF      ``bist_*`` outputs      544.6   546.3   -1.7    67.8    66.6    +1.2
+shift  SS      ``scan_in``             2597.8  2596.4  +1.4    115.9   117.8   -1.9
+shift  SS      ``scan_out``            2611.0  2613.1  -2.1    184.2   182.8   +1.4
+shift  FF      ``scan_in``             2779.5  2778.8  +0.7    62.6    63.4    -0.8
+shift  FF      ``scan_out``            2777.0  2777.8  -0.8    100.1   99.4    +0.7
+=====  ======  ======================  ======  ======  ======  ======  ======  ======
+
+The partition's arcs are not fitted to flat timing. Each is the view
+writer's worst over the paths behind a pin, so the views read 6.4 ps less
+than flat at most and 2.1 ps more at most.
 
 Open items
 ----------
@@ -671,12 +747,26 @@ These items remain open.
 * The kit's SRAMs have no layout. The GDS holds ``fakeram_256x64`` and
   ``fakeram7_64x256`` as empty cells, and DRC and LVS took them as their LEF
   pins.
-* The Liberty views are optimistic at the inputs, by up to 45.8 ps in setup
-  in shift and 34.5 ps at the west inputs in func at SS, and pessimistic at
-  the outputs by 11.5 to 38.7 ps (section Read-back in a parent).
+* The engine's timing views are exact at the read-back's conditions only (a
+  BUFx4_ASAP7_75t_R on every input and clock pin, 10 fF on every output,
+  no derate on the engine) and follow the view writer's tables away from
+  them. No other drive or load was timed against flat timing. The TT view
+  rests on flat timing at TT, which no sign-off run judges.
+* The outputs' arcs carry the common clock path credit that the block's
+  constraints give against the reference register inside the engine, up to
+  25.8 ps at SS and 7.4 ps at FF at the east outputs. The router's flops
+  share the engine's clock tree only above the ``clk`` pin, so the router
+  may count only the credit of its own common path.
+* The stand-alone SDC files count the port budgets from the top's own
+  reference register (``u_key.key_fs_select[11]``), and the clock arrival
+  table and the views from flat timing's (section Insertion delay). At SS
+  the two arrive 1.2 ps (early) and 6.7 ps (late) apart.
+* The top's layout was built on the partition's first views, written from
+  the layout flow's extraction without derate, which read hold up to
+  17.8 ps above flat timing. The top's sign-off on the present views (run 44)
+  and flat timing (run 40) meet hold in every mode.
 * The max-RC and min-RC SPEF files are equal, since the kit has one set of
-  extraction rules. They hold 7 to 8% more capacitance than the sign-off
-  command's extraction (section Hand-off views).
+  extraction rules (section Hand-off views).
 * Six mutants survive. The partition's run caught 30 of 30 mutants and 18
   of 20 control mutants (run 38), the top's 28 of 30 and 18 of 20 (run 39).
   No test through the ports in legal operation tells any survivor apart, and
