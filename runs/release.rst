@@ -87,3 +87,68 @@ sign-off command draws (39 of 195 at the partition, 193 of 961 at the top);
 the kit's SRAMs without layout in the GDS; the Liberty views' error against
 flat timing; SPEF at maximum and minimum RC that are one extraction; and
 six surviving mutants.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit 552f10d, tagged ``v1.0.1``. It changes the timing
+views, their parasitics and netlists and the read-back (``views.rst``), and
+leaves the layout, the RTL and the sign-off configurations as in 1.0. The
+release run was made as for 1.0, but in a fresh clone beside the working
+checkout, so that the check ``lock`` found the locked limits, with an empty
+build folder::
+
+    make signoff SIGNOFF_RUN=--release
+    make handoff readback
+
+The first took 78 min. In the run table the partition's run is 47, the
+top's 48 and their flat timing 49. The top's run timed the four copies on
+the partition's new views.
+
+::
+
+    signoff run signoff/mrl_level.toml -j 6 --release
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mrl_level: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/mrl_top.toml -j 6 --release
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mrl_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    trace: 32 chains, 0 faults, 5.2 s
+    RESET-X PASS
+    flat func SS setup 29.2 ps (TNS 0.0) hold 27.6 ps (TNS 0.0)
+    flat func FF setup 136.9 ps (TNS 0.0) hold 11.6 ps (TNS 0.0)
+    VDD: 1.304 (mrl_top) + 0.272 (mrl_level) = 1.575 % of the supply (at most 3.0) PASS
+    VSS: 1.577 (mrl_top) + 0.282 (mrl_level) = 1.860 % of the supply (at most 3.0) PASS
+    sign-off steps passed
+
+Both reports carry ``"release": true``, the verdict PASS and no check left
+out. Of the 98 figures of the partition's report and the 109 of the top's,
+every one equals release 1.0's (runs 41 and 42) except the simulator's run
+time (20.7 s against 19.5 s at the partition, 17.7 s against 18.6 s at the
+top) and the top's power, which moved in the sixth digit (188.1354 mW
+against 188.1357 mW): the copies' new views give their outputs slightly
+different transitions. Flat timing, the scan trace, the reset check and the
+IR sum are those of 1.0. The engine's GDS, written without a date, has 1.0's
+SHA-256, ``609542297359ac3b088e0141473b10f14d81f44e9478b8c22a932a86562defe7``,
+and the top's DEF is byte for byte the one that runs 39 and 42 judged.
+
+``make handoff`` wrote 26 files, and each has the size and SHA-256 of the
+hand-off built in the working checkout from runs 38 to 40 (run 46). The
+engine's views read every port in the parent within 0.01 ps of flat timing
+at SS, TT and FF, and the parent's pin arrival and clock tree arcs span flat
+timing's mean arrival at every corner (``ring_clk`` at SS: 186.1 to 205.7 ps
+around 196.1 ps). ``make readback`` placed and routed the engine in R0 and
+MX as before, repeated flat timing from the hand-off in every mode at SS and
+FF, and gave the port tables of the integration notes (section Read-back in
+a parent): the engine's groups within 0.1 ps of flat timing, the
+partition's within -6.4 and +2.1 ps. It found no fault.
+
+What this release leaves open is listed in the integration notes (section
+Open items): the items of 1.0 but the views' error, and the limits of the
+new views (exact at the read-back's conditions only, the outputs' common
+clock path credit, the two reference registers, the top's layout built on
+the partition's first views).

@@ -61,19 +61,23 @@ views.
 44    top, partition views 1.0.1   sign-off     +34.5      0         +10.1      n/a       n/a    ``--only timing``
 45    views of 1.0 against flat    views        n/a        n/a       n/a        n/a       n/a    error term by term
 46    hand-off with views 1.0.1    views        +29.2      0         +11.6      n/a       n/a    read-back within 0.1 ps
+47    level, release run 1.0.1     sign-off     +40.8      0         +11.7      0         0, 0   as run 41; PASS, release
+48    top, release run 1.0.1       sign-off     +34.5      0         +10.1      0         0, 0   as run 42; PASS, release
+49    flat timing of 47 and 48     flat         +29.2      0         +11.6      n/a       n/a    every mode, SS and FF
 ====  ===========================  ===========  =========  ========  =========  ========  =====  =============================
 
 The top's WNS is the worse of func and bist; shift had at least +370 ps in
 every top run. Records: ``level_size.rst`` (runs 1, 2, 8, 9),
 ``level_place.rst`` (runs 3, 4, 9, 11, 14), ``top_place.rst`` (runs 5 to
 7, 10, 12, 13 and 15), ``routing.rst`` (runs 16 to 34) and ``closure.rst``
-(runs 35 to 40), ``release.rst`` (runs 41 to 43) and ``views.rst`` (runs 44
-to 46), with the check lines
+(runs 35 to 40), ``release.rst`` (runs 41 to 43 and 47 to 49) and
+``views.rst`` (runs 44 to 46), with the check lines
 of the current layouts' sign-off runs in ``signoff_reports.rst``. Runs 38
 and 39 are the current layouts, and run 40 their flat timing. Runs 41 to 43
 are the release run of 1.0, which rebuilt them from a clean checkout and
 repeated every figure. Run 46's slacks are flat timing's from the hand-off's
-netlists and parasitics alone. In run 35, eco marks the router's own timer on
+netlists and parasitics alone. Runs 47 to 49 are the release run of 1.0.1,
+which repeated them again with the partition's new views at the top. In run 35, eco marks the router's own timer on
 the extraction that the ECO made. ``signoff.csv`` holds the
 figures that each whole sign-off run recorded (written by the sign-off
 command's ``--record``).
