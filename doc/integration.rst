@@ -108,7 +108,7 @@ and ``max_clock_tree_path`` arcs on the two clock pins, the earliest and
 latest arrival at the block's registers, counted from the pin. The parent
 adds the delay of whatever drives the pin. The arcs are set so that a
 BUFx4_ASAP7_75t_R driving the pin, as the port budgets assume, gives the
-block's own arrival: the parent then reads the buffer's delay into the pin's
+block's own arrival. The parent reads the buffer's delay into the pin's
 lumped capacitance and the arcs at the buffer's transition, and together
 they equal the block's arrival with the same buffer driving the pin's wire
 inside the block. The table gives the arcs at a 20 ps transition, then what
