@@ -317,6 +317,7 @@ $(BUILD)/synth_top/mrl_top.v: $(BUILD)/synth_top/inputs.sha
 
 -include flow/top/top.mk
 include flow/handoff.mk
+include flow/eco/eco.mk
 
 # Pictures of the routed levels
 
@@ -380,11 +381,13 @@ ir-sum:
 	python3 scripts/ir_sum.py $(BUILD)/signoff/mrl_top/report.json $(BUILD)/signoff/mrl_level/report.json
 
 # Sign-off from a clean checkout: each level to GDS with its whole run of the
-# sign-off command, partition first, then the project's own checks of the
-# routed design. Every step runs; the target fails if any of them failed.
+# sign-off command, partition first, then the top of release 1.0.1 and its
+# ECO of release 1.1, then the project's own checks of the routed designs.
+# Every step runs; the target fails if any of them failed.
 
-SIGNOFF_STEPS := views-level signoff-level views-level-signoff final-top signoff-top scan-shift-level scan-shift-top \
-                 reset-x flat-timing ir-sum
+SIGNOFF_STEPS := views-level signoff-level views-level-signoff final-top signoff-top final-eco signoff-eco \
+                 scan-shift-level scan-shift-top scan-shift-eco reset-x reset-x-eco flat-timing flat-timing-eco \
+                 ir-sum ir-sum-eco check-targets-eco
 
 .PHONY: signoff signoff-level signoff-top
 # Each whole run records its figures in runs/signoff.csv; a release run is
@@ -421,30 +424,35 @@ bench:
 ci-model:
 	python3 -m unittest model.test_mrl_model
 
-# Two sign-off runs of the same checks, one per level, side by side, each
-# with its own folder and log; the step fails if either run fails.
-# $(call signoff_pair,NAME,LEVEL ARGUMENTS,TOP ARGUMENTS)
+# Sign-off runs of the same checks side by side, one per configuration
+# (partition, top, and the ECO top where ECO ARGUMENTS are given), each with
+# its own folder and log; the step fails if any run fails.
+# $(call signoff_pair,NAME,LEVEL ARGUMENTS,TOP ARGUMENTS,ECO ARGUMENTS)
+CI_CORES ?= 5
 define signoff_pair
 	@mkdir -p $(BUILD)/ci
-	signoff run signoff/mrl_level.toml $2 --out $(BUILD)/ci/level_$1 -j $(SIGNOFF_CORES) > $(BUILD)/ci/level_$1.log 2>&1 & level=$$!; \
-	  signoff run signoff/mrl_top.toml $3 --out $(BUILD)/ci/top_$1 -j $(SIGNOFF_CORES) > $(BUILD)/ci/top_$1.log 2>&1 & top=$$!; \
+	signoff run signoff/mrl_level.toml $2 --out $(BUILD)/ci/level_$1 -j $(CI_CORES) > $(BUILD)/ci/level_$1.log 2>&1 & level=$$!; \
+	  signoff run signoff/mrl_top.toml $3 --out $(BUILD)/ci/top_$1 -j $(CI_CORES) > $(BUILD)/ci/top_$1.log 2>&1 & top=$$!; \
+	  eco_status=0; \
+	  $(if $4,signoff run signoff/mrl_top_eco.toml $4 --out $(BUILD)/ci/eco_$1 -j $(CI_CORES) > $(BUILD)/ci/eco_$1.log 2>&1 & eco=$$!;) \
 	  wait $$level; level_status=$$?; wait $$top; top_status=$$?; \
-	  cat $(BUILD)/ci/level_$1.log $(BUILD)/ci/top_$1.log; \
-	  echo "level_$1: exit $$level_status, top_$1: exit $$top_status"; \
-	  [ $$level_status -eq 0 ] && [ $$top_status -eq 0 ]
+	  $(if $4,wait $$eco; eco_status=$$?;) \
+	  cat $(BUILD)/ci/level_$1.log $(BUILD)/ci/top_$1.log $(if $4,$(BUILD)/ci/eco_$1.log); \
+	  echo "level_$1: exit $$level_status, top_$1: exit $$top_status$(if $4,$(comma) eco_$1: exit $$eco_status)"; \
+	  [ $$level_status -eq 0 ] && [ $$top_status -eq 0 ] && [ $$eco_status -eq 0 ]
 endef
 
-ci-function:
+ci-function: eco-src synth-eco
 	signoff lock
-	$(call signoff_pair,function,--only lock$(comma)design$(comma)bench$(comma)coverage,--only lock$(comma)design$(comma)bench$(comma)coverage)
+	$(call signoff_pair,function,--only lock$(comma)design$(comma)bench$(comma)coverage,--only lock$(comma)design$(comma)bench$(comma)coverage,--only lock$(comma)design$(comma)bench$(comma)coverage)
 
-ci-mutants:
-	$(call signoff_pair,mutants,--only mutants,--only mutants)
+ci-mutants: eco-src synth-eco
+	$(call signoff_pair,mutants,--only mutants,--only mutants,--only mutants)
 
 ci-early: $(LEVEL)/place/place.def $(BUILD)/synth_top/mrl_top.v
 	$(call signoff_pair,early,--early $(LEVEL)/place/place.def,--early $(BUILD)/synth_top/mrl_top.v)
 
-ci: tools-present ci-model test-checks ci-function bench-4state reset-x test-reset-x ci-mutants ci-flow check-targets ci-early
+ci: tools-present ci-model test-checks test-eco-cone ci-function bench-4state reset-x test-reset-x ci-mutants ci-flow check-targets ci-early
 	@echo "ci passed"
 
 # The bench's runs in four states (unknown values kept, where the bench of
