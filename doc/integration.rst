@@ -17,11 +17,12 @@ Both levels are routed and signed off. The partition's whole sign-off run
 together (run 40) meets setup and hold in every mode at SS and FF. The
 hand-off views in ``build/handoff/`` are built from these two layouts and
 their sign-off runs, and have been read back in a parent design (section
-Hand-off views). They are those of release 1.0.1, whose timing views read
-every port as flat timing does. Release 1.0's read inputs up to 45.8 ps
-optimistic and must not be used. Every
-figure below names its run, as numbered in the run table (Runs), or the view
-it was read from.
+Hand-off views). They are those of release 1.1, whose timing views read
+every port in a parent within 3 ps above and 10 ps below flat timing.
+Release 1.0's views read the inputs up to 45.8 ps optimistic, and release
+1.0.1's read the outputs up to 25.9 ps optimistic to a router flop, so
+neither must be used. Every figure below names its run, as numbered in the
+run table (Runs), or the view it was read from.
 
 .. image:: pictures/mrl_top_routed.png
    :width: 320
@@ -112,7 +113,7 @@ block's own arrival. The parent reads the buffer's delay into the pin's
 lumped capacitance and the arcs at the buffer's transition, and together
 they equal the block's arrival with the same buffer driving the pin's wire
 inside the block. The table gives the arcs at a 20 ps transition, then what
-the reference parent reads with the buffer (its pin arrival, early and late,
+the fitting parent reads with the buffer (its pin arrival, early and late,
 plus the two arcs at its transition, 65 to 74 ps at SS), beside the figures
 that the port budgets rest on.
 
@@ -230,6 +231,15 @@ without a derate of its own::
     set_timing_derate -cell_delay -early 1.0 [get_cells u_engine]
     set_timing_derate -cell_delay -late 1.0 [get_cells u_engine]
 
+The clock-to-output arcs carry no common clock path credit. The block's own
+constraints count the output budgets from the reference register, so the
+top's sign-off and flat timing give a launching register the credit for the
+part of the tree that it shares with that register. A router flop that
+captures an output shares the engine's clock only above the clock pin, so
+the arcs leave that credit out, and the router may count only the credit of
+its own clock path above the pin. The input arcs never carried a credit and
+are as before.
+
 The table gives the worst of each group at a 20 ps transition on clock and
 data and a 10 fF load. The early clock to output times stand in the timing
 groups with an ``sdf_cond``, as the views' header says.
@@ -239,17 +249,45 @@ ports                   arc                         SS (ps)   TT (ps)   FF (ps)
 ======================  ==========================  ========  ========  ========
 west inputs             setup                       -111.1    -96.4     -79.1
 west inputs             hold                        248.4     185.1     146.1
-``w_req_credit``        clock to output, late       452.7     333.8     257.6
-``w_req_credit``        clock to output, early      433.0     304.6     236.6
-east outputs            clock to output, late       580.3     419.3     320.4
-east outputs            clock to output, early      440.7     312.1     244.6
+``w_req_credit``        clock to output, late       478.0     343.1     264.9
+``w_req_credit``        clock to output, early      407.7     295.3     229.3
+east outputs            clock to output, late       605.6     428.6     327.7
+east outputs            clock to output, early      415.7     303.0     237.5
 ``s_ring_in``           setup                       441.2     286.6     206.2
 ``s_ring_in``           hold                        84.6      63.2      51.6
-``s_ring_out``          clock to output, late       363.3     254.7     199.2
-``s_ring_out``          clock to output, early      313.2     225.6     168.8
+``s_ring_out``          clock to output, late       380.5     270.3     207.9
+``s_ring_out``          clock to output, early      296.1     210.0     160.2
 ======================  ==========================  ========  ========  ========
 
 ``scripts/liberty_views.py table`` writes this table from a view.
+
+The outputs' slack as a router reads it is that of the read-back's reference
+parent at its fitting point (section Read-back in a parent), timed flat. The
+table sets it beside flat timing with the block's constraints (run 40), which
+counts the credit as sign-off does, and gives the credit itself, the
+difference between that flat timing with and without it. The parent's flops
+capture at the clock's mean arrival under the parent's own derate, 323.4 ps
+early and 357.4 ps late on ``clk`` at SS, where the reference register
+arrives at 313.0 and 367.7 ps, so the parent wins back 10.4 ps of the
+credit in setup and 10.3 ps in hold. A router whose flops arrive otherwise
+reads the slack without credit plus its own offset. All figures are in ps.
+
+=====  ======  ==================  ========  ======  ========  ======  ==============
+mode   corner  ports               sign-off  parent  sign-off  parent  credit, setup
+                                   setup     setup   hold      hold    and hold
+=====  ======  ==================  ========  ======  ========  ======  ==============
+func   SS      ``w_req_credit``    75.1      59.6    94.9      79.3    25.8, 25.9
+func   SS      east outputs        105.7     90.2    110.2     94.6    25.8, 25.9
+func   SS      ``s_ring_out``      2112.8    2100.3  168.5     156.1   19.4, 19.3
+func   FF      ``w_req_credit``    160.5     158.7   34.6      32.8    7.4, 7.4
+func   FF      east outputs        257.0     255.2   46.8      45.0    7.4, 7.4
+func   FF      ``s_ring_out``      2229.8    2223.1  89.2      82.5    10.1, 10.1
+shift  SS      ``scan_out``        2614.3    2611.0  145.5     129.9   13.6, 25.8
+shift  FF      ``scan_out``        2773.6    2771.8  71.0      69.2    7.4, 7.4
+=====  ======  ==================  ========  ======  ========  ======  ==============
+
+Every output meets its budget in the parent. The thinnest is ``w_req_credit``
+at SS, 59.6 ps of setup.
 
 Resets
 ------
@@ -591,18 +629,23 @@ the setup and hold arcs. The partition's views are the ones on which the
 top's sign-off times the four copies. The top applies its own derate to
 their clock-to-output arcs, as a parent does to any cell.
 
-The engine's views then take their port arcs from flat timing. The
-reference parent of the read-back times every port on the first views, flat
-timing times the same ports at SS, TT and FF in func and shift mode, and
-each setup, hold and clock-to-output arc is moved by the difference. The
-arcs so carry what flat timing applies and a Liberty view cannot say: the
-derate on both clock and data, the common clock path credit between the
-launching register and the reference register, and the delay of the clock
-pins' own wire as a driver sees it. They are exact at the read-back's
-conditions (a BUFx4_ASAP7_75t_R on every input and clock pin, 10 fF on every
-output, no derate on the engine) and follow the view writer's tables away
-from them. The hand-off is built only if the parent then reads every port's
-setup and hold slack within 0.5 ps of flat timing at every corner.
+The engine's views then take their port arcs from flat timing. A fitting
+parent, the engine with every pin brought out to a port and the outside
+flops on virtual clocks at the reference register's arrival, times every
+port on the first views. Flat timing times the same ports at SS, TT and FF
+in func and shift mode with the block's constraints but without the common
+clock path credit, and each setup, hold and clock-to-output arc is moved by
+the difference. The arcs so carry what flat timing applies and a Liberty
+view cannot say: the derate on both clock and data, and the delay of the
+clock pins' own wire as a driver sees it. They are fitted at one point, a
+BUFx4_ASAP7_75t_R on every input and clock pin, 10 fF on every output and
+no derate on the engine. The view writer leaves the clock-to-output tables
+without the derate, so each is first scaled by 1.05 (late arc) or 0.95
+(early arc) about its value at the fitting point, and its slopes by load
+and clock transition then carry the derate as flat timing's paths do. The
+hand-off is built only if the fitting parent then reads every port's setup
+and hold slack within 0.5 ps of flat timing at every corner. The read-back
+checks the views in another parent and away from the fitting point.
 
 Read-back in a parent
 ~~~~~~~~~~~~~~~~~~~~~
@@ -658,43 +701,91 @@ figures in every mode at SS and FF. It did:
     flat shift SS setup 463.9 ps (TNS 0.0) hold 27.6 ps (TNS 0.0)
     flat shift FF setup 638.0 ps (TNS 0.0) hold 11.6 ps (TNS 0.0)
 
-and bist as func. The ports are then timed from the views in the parent, in
-func and shift mode at SS and FF, with the budgets of section Port budgets,
-a BUFx4_ASAP7_75t_R on each input, 10 fF on each output, the constraints'
-uncertainty and derates, no derate on the engine's arcs, and no parent
-wires, so one run serves both orientations. The flops outside the engine are
-clocked at the reference register's early and late arrival from the clock
-arrival table. Flat timing of the same port groups, on the netlists and
-parasitics of run 40, stands beside each figure. The comparison fails where
-a view misses a budget, where its flat runs differ from run 40's, or where a
-group's slack in the view lies more than 3 ps above flat timing's or more
-than 10 ps below it. It found no fault. Each figure is the worst slack of the
-group, in ps, and the error is the view's slack less the flat one.
+and bist as func. The ports are then timed in a reference parent, in func
+and shift mode at SS and FF, with the budgets of section Port budgets and
+the constraints' uncertainty and derates. The parent brings every pin of the
+engine out to a port of its own and holds four flops of its own, one
+launching and one capturing on each clock, and every budget counts from the
+clock pin of one of them, as the block's constraints count from the
+reference register. Each clock has a second source port, which feeds the
+flops through one buffer, so the parent's branch splits from the engine's
+above the driver of the engine's clock pin and the two share no clock path.
+The buffer's delay is set to the clock's mean arrival from the clock arrival
+table (340.4 ps for ``clk`` at SS), and the parent's derate spreads it like
+any other cell's.
+
+The parent is timed flat, with the hand-off's netlists and SPEF files in
+place as flat timing reads them, and on the views, with no derate on the
+engine's arcs. In flat timing the engine's port nets are nets of the parent.
+Read under the instance path alone, their networks would be dropped and the
+timer would take each as a lumped capacitance, so the read-back also reads
+them from the engine's SPEF renamed for the parent
+(``scripts/boundary_spef.py``). At the fitting point the flat run must give
+the engine's reference registers the arrival of the clock arrival table,
+which it does to 0.1 ps. The parent has no wires of its own, so one run
+serves both orientations. Three points are timed:
+
+========  ====================================  ===========
+point     driver on every input and clock pin   output load
+========  ====================================  ===========
+fitting   BUFx4_ASAP7_75t_R                     10 fF
+weak      BUFx2_ASAP7_75t_R                     30 fF
+strong    BUFx6f_ASAP7_75t_R                    2 fF
+========  ====================================  ===========
+
+The comparison fails where a group's slack on the views lies more than 3 ps
+above flat timing's or more than 10 ps below it at any point, or where the
+views miss a budget at the fitting point. The weak and strong points are off
+the budgets' driver and load, and a slack below zero there is only reported.
+At the weak point ``w_req_credit`` misses its budget at SS by 11.5 ps in
+flat timing (11.7 ps on the views). The comparison found no fault. The table
+gives each group's error, the views' slack less the flat one, as the lowest
+and highest over setup and hold at SS and FF, in ps.
+
+==================  ============  ============  ============
+ports               fitting       weak          strong
+==================  ============  ============  ============
+west inputs         0.0 to +0.1   -2.8 to +2.2  -1.6 to +2.0
+``w_req_credit``    0.0 to 0.0    -2.8 to +2.5  -1.5 to +2.0
+east outputs        0.0 to 0.0    -3.0 to +2.4  -1.8 to +1.9
+``s_ring_in``       -0.1 to 0.0   -3.6 to +2.1  +0.2 to +0.6
+``s_ring_out``      -0.1 to 0.0   -1.9 to +2.2  -1.0 to +1.0
+``scan_in``         0.0 to +0.1   +0.5 to +2.0  -2.3 to +0.8
+``scan_out``        0.0 to +0.1   -2.9 to +2.4  -1.7 to +2.1
+==================  ============  ============  ============
+
+At the fitting point every figure is:
 
 =====  ======  ==================  ======  ======  ======  ======  ======  ======
 mode   corner  ports               setup   flat    error   hold    flat    error
 =====  ======  ==================  ======  ======  ======  ======  ======  ======
-func   SS      west inputs         29.2    29.2    0.0     27.6    27.6    0.0
-func   SS      ``w_req_credit``    75.1    75.1    0.0     94.8    94.9    -0.1
-func   SS      east outputs        105.7   105.7   0.0     110.2   110.2   0.0
-func   SS      ``s_ring_in``       1729.8  1729.8  0.0     67.0    67.0    0.0
-func   SS      ``s_ring_out``      2112.8  2112.8  0.0     168.5   168.5   0.0
-func   FF      west inputs         136.9   136.9   0.0     11.8    11.8    0.0
-func   FF      ``w_req_credit``    160.5   160.5   0.0     34.6    34.6    0.0
-func   FF      east outputs        257.0   257.0   0.0     46.8    46.8    0.0
-func   FF      ``s_ring_in``       2057.2  2057.2  0.0     30.8    30.8    0.0
-func   FF      ``s_ring_out``      2229.7  2229.8  -0.1    89.2    89.2    0.0
-shift  SS      ``scan_in``         2589.7  2589.7  0.0     32.9    32.9    0.0
-shift  SS      ``scan_out``        2614.3  2614.3  0.0     145.5   145.5   0.0
-shift  FF      ``scan_in``         2773.7  2773.7  0.0     22.4    22.4    0.0
-shift  FF      ``scan_out``        2773.6  2773.6  0.0     71.0    71.0    0.0
+func   SS      west inputs         39.5    39.5    0.0     37.9    37.9    0.0
+func   SS      ``w_req_credit``    59.6    59.6    0.0     79.3    79.3    0.0
+func   SS      east outputs        90.2    90.2    0.0     94.6    94.6    0.0
+func   SS      ``s_ring_in``       1736.7  1736.7  0.0     73.8    73.9    -0.1
+func   SS      ``s_ring_out``      2100.2  2100.3  -0.1    156.1   156.1   0.0
+func   FF      west inputs         142.6   142.5   +0.1    17.5    17.5    0.0
+func   FF      ``w_req_credit``    158.7   158.7   0.0     32.8    32.8    0.0
+func   FF      east outputs        255.2   255.2   0.0     45.0    45.0    0.0
+func   FF      ``s_ring_in``       2060.5  2060.5  0.0     34.1    34.2    -0.1
+func   FF      ``s_ring_out``      2223.0  2223.1  -0.1    82.5    82.5    0.0
+shift  SS      ``scan_in``         2600.0  2599.9  +0.1    43.3    43.2    +0.1
+shift  SS      ``scan_out``        2611.1  2611.0  +0.1    130.0   129.9   +0.1
+shift  FF      ``scan_in``         2779.3  2779.3  0.0     28.0    28.0    0.0
+shift  FF      ``scan_out``        2771.8  2771.8  0.0     69.3    69.2    +0.1
 =====  ======  ==================  ======  ======  ======  ======  ======  ======
 
-``scan_en`` is held by case analysis in shift and has no figure. The views
-read what flat timing reads, to 0.1 ps, at the conditions that their arcs
-were taken at. Release 1.0's views read the west inputs 34.5 ps above flat
-timing at SS, the scan inputs 45.8 ps, and the outputs 11.5 to 38.7 ps below
-(Timing views against flat timing, runs 44 to 46).
+``scan_en`` is held by case analysis in shift and has no figure. The west
+inputs read 10.3 ps more setup and hold here than in sign-off, because the
+parent's flops launch at 323.4 to 357.4 ps where the reference register
+arrives at 313.0 to 367.7 ps. The views read flat timing to 0.1 ps at the
+fitting point, although their arcs were fitted in the other parent, and to
+within 3.6 ps below and 2.5 ps above it at the weak and strong points.
+Release 1.0.1's views read the outputs 25.9 ps above flat timing at SS at
+the fitting point and up to 29.3 ps above it at the weak point, and release
+1.0's read the west inputs 34.5 ps above flat timing at SS, the scan inputs
+45.8 ps, and the outputs 11.5 to 38.7 ps below (Timing views against flat
+timing).
 
 The partition's views are read the same way, from the hand-off alone. The
 engine's netlist, SPEF and stand-alone constraints are timed with the four
@@ -747,16 +838,22 @@ These items remain open.
 * The kit's SRAMs have no layout. The GDS holds ``fakeram_256x64`` and
   ``fakeram7_64x256`` as empty cells, and DRC and LVS took them as their LEF
   pins.
-* The engine's timing views are exact at the read-back's conditions only (a
-  BUFx4_ASAP7_75t_R on every input and clock pin, 10 fF on every output,
-  no derate on the engine) and follow the view writer's tables away from
-  them. No other drive or load was timed against flat timing. The TT view
-  rests on flat timing at TT, which no sign-off run judges.
-* The outputs' arcs carry the common clock path credit that the block's
-  constraints give against the reference register inside the engine, up to
-  25.8 ps at SS and 7.4 ps at FF at the east outputs. The router's flops
-  share the engine's clock tree only above the ``clk`` pin, so the router
-  may count only the credit of its own common path.
+* The engine's arcs are fitted at one point (a BUFx4_ASAP7_75t_R on every
+  input and clock pin, 10 fF on every output) and were read back from
+  BUFx2_ASAP7_75t_R with 30 fF to BUFx6f_ASAP7_75t_R with 2 fF. A stronger
+  driver on a clock pin reads them optimistic, because the parent charges
+  the pin's 150 um wire as a lumped capacitance where flat timing sees its
+  far end shielded by its resistance. With 2 fF loads at SS, the outputs'
+  setup and the west inputs' hold read up to 3.2 ps above flat timing with
+  BUFx8_ASAP7_75t_R on every pin and up to 4.5 ps with BUFx12_ASAP7_75t_R.
+  The router should drive ``clk`` and ``ring_clk`` with a buffer no
+  stronger than BUFx6f, or keep 5 ps of margin on those paths.
+* The TT view rests on flat timing at TT, which no sign-off run judges and
+  the read-back does not time.
+* The top's sign-off and flat timing count the outputs' common clock path
+  credit against the reference register, up to 25.9 ps at SS, and their
+  output slacks are that much above what a router reads (section Port arcs
+  of the views). The views leave it out.
 * The stand-alone SDC files count the port budgets from the top's own
   reference register (``u_key.key_fs_select[11]``), and the clock arrival
   table and the views from flat timing's (section Insertion delay). At SS

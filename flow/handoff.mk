@@ -8,6 +8,7 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/h_handoff
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_TOP_DIR ?= $(BUILD)/top
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mrl_top
 HANDOFF_LEVELS := mrl_top mrl_level
 HANDOFF_MODES := func bist shift
 HANDOFF_CORNERS := SS TT FF
@@ -18,7 +19,7 @@ READBACK_MODES := func shift
 handoff_final = $(if $(filter mrl_top,$1),$(HANDOFF_TOP_DIR),$(LEVEL))/final
 handoff_odb = $(if $(filter mrl_top,$1),$(HANDOFF_TOP_DIR),$(LEVEL))/orfs/results/asap7/$1/base/6_final.odb
 # and the sign-off run of that layout, whose extraction the hand-off takes
-handoff_signoff = $(BUILD)/signoff/$1
+handoff_signoff = $(if $(filter mrl_top,$1),$(HANDOFF_TOP_SIGNOFF),$(BUILD)/signoff/$1)
 
 # Liberty of one level at one corner: the kit's cells with the SRAMs' typical
 # view, and at the top the partition's own view from the hand-off
@@ -86,13 +87,15 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_layout,$(level))))
 # The engine's views start the same way (the base views) and then take their
 # port arcs from flat timing of the engine with its partitions in place: each
 # setup, hold and clock-to-output arc is moved by the difference between the
-# port's slack in flat timing and in the reference parent on the base view
-# (scripts/view_shifts.py). The arcs then carry the derate of every path, the
-# common clock path credit against the reference register, and the delay of
-# the clock pins' own wire as a driver sees it, which the parent cannot see
-# through the pins' lumped capacitance. A parent must therefore time the
-# engine's arcs without a derate of its own (integration notes). Every port
-# must then read in the reference parent what flat timing reads.
+# port's slack in flat timing and in the fitting parent on the base view
+# (scripts/view_shifts.py). The arcs then carry the derate of every path and
+# the delay of the clock pins' own wire as a driver sees it, which the parent
+# cannot see through the pins' lumped capacitance. Flat timing gives the
+# ports' slacks for the arcs without the common clock path credit, since a
+# parent's flops share the engine's clock path only above its clock pins. A
+# parent must time the engine's arcs without a derate of its own (integration
+# notes). Every port must then read in the fitting parent what flat timing
+# reads.
 #
 # The abstract comes with the SS view. Its obstructions take the outline of
 # all shapes, so they are clipped to the block's outline: a shape past the
@@ -127,8 +130,9 @@ $(HANDOFF)/$1/$1.lef $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view_lib
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_views,$(level))))
 
-# The engine's port arcs. The reference parent on the base views gives each
-# port's slack at every corner and mode; with flat timing's it gives the
+# The engine's port arcs. The fitting parent, whose outside flops are virtual
+# and clocked at the reference register's arrival, gives each port's slack on
+# the base views at every corner and mode; with flat timing's it gives the
 # shifts, and the parent on the final views must then read flat timing's
 # slacks. $(call engine_parent,VIEW_DIR,CORNER,MODE,OUT)
 engine_parent = $(call handoff_script,flow/handoff/readback_timing.tcl,$4.log,\
@@ -136,6 +140,10 @@ engine_parent = $(call handoff_script,flow/handoff/readback_timing.tcl,$4.log,\
   READBACK_PARENT=$(HANDOFF_BASE)/parent.v READBACK_SDC=flow/handoff/parent_$3.sdc \
   READBACK_REPORT=$4.ports READBACK_PINS=$4.pins)
 ENGINE_FLAT = $(foreach mode,$(READBACK_MODES),$(HANDOFF_WORK)/flat/$(mode)_$1.pins)
+# The early and late derate of constraints/mrl_top/derate.sdc, which the
+# clock-to-output tables take about the fitting point (10 fF and the fitting
+# parent's clock transition)
+HANDOFF_DERATE := 0.95 1.05
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mrl_top/mrl_top_$(corner).lib) &: \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)/mrl_top_$(corner).lib $(call ENGINE_FLAT,$(corner))) \
@@ -154,7 +162,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mrl_top/mrl_top_$(corner).lib) &:
 	    --view $(foreach mode,$(READBACK_MODES),$(HANDOFF_BASE)/$(mode)_$(corner).pins) --out $(HANDOFF_BASE)/shifts_$(corner).txt; \
 	  python3 scripts/liberty_views.py shift --lib $(HANDOFF_BASE)/mrl_top_$(corner).lib \
 	    --shifts $(HANDOFF_BASE)/shifts_$(corner).txt --out $(HANDOFF)/mrl_top/mrl_top_$(corner).lib \
-	    --joined $(HANDOFF_BASE)/joined_$(corner).txt; \
+	    --joined $(HANDOFF_BASE)/joined_$(corner).txt --derate $(HANDOFF_DERATE) --load 10 \
+	    --slews $(foreach mode,$(READBACK_MODES),$(HANDOFF_BASE)/$(mode)_$(corner).pins); \
 	  $(foreach mode,$(READBACK_MODES),$(call engine_parent,$(HANDOFF),$(corner),$(mode),$(HANDOFF_BASE)/final_$(mode)_$(corner));) \
 	  python3 scripts/view_shifts.py --corner $(corner) --target $(call ENGINE_FLAT,$(corner)) --check \
 	    --lib $(HANDOFF)/mrl_top/mrl_top_$(corner).lib --table $(HANDOFF)/mrl_top/mrl_top_clock_arrival.txt \
@@ -201,10 +210,10 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_constraints,$(level))))
 
 # Read-back of the engine's hand-off as a parent reads it: the abstract
 # placed in every orientation that the notes allow, routed to and joined to
-# the parent's supply grid, and its ports timed from the Liberty views at SS
-# and FF against the budgets of the notes, beside flat timing of the same
-# paths. R0 and MX keep the west inputs and the east outputs on their sides;
-# MX turns the south pins north, so that two engines can share one channel.
+# the parent's supply grid, and its ports timed in a reference parent at SS
+# and FF against the budgets of the notes, on the Liberty views and flat.
+# R0 and MX keep the west inputs and the east outputs on their sides; MX
+# turns the south pins north, so that two engines can share one channel.
 # Flat timing of the engine from the hand-off's netlists and parasitics,
 # with the block's constraints, must repeat the flat timing step's figures.
 # The partition's views are read the same way: the engine's netlist,
@@ -216,6 +225,53 @@ READBACK_HANDOFF ?= $(HANDOFF)
 READBACK := $(HANDOFF_WORK)/readback
 READBACK_ORIENTATIONS := R0 MX
 READBACK_MARGIN := 40
+
+# The reference parent has flops of its own, from whose clock pins the port
+# budgets count, on branches of the parent's clocks that split from the
+# engine's above its clock pins and reach the flops at the engine's mean
+# arrival. It is timed flat, with the hand-off's netlists and SPEF files in
+# place, and on the views, in func and shift mode at SS and FF, with the
+# driver on every input and clock pin and the load on every output of each
+# point below (DRIVER_LOAD, the driver's ASAP7 RVT cell and fF). The first
+# point is the one that the engine's arcs are fitted at.
+READBACK_POINTS := BUFx4_10 BUFx2_30 BUFx6f_2
+REFERENCE = $(READBACK)/reference
+REFERENCE_PORTS = $(foreach point,$(READBACK_POINTS),$(foreach mode,$(READBACK_MODES),\
+  $(foreach corner,$(READBACK_CORNERS),$(REFERENCE)/$1/$(point)/$(mode)_$(corner).ports)))
+
+# $(call reference_timing,FLAT,HANDOFF_DIR,STEM) with STEM as
+# .../POINT/MODE_CORNER
+reference_words = $(subst _, ,$(notdir $(patsubst %/,%,$(dir $1)))) $(subst _, ,$(notdir $1))
+reference_timing = $(call reference_session,$1,$2,$3,$(call reference_words,$3))
+reference_session = $(call handoff_script,flow/handoff/reference_timing.tcl,$3.log,\
+  READBACK_HANDOFF=$2 READBACK_FLAT=$1 READBACK_CORNER=$(word 4,$4) READBACK_MODE=$(word 3,$4) \
+  READBACK_LIBS="$($(word 4,$4)_LIBS) $(if $(filter 1,$1),$(SRAM_LIBS))" READBACK_PARENT=$(REFERENCE)/parent.v \
+  READBACK_SDC=flow/handoff/reference_$(word 3,$4).sdc READBACK_DRIVER=$(word 1,$4)_ASAP7_75t_R \
+  READBACK_LOAD=$(word 2,$4) READBACK_BOUNDARY_SPEF=$(REFERENCE)/boundary.$(if $(filter FF,$(word 4,$4)),min,max).spef \
+  READBACK_ARRIVAL_CHECK=$(if $(filter $(firstword $(READBACK_POINTS)),$(word 1,$4)_$(word 2,$4)),1,0) READBACK_REPORT=$3.ports)
+REFERENCE_INPUTS = $(HANDOFF)/MANIFEST $(REFERENCE)/parent.v $(REFERENCE)/boundary.max.spef $(REFERENCE)/boundary.min.spef \
+  flow/handoff/reference_timing.tcl flow/handoff/port_groups.tcl \
+  $(foreach mode,$(READBACK_MODES),flow/handoff/reference_$(mode).sdc)
+
+$(REFERENCE)/parent.v: $(HANDOFF)/MANIFEST scripts/reference_parent.py scripts/wrap_macro.py
+	@mkdir -p $(dir $@)
+	python3 scripts/reference_parent.py $(READBACK_HANDOFF)/mrl_top/mrl_top.lef $@
+
+# The engine's port nets are nets of the parent, which takes their networks
+# from the engine's SPEF, renamed. At the fitting point the flat run must
+# then give the engine's reference registers the arrival of the clock
+# arrival table.
+$(REFERENCE)/boundary.%.spef: $(HANDOFF)/MANIFEST scripts/boundary_spef.py
+	@mkdir -p $(dir $@)
+	python3 scripts/boundary_spef.py $(READBACK_HANDOFF)/mrl_top/mrl_top.$*.spef $@ --instance u_engine --design mrl_reference
+
+$(call REFERENCE_PORTS,flat): $(REFERENCE)/flat/%.ports: $(REFERENCE_INPUTS)
+	@mkdir -p $(dir $@)
+	$(call reference_timing,1,$(READBACK_HANDOFF),$(REFERENCE)/flat/$*)
+
+$(call REFERENCE_PORTS,views): $(REFERENCE)/views/%.ports: $(REFERENCE_INPUTS)
+	@mkdir -p $(dir $@)
+	$(call reference_timing,0,$(READBACK_HANDOFF),$(REFERENCE)/views/$*)
 
 # Parent netlist from the abstract, after the hand-off's files are checked
 # against its list: $(call readback_parent,HANDOFF_DIR,WORK_DIR)
@@ -232,16 +288,9 @@ readback_variables = READBACK_HANDOFF=$1 READBACK_ORIENTATION=$3 READBACK_MARGIN
 readback_physical = $(call handoff_script,flow/handoff/readback.tcl,$2/$3.log,$(readback_variables))
 readback_physical_status = $(call handoff_script_status,flow/handoff/readback.tcl,$2/$3.log,$(readback_variables))
 
-readback: $(HANDOFF)/MANIFEST $(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),\
-            $(HANDOFF_WORK)/flat/$(mode)_$(corner).ports))
+readback: $(HANDOFF)/MANIFEST $(call REFERENCE_PORTS,flat) $(call REFERENCE_PORTS,views)
 	$(call readback_parent,$(READBACK_HANDOFF),$(READBACK))
 	$(foreach orientation,$(READBACK_ORIENTATIONS),$(call readback_physical,$(READBACK_HANDOFF),$(READBACK),$(orientation));)
-	@mkdir -p $(READBACK)/ports
-	$(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),\
-	  $(call handoff_script,flow/handoff/readback_timing.tcl,$(READBACK)/ports/$(mode)_$(corner).log,\
-	    READBACK_HANDOFF=$(READBACK_HANDOFF) READBACK_CORNER=$(corner) READBACK_MODE=$(mode) \
-	    READBACK_LIBS="$($(corner)_LIBS)" READBACK_PARENT=$(READBACK)/parent.v READBACK_SDC=flow/handoff/parent_$(mode).sdc \
-	    READBACK_REPORT=$(READBACK)/ports/$(mode)_$(corner).ports);))
 	@mkdir -p $(READBACK)/levels $(READBACK)/levels_flat
 	$(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),\
 	  $(call handoff_script,flow/handoff/level_ports.tcl,$(READBACK)/levels/$(mode)_$(corner).log,\
@@ -270,17 +319,20 @@ readback: $(HANDOFF)/MANIFEST $(foreach mode,$(READBACK_MODES),$(foreach corner,
 	    || { echo "flat timing from the hand-off differs from the flat timing step"; exit 1; };))
 	cat $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READBACK_CORNERS),$(READBACK)/flat/$(mode)_$(corner).txt))
 	cat $(foreach orientation,$(READBACK_ORIENTATIONS),$(READBACK)/$(orientation).txt)
-	python3 flow/handoff/compare_ports.py --view $(READBACK)/ports --flat $(HANDOFF_WORK)/flat \
-	  --flat-summary $(HANDOFF_FLAT_SUMMARY) --out $(READBACK)/ports.txt
 	python3 flow/handoff/compare_ports.py --view $(READBACK)/levels --flat $(READBACK)/levels_flat --out $(READBACK)/levels.txt \
 	  --title "Port slack (ps) of the partition's Liberty views in the top, four copies, against flat timing"
+	status=0; for point in $(READBACK_POINTS); do \
+	  python3 flow/handoff/compare_ports.py --view $(REFERENCE)/views/$$point --flat $(REFERENCE)/flat/$$point \
+	    --out $(REFERENCE)/$$point.txt --title "Port slack (ps) of the engine's Liberty views in the reference parent, $$point" \
+	    $$([ $$point = $(firstword $(READBACK_POINTS)) ] || echo --off-budget) || status=1; \
+	done; exit $$status
 
 # Port slacks of flat timing, from the same netlists, parasitics and script
 # as the flat timing step, whose own reports give the worst paths of each
 # clock only. The step's summaries must be there, and the comparison fails
 # unless these runs give the same.
 
-HANDOFF_FLAT_TOP ?= $(BUILD)/signoff/mrl_top
+HANDOFF_FLAT_TOP ?= $(HANDOFF_TOP_SIGNOFF)
 HANDOFF_FLAT_LEVEL ?= $(BUILD)/signoff/mrl_level
 HANDOFF_FLAT_SUMMARY ?= $(BUILD)/flat
 
@@ -344,14 +396,17 @@ test-handoff: $(HANDOFF)/MANIFEST
 # view beside it: a pin moved to the north edge, the VDD straps taken off M9,
 # and obstructions 9 nm past the south and north edges. And the port
 # comparison on a view that misses a budget, and on release 1.0's views,
-# which read inputs above and outputs below flat timing; and the partition's
-# comparison on its layout views, release 1.0's, after make readback.
+# which read inputs above and outputs below flat timing; the reference
+# parent's comparison at every point on release 1.0.1's views, whose outputs
+# carry the common clock path credit, and its flat run without the clk pin's
+# net; and the partition's comparison on its layout views, release
+# 1.0's, after make readback.
 
 READBACK_BAD_CASES := moved:move:w_req_data[5]:FLW-0992 unfed:drop:VDD,M9:FLW-0994 grown:grow:0.009:FLW-0993
 
 test-readback: $(HANDOFF)/MANIFEST $(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),\
                  $(HANDOFF_WORK)/flat/$(mode)_$(corner).ports)) $(READBACK)/levels_flat/func_SS.ports \
-                 $(LEVEL)/final/layout/mrl_level_SS.lib
+                 $(LEVEL)/final/layout/mrl_level_SS.lib $(call REFERENCE_PORTS,flat)
 	@mkdir -p $(HANDOFF_TESTS)
 	@for case in $(READBACK_BAD_CASES); do \
 	  IFS=: read -r name action detail message <<< "$$case"; \
@@ -378,6 +433,25 @@ test-readback: $(HANDOFF)/MANIFEST $(foreach mode,$(READBACK_MODES),$(foreach co
 	grep -q 'func SS west_in setup: the view reads 34.5 ps above flat timing' $(HANDOFF_TESTS)/views_1_0.txt
 	grep -q 'func SS credit_out setup: the view reads 38.7 ps below flat timing' $(HANDOFF_TESTS)/views_1_0.txt
 	@echo "ok: the port comparison fails on release 1.0's views, above and below flat timing"
+	for point in $(READBACK_POINTS); do \
+	  if python3 flow/handoff/compare_ports.py --view tests/cases/handoff/views_1_0_1/$$point --flat $(REFERENCE)/flat/$$point \
+	      --out $(HANDOFF_TESTS)/views_1_0_1_$$point.txt --off-budget > /dev/null; then \
+	    echo "NOT CAUGHT: the reference parent's comparison passed release 1.0.1's views at $$point"; exit 1; fi; \
+	done
+	grep -q 'func SS east_out setup: the view reads 25.9 ps above flat timing' $(HANDOFF_TESTS)/views_1_0_1_BUFx4_10.txt
+	grep -q 'func SS credit_out hold: the view reads 25.8 ps above flat timing' $(HANDOFF_TESTS)/views_1_0_1_BUFx4_10.txt
+	@echo "ok: the reference parent's comparison fails on release 1.0.1's views at every point, outputs above flat timing"
+	rm -rf $(HANDOFF_TESTS)/unrenamed && mkdir -p $(HANDOFF_TESTS)/unrenamed
+	sed '/^\*D_NET clk /,/^\*END/d' $(REFERENCE)/boundary.max.spef > $(HANDOFF_TESTS)/unrenamed/boundary.max.spef
+	if $(call handoff_script_status,flow/handoff/reference_timing.tcl,$(HANDOFF_TESTS)/unrenamed/func_SS.log,\
+	    READBACK_HANDOFF=$(HANDOFF) READBACK_FLAT=1 READBACK_CORNER=SS READBACK_MODE=func \
+	    READBACK_LIBS="$(SS_LIBS) $(SRAM_LIBS)" READBACK_PARENT=$(REFERENCE)/parent.v \
+	    READBACK_SDC=flow/handoff/reference_func.sdc READBACK_DRIVER=BUFx4_ASAP7_75t_R READBACK_LOAD=10 \
+	    READBACK_BOUNDARY_SPEF=$(HANDOFF_TESTS)/unrenamed/boundary.max.spef READBACK_ARRIVAL_CHECK=1 \
+	    READBACK_REPORT=$(HANDOFF_TESTS)/unrenamed/func_SS.ports); then \
+	  echo "NOT CAUGHT: the reference parent timed flat without the clk pin's net"; exit 1; fi
+	grep -q "the engine's clk reaches .* ps, the clock arrival table at" $(HANDOFF_TESTS)/unrenamed/func_SS.log
+	@echo "ok: the reference parent's flat run fails without the clk pin's net renamed for it"
 	rm -rf $(HANDOFF_TESTS)/levels_1_0 && mkdir -p $(HANDOFF_TESTS)/levels_1_0
 	$(call handoff_script,flow/handoff/level_ports.tcl,$(HANDOFF_TESTS)/levels_1_0/func_SS.log,\
 	  LEVEL_FLAT=0 LEVEL_LIBS="$(SS_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL)/final/layout/mrl_level_SS.lib" \

@@ -5,7 +5,9 @@ Release 1.0 handed over Liberty views of the engine that a parent timed with
 up to 45.8 ps more slack than flat timing at the inputs and up to 38.7 ps
 less at the outputs. This record covers runs 44 to 46, which found the
 cause, and the views that replace them. The layout, the RTL and the
-sign-off configurations are those of runs 38 and 39.
+sign-off configurations are those of runs 38 and 39. The last section
+covers release 1.1, whose output arcs leave out the common clock path
+credit that release 1.0.1's carried.
 
 Cause
 -----
@@ -184,3 +186,111 @@ What was not checked
   (run 44) and flat timing (run 40) meet hold in every mode.
 * The stand-alone SDC files count the port budgets from the top's own
   reference register, and the clock arrival table from flat timing's.
+
+Release 1.1: outputs without the clock path credit
+--------------------------------------------------
+
+Release 1.0.1's output arcs were fitted to flat timing with the block's own
+constraints, whose output budgets count from the reference register inside
+the engine. Flat timing there credits a launching register with the derate
+on the part of the tree that it shares with that register, up to 25.9 ps at
+SS at the east outputs and 25.8 ps at ``scan_out`` in shift. A router flop
+that captures an output shares the engine's clock only above the ``clk``
+pin, so it read those outputs optimistic by the whole credit. The read-back
+could not show it, because its parent clocked its outside flops on virtual
+clocks at the reference register's arrival, exactly the conditions that the
+arcs had been fitted at.
+
+Fix
+~~~
+
+* Flat timing of the ports for the arcs now runs without the credit
+  (``flow/handoff/flat_ports.tcl``), so every clock-to-output arc moved by
+  the credit of its port. The input arcs had no credit to lose, and their
+  target slacks are unchanged at every corner and mode.
+* The view writer leaves the clock-to-output tables without the derate, and
+  a constant shift adds it at the fitting point only. The tables are now
+  scaled by 1.05 (late) and 0.95 (early) about their value at the fitting
+  point before the shift (``scripts/liberty_views.py shift --derate``). The
+  fit itself is unchanged. At 30 fF this removed 3.2 ps of optimism at the
+  east outputs' setup at SS.
+* The read-back times a reference parent with four flops of its own on its
+  own branches of both clocks, flat and on the views, at three drivers and
+  loads (integration notes, section Read-back in a parent). Its flat run
+  reads the engine's port nets from the engine's SPEF renamed for the
+  parent. Without it they lost their RC networks, and the 150 um wire from
+  the ``clk`` pin to the first clock buffer, 23.2 ps in flat timing at SS,
+  read 0.0 ps.
+* The former comparison of the fitting parent (the reference parent of
+  runs 44 to 46) against flat timing is gone from the read-back. Against
+  flat timing with the credit it would now fail by design, and the hand-off
+  build still checks the fit port by port within 0.5 ps.
+
+What was run
+~~~~~~~~~~~~
+
+From the layouts of runs 38 and 39 and their sign-off runs, in work
+folders of their own, with the layouts and the partition's layout views
+taken as they stand::
+
+    make handoff readback test-readback test-handoff \
+        HANDOFF=build/hv/handoff HANDOFF_WORK=build/hv/work \
+        -o build/top/final/mrl_top.def -o build/level/final/mrl_level.def \
+        -o build/level/final/layout/mrl_level_SS.lib
+
+The hand-off build's own check of the fit::
+
+    SS: 350 port slacks, the view within 0.02 ps of flat timing; 0 outputs with joined arcs, gaps up to 0.00 ps
+    TT: 350 port slacks, the view within 0.01 ps of flat timing; 0 outputs with joined arcs, gaps up to 0.00 ps
+    FF: 350 port slacks, the view within 0.01 ps of flat timing; 0 outputs with joined arcs, gaps up to 0.00 ps
+
+Release 1.0.1's engine views were timed on the same reference parent by the
+read-back's view sessions, with a folder holding those views, their abstract
+and their clock arrival table in place of the hand-off. The port slacks are
+kept in ``tests/cases/handoff/views_1_0_1``, and ``make test-readback``
+shows the comparison failing on them at every point, for example at the
+fitting point::
+
+    FAULT func SS east_out setup: the view reads 25.9 ps above flat timing
+    FAULT func SS credit_out hold: the view reads 25.8 ps above flat timing
+    FAULT shift SS scan_out hold: the view reads 25.9 ps above flat timing
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The views' slack less flat timing's in the reference parent, the worst
+above flat timing over setup and hold at SS and FF, in ps. Below flat timing
+neither release came within 6 ps of the bound of 10 ps.
+
+==================  =======  =======  =======  =======  =======  =======
+ports               1.0.1    1.0.1    1.0.1    1.1      1.1      1.1
+                    fitting  weak     strong   fitting  weak     strong
+==================  =======  =======  =======  =======  =======  =======
+west inputs         +0.1     +2.2     +2.0     +0.1     +2.2     +2.0
+``w_req_credit``    +25.9    +27.9    +26.9    0.0      +2.5     +2.0
+east outputs        +25.9    +29.3    +27.1    0.0      +2.4     +1.9
+``s_ring_in``       0.0      +2.1     +0.6     0.0      +2.1     +0.6
+``s_ring_out``      +19.3    +24.4    +18.7    0.0      +2.2     +1.0
+``scan_in``         +0.1     +2.0     +0.8     +0.1     +2.0     +0.8
+``scan_out``        +25.9    +28.1    +23.3    +0.1     +2.4     +2.1
+==================  =======  =======  =======  =======  =======  =======
+
+The fitting point has a BUFx4_ASAP7_75t_R on every input and clock pin and
+10 fF on every output, the weak one BUFx2_ASAP7_75t_R and 30 fF, the strong
+one BUFx6f_ASAP7_75t_R and 2 fF. The bound above flat timing is 3 ps.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* Drivers stronger than BUFx6f on the clock pins. Timed by hand at SS in
+  func mode with 2 fF loads, BUFx8_ASAP7_75t_R read the outputs' setup
+  3.2 ps above flat timing and BUFx12_ASAP7_75t_R 4.5 ps, and the west
+  inputs' hold 3.0 and 4.3 ps. The parent sees the clock pin's wire as one
+  lumped capacitance, and no single Liberty capacitance matches a shielded
+  wire for every driver. The read-back does not time those drivers.
+* Mixed points, such as a weak driver with a light load, and drivers that
+  differ between the clock and the data pins.
+* TT and bist mode, which the reference parent does not time.
+* The parent's branch is one buffer with its delay set, derated like any
+  cell. A router's real tree arrives with its own spread, and the outputs'
+  slack moves with it (integration notes, section Port arcs of the views).

@@ -6,7 +6,10 @@
       'PIN KIND PS' with KIND one of setup, hold (input checks), max, min
       (clock-to-output arcs) and tree_min, tree_max (clock tree arcs);
       where an output's early arc would end later than its late one, both
-      meet half way (--joined lists them with the gap)
+      meet half way (--joined lists them with the gap); with --derate
+      EARLY LATE, --slews and --load, each clock-to-output table is first
+      scaled by the derate about its value at the clock pin's transition
+      and the load
   liberty_views.py arcs --lib LIB
       list each pin's arcs, as the command above sees them
   liberty_views.py table --lib LIB [--transition PS] [--load FF]
@@ -131,9 +134,11 @@ def numbers_of(body):
     return [float(number) for number in re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", values.group(1))]
 
 
-def shifted_group(text, timing, delta):
+def shifted_group(text, timing, delta, scale=None):
     """The timing group's text with delta added to every delay or constraint
-    value; transition tables stay as they are."""
+    value; transition tables stay as they are. With scale (factor, a table's
+    value at the point to scale about), each value is first scaled about
+    that point."""
     body = text[timing.start:timing.end]
     pieces = []
     last = 0
@@ -146,8 +151,13 @@ def shifted_group(text, timing, delta):
         if not match:
             raise SystemExit(f"table {group.header} has no values")
 
+        centre = scale[1](group) if scale else 0.0
+
         def move(number):
-            value = float(number.group(0)) + delta
+            value = float(number.group(0))
+            if scale:
+                value = centre + scale[0] * (value - centre)
+            value += delta
             return f"{value:.4f}".rstrip("0").rstrip(".")
         moved = re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", move, match.group(1))
         table = table[:match.start(1)] + moved + table[match.end(1):]
@@ -187,6 +197,32 @@ def shift(args):
                 raise SystemExit(f"{args.shifts}:{number}: no pin {pin}")
             deltas[(pin, kind)] = delta
 
+    # The model writer leaves the clock-to-output arcs without the derate,
+    # which the fitted shift adds only at the fitting point. Flat timing
+    # derates the whole delay, so the tables' slopes by load and clock
+    # transition take the derate too.
+    slews = {}
+    for path in args.slews or []:
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if words and words[0] == "slew":
+                    slews[words[2]] = float(words[4])
+    found_templates = templates(text)
+
+    def scaling(pin, kind, timing):
+        if not args.derate or kind not in ("max", "min"):
+            return None
+        clock = attribute(text, timing, "related_pin")
+        if clock not in slews:
+            raise SystemExit(f"no transition of the clock pin {clock} in {' '.join(args.slews or [])}")
+        # The output's own capacitance, its wire in the block, adds to the
+        # parent's load.
+        own = re.search(r"pin\(\"?%s\"?\)\s*\{[^}]*?\bcapacitance\s*:\s*([\d.]+)" % re.escape(pin), text)
+        load = args.load + (float(own.group(1)) if own else 0.0)
+        factor = args.derate[1] if kind == "max" else args.derate[0]
+        return factor, lambda group: table_at(text, group, found_templates, slews[clock], load)
+
     replacements = []
     joined = []
     for (pin, kind), delta in sorted(deltas.items()):
@@ -215,7 +251,7 @@ def shift(args):
         if not arcs:
             raise SystemExit(f"{pin} has no {kind} arc")
         for timing in arcs:
-            replacements.append((timing.start, timing.end, shifted_group(text, timing, delta)))
+            replacements.append((timing.start, timing.end, shifted_group(text, timing, delta, scaling(pin, kind, timing))))
     with open(args.out, "w") as stream:
         stream.write(apply(text, replacements))
     if args.joined:
@@ -313,6 +349,9 @@ def main():
     command.add_argument("--shifts", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("--joined", help="list of outputs whose early and late arcs were joined, with the gap")
+    command.add_argument("--derate", type=float, nargs=2, metavar=("EARLY", "LATE"))
+    command.add_argument("--slews", nargs="+", help="the fitting parent's .pins files, with the clock pins' transition")
+    command.add_argument("--load", type=float, default=10.0, help="the fitting parent's output load (fF)")
     command = commands.add_parser("arcs")
     command.add_argument("--lib", required=True)
     command = commands.add_parser("table")

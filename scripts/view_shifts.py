@@ -2,10 +2,10 @@
 """Port arcs of the engine's timing view, from flat timing of the engine.
 
 Flat timing (the engine with its partitions in place, its mode constraints,
-the sign-off parasitics, budgets counted from the reference register) gives
-each port's worst setup and hold slack (--target). The base view in the
-reference parent, with the parent's budgets and the clock arrival table,
-gives its own (--view). Each arc is moved by the difference, so that the
+the sign-off parasitics, budgets counted from the reference register, no
+common clock path credit) gives each port's worst setup and hold slack
+(--target). The base view in the fitting parent, with the parent's budgets
+and the clock arrival table, gives its own (--view). Each arc is moved by the difference, so that the
 view reads in a parent what flat timing reads. The clock tree arcs are moved
 so that a parent's driver at the clock pin, seen through the pin's lumped
 capacitance, plus the arc at the parent's transition gives the block's

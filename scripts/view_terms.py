@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Account for the difference between a Liberty view of the engine, timed in
-the reference parent, and flat timing, term by term, for one west input and
+the fitting parent, and flat timing, term by term, for one west input and
 one east output in setup and hold at one corner.
 
   view_terms.py --dir DIR --corner C [--parent-derates]

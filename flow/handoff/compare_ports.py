@@ -5,6 +5,9 @@ misses a budget, times a group that flat timing does not, or reads a slack
 more than 3 ps above flat timing's or more than 10 ps below it.
 
   compare_ports.py --view DIR --flat DIR --flat-summary DIR --out FILE
+
+With --off-budget, for a parent whose drivers and loads are not those that
+the budgets assume, a slack below zero is noted and not a fault.
 """
 
 import argparse
@@ -48,11 +51,12 @@ def main():
     parser.add_argument("--flat-summary", help="the flat timing step's folder, whose summaries the flat runs must repeat")
     parser.add_argument("--out", required=True)
     parser.add_argument("--title", default="Port slack (ps) of the Liberty view in a parent against flat timing")
+    parser.add_argument("--off-budget", action="store_true")
     args = parser.parse_args()
 
     view, _ = read_ports(args.view)
     flat, arrivals = read_ports(args.flat)
-    faults = []
+    faults, notes = [], []
 
     # The flat runs here must be those of the flat timing step.
     for key in sorted({key[:2] for key in view}) if args.flat_summary else []:
@@ -78,7 +82,8 @@ def main():
             if (ours is None) != (theirs is None):
                 faults.append(f"{' '.join(key)}: timed by {'flat timing' if ours is None else 'the view'} alone")
             if ours is not None and ours < 0:
-                faults.append(f"{' '.join(key)}: the view misses the budget by {-ours:.1f} ps")
+                (notes if args.off_budget else faults).append(
+                    f"{' '.join(key)}: the view misses the budget by {-ours:.1f} ps")
             check = "setup" if index == 0 else "hold"
             if ours is not None and theirs is not None:
                 if ours - theirs > ABOVE:
@@ -91,6 +96,8 @@ def main():
     lines += ["", "Reference register of flat timing (early, late, mean arrival in ps)"]
     for key in sorted(arrivals):
         lines.append(f"{' '.join(key):20} {' '.join(arrivals[key])}")
+    if notes:
+        lines += [""] + [f"NOTE {note}, off the budgets' driver and load" for note in notes]
     if faults:
         lines += [""] + [f"FAULT {fault}" for fault in faults]
     with open(args.out, "w") as stream:

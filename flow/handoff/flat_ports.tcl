@@ -17,7 +17,11 @@ foreach clock {clk ring_clk} {
 }
 close $channel
 
-# Each port's slack, from which the engine's views take their port arcs
+# Each port's slack, from which the engine's views take their port arcs.
+# A parent's flops share the engine's clock path only above its clock pins,
+# so the credit for the path that a launching register shares with the
+# reference register must not reach the output arcs.
+set sta_crpr_enabled 0
 set channel [open $::env(FLAT_REPORT).pins w]
 report_port_pins $::env(FLAT_MODE) $::env(FLAT_CORNER) $channel
 close $channel

@@ -1,5 +1,5 @@
-# The engine's ports timed from its Liberty view in the parent, at one corner
-# and one mode, with the budgets of the integration notes
+# The engine's ports timed from its Liberty view in the fitting parent, at one
+# corner and one mode, with the budgets of the integration notes
 
 source [file join [file dirname [info script]] port_groups.tcl]
 

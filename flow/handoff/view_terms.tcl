@@ -1,6 +1,6 @@
 # One west input's and one east output's paths in setup and hold, at one
 # corner: in flat timing, in the top alone as the view writer times it, or
-# in the reference parent on a view
+# in the fitting parent on a view
 
 set kind $::env(TERMS_KIND)
 if {$kind eq "flat"} {
