@@ -390,10 +390,16 @@ utl::info FLW 968 "[dict size $touched] nets routed again"
 global_route -end_incremental
 estimate_parasitics -global_routing
 set patch_pins {}
+set bit_pins {}
 foreach gate $gates {
-  lappend patch_pins "[[dict get $chosen [lindex $gate 0]] getName]/Y"
+  set pin "[[dict get $chosen [lindex $gate 0]] getName]/Y"
+  lappend patch_pins $pin
+  if {[string match entry_n_* [lindex $gate 0]]} {
+    lappend bit_pins $pin
+  }
 }
 report_paths global_route $patch_pins
+report_paths global_route_bits $bit_pins
 
 detailed_route -bottom_routing_layer $::env(ECO_MIN_LAYER) -top_routing_layer $::env(ECO_MAX_LAYER) \
   -output_drc $reports/eco_drc.rpt -verbose 1
@@ -402,4 +408,5 @@ check_placement
 
 extract $reports/eco.spef
 report_paths routed $patch_pins
+report_paths routed_bits $bit_pins
 write_db $::env(ECO_OUT)
