@@ -452,24 +452,26 @@ ci-mutants: eco-src synth-eco
 ci-early: $(LEVEL)/place/place.def $(BUILD)/synth_top/mrl_top.v
 	$(call signoff_pair,early,--early $(LEVEL)/place/place.def,--early $(BUILD)/synth_top/mrl_top.v)
 
-ci: tools-present ci-model test-checks test-eco-cone ci-function bench-4state reset-x test-reset-x ci-mutants ci-flow check-targets ci-early
+ci: tools-present ci-model test-checks test-eco-cone ci-function bench-4state bench-4state-eco reset-x test-reset-x ci-mutants ci-flow check-targets ci-early
 	@echo "ci passed"
 
 # The bench's runs in four states (unknown values kept, where the bench of
 # the sign-off command runs in two); each must end on BENCH PASS.
 
 BENCH4 := $(BUILD)/bench4
+BENCH4_SOURCES = rtl/mrl_pkg.sv $(filter-out rtl/mrl_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+                 $(sort $(wildcard tb/models/*.sv)) tb/mrl_tb.sv
+BENCH4_DESIGN := designs/mrl_top.json
 
 .PHONY: bench-4state
 
 bench-4state:
 	@mkdir -p $(BENCH4)
-	printf '%s\n' rtl/mrl_pkg.sv $(filter-out rtl/mrl_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-	  $(sort $(wildcard tb/models/*.sv)) tb/mrl_tb.sv > $(BENCH4)/files.f
-	python3 -c 'import json; print("\n".join(json.load(open("designs/mrl_top.json"))["bench"]["plusargs"]))' > $(BENCH4)/runs.txt
+	printf '%s\n' $(BENCH4_SOURCES) > $(BENCH4)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("$(BENCH4_DESIGN)"))["bench"]["plusargs"]))' > $(BENCH4)/runs.txt
 	@passed=0; failed=0; \
 	while read -r plusargs; do \
-	  log=$(BENCH4)/$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g; s/[=,]/_/g').log; \
+	  log=$(BENCH4)/$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g; s/[=,/]/_/g').log; \
 	  $(call simulate,$(BENCH4)/files.f,$(BENCH4),$$plusargs +period_ns=0.8,$$log); \
 	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: $$plusargs"; fi; \

@@ -93,7 +93,10 @@ that waits in the buffer, and each bubble taken ahead of it, adds a cycle.
 
 ``hit`` is 1 when a route was found. ``group_index`` is the route's group
 index when ``hit`` is 1, and 0 otherwise. ``rpf_pass`` is 1 when ``hit`` is 1
-and ``in_port`` equals the route's expected RPF port.
+and either ``in_port`` equals the route's expected RPF port or the route has
+its ``rpf_any`` bit set, and 0 otherwise, so a miss always gives 0. The
+``rpf_any`` bit is new in release 1.1. In releases 1.0 and 1.0.1 it is zero
+and ``rpf_pass`` follows the port compare alone.
 
 Lookup
 ------
@@ -135,7 +138,8 @@ item                format
 ==================  ====================================================================
 first-stride entry  16 bits: [15] valid, [14:11] zero, [10:0] route index
 leaf                16 bits, as a first-stride entry
-route entry         32 bits: [31:24] zero, [23:8] group_index, [7:0] rpf_port
+route entry         32 bits: [31:25] zero, [24] rpf_any (release 1.1), [23:8] group_index,
+                    [7:0] rpf_port
 node slot           85 bits: [84] valid, [83:57] tag, [56:25] bitmap, [24:14] leaf base,
                     [13:0] zero
 bucket              256 bits: slot n at bits [85n+84 : 85n] for n = 0 to 2, bit 255 zero
@@ -374,6 +378,14 @@ one operation is in flight, no two writes meet on one word. The control plane
 orders its own writes so that every intermediate state is correct, for
 example leaves before the node that points to them, and a node's removal
 before its leaves are reused.
+
+A route write replaces both entries of its word at its one bubble. A lookup
+of a route whose entry the write changes gives the old ``group_index`` and
+``rpf_pass`` if it leaves the buffer before that bubble, and the new ones if
+it leaves after it, never the new ``rpf_any`` with the old port or the
+reverse. While requests wait in the buffer, the bubble shows at the east port
+as one cycle with ``e_res_valid`` low, so the results before that cycle come
+from the old entry and those after it from the new one.
 
 Memory BIST
 -----------

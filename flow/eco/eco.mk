@@ -27,6 +27,13 @@ $(ECO_SRC)/done: $(ECO_SRC)/inputs.sha
 	cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log
 	touch $@
 
+# The patched bench's runs in four states
+
+.PHONY: bench-4state-eco
+bench-4state-eco: $(ECO_SRC)/done
+	$(MAKE) --no-print-directory bench-4state BENCH4=$(ECO)/bench4 BENCH4_DESIGN=designs/mrl_top_eco.json \
+	  BENCH4_SOURCES="$(ECO_TOP_RTL) $(sort $(wildcard $(ECO_SRC)/tb/models/*.sv)) $(ECO_SRC)/tb/mrl_tb.sv"
+
 # Synthesis of the patched RTL, as the frozen top's. Its netlist is the
 # reference of the ECO's proof, and gives the changed cone.
 
