@@ -7,8 +7,11 @@ include tools/handoff.mk
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/h_handoff
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
-HANDOFF_TOP_DIR ?= $(BUILD)/top
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mrl_top
+# The engine of release 1.1 is the ECO top; HANDOFF_TOP_DIR=$(BUILD)/top,
+# HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/mrl_top and HANDOFF_FLAT_SUMMARY=$(BUILD)/flat
+# give release 1.0.1's layout.
+HANDOFF_TOP_DIR ?= $(BUILD)/eco/top
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mrl_top-eco
 HANDOFF_LEVELS := mrl_top mrl_level
 HANDOFF_MODES := func bist shift
 HANDOFF_CORNERS := SS TT FF
@@ -334,7 +337,7 @@ readback: $(HANDOFF)/MANIFEST $(call REFERENCE_PORTS,flat) $(call REFERENCE_PORT
 
 HANDOFF_FLAT_TOP ?= $(HANDOFF_TOP_SIGNOFF)
 HANDOFF_FLAT_LEVEL ?= $(BUILD)/signoff/mrl_level
-HANDOFF_FLAT_SUMMARY ?= $(BUILD)/flat
+HANDOFF_FLAT_SUMMARY ?= $(BUILD)/eco/flat
 
 flat-ports: $(foreach mode,$(READBACK_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat/$(mode)_$(corner).ports))
 

@@ -14,7 +14,7 @@ SCAN_FLOP = re.compile(r'^SDF')
 PLAIN_FLOP = re.compile(r'^DFF')
 CLOCK_GATE = re.compile(r'^ICG')
 BUFFER = re.compile(r'^(BUF|HB\d)')
-INVERTER = re.compile(r'^INV')
+INVERTER = re.compile(r'^(INV|CKINV)')
 
 
 class CheckError(Exception):
