@@ -572,6 +572,12 @@ neighbouring clusters. The spares are x1 because the fractional drives are
 kept out of the layout flow, and RVT like most of the cells, since a metal
 change cannot move a cell to another threshold voltage.
 
+Release 1.1 drew on them for its one function change, any-port RPF routes.
+The new term of the RPF result takes 15 NAND2, 2 NOR2 and one inverter from
+eight clusters around the route-table SRAMs, and rewires 44 nets. The
+spares' x1 drive was enough: the path from the SRAMs' bit 24 through six of
+them keeps +72.5 ps at SS (``runs/eco.rst``).
+
 The spacing follows from how far a fix may reach at 1.25 GHz. Its new wires
 run on M2 to M4 from the logic to the nearest cluster and back. With the
 platform's wire values for those layers (on average 34 ohm and 0.18 fF per

@@ -1,7 +1,7 @@
 Release run
 ===========
 
-Release 1.0 is commit 960760a, tagged ``v1.0``. The release run built it
+Release 1.0 is commit 960760a. The release run built it
 from nothing and signed it off: a fresh clone of that commit with an empty
 build folder, then, in that clone, these commands one after the other::
 
@@ -91,7 +91,7 @@ six surviving mutants.
 Release 1.0.1
 -------------
 
-Release 1.0.1 is commit 552f10d, tagged ``v1.0.1``. It changes the timing
+Release 1.0.1 is commit 552f10d. It changes the timing
 views, their parasitics and netlists and the read-back (``views.rst``), and
 leaves the layout, the RTL and the sign-off configurations as in 1.0. The
 release run was made as for 1.0, but in a fresh clone beside the working
