@@ -14,11 +14,18 @@ interface), and the floorplan and budgets are derived in the plan
 
 Both levels are routed and signed off. The partition's whole sign-off run
 (run 38) and the top's (run 39) end SIGNOFF PASS, and flat timing of the two
-together (run 40) meets setup and hold in every mode at SS and FF. The
-hand-off views in ``build/handoff/`` are built from these two layouts and
-their sign-off runs, and have been read back in a parent design (section
-Hand-off views). They are those of release 1.1, whose timing views read
-every port in a parent within 3 ps above and 10 ps below flat timing.
+together (run 40) meets setup and hold in every mode at SS and FF. Release
+1.1 adds any-port RPF routes (interface specification, section East port:
+results) by a metal-only ECO on run 39's routed top, built from its spare
+gates (run 50, ``runs/eco.rst``). The ECO top keeps run 39's outline, pins,
+placement, base layers and clock tree, as the sign-off command's ``frozen``
+check showed, and its own whole sign-off run (run 51) ends SIGNOFF PASS with
+the same slacks. So the figures below from run 39 for the outline, the pins
+and the clocks hold for the engine of 1.1 too. The hand-off views in
+``build/handoff/`` are built from the partition's layout and the ECO top,
+with their sign-off runs, and have been read back in a parent design
+(section Hand-off views). They are those of release 1.1, whose timing views
+read every port in a parent within 3 ps above and 10 ps below flat timing.
 Release 1.0's views read the inputs up to 45.8 ps optimistic, and release
 1.0.1's read the outputs up to 25.9 ps optimistic to a router flop, so
 neither must be used. Every figure below names its run, as numbered in the

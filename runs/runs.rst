@@ -64,21 +64,27 @@ views.
 47    level, release run 1.0.1     sign-off     +40.8      0         +11.7      0         0, 0   as run 41; PASS, release
 48    top, release run 1.0.1       sign-off     +34.5      0         +10.1      0         0, 0   as run 42; PASS, release
 49    flat timing of 47 and 48     flat         +29.2      0         +11.6      n/a       n/a    every mode, SS and FF
+50    top, rpf_any ECO on spares   ECO          +26.1 eco  0         +12.1 eco  n/a       0      18 spares, 44 nets
+51    top ECO of 50                sign-off     +34.5      0         +10.1      0         0, 0   51.62%; PASS, 45 nets
+52    flat timing of 38 and 51     flat         +29.2      0         +11.6      n/a       n/a    every mode, SS and FF
 ====  ===========================  ===========  =========  ========  =========  ========  =====  =============================
 
 The top's WNS is the worse of func and bist; shift had at least +370 ps in
 every top run. Records: ``level_size.rst`` (runs 1, 2, 8, 9),
 ``level_place.rst`` (runs 3, 4, 9, 11, 14), ``top_place.rst`` (runs 5 to
 7, 10, 12, 13 and 15), ``routing.rst`` (runs 16 to 34) and ``closure.rst``
-(runs 35 to 40), ``release.rst`` (runs 41 to 43 and 47 to 49) and
-``views.rst`` (runs 44 to 46), with the check lines
+(runs 35 to 40), ``release.rst`` (runs 41 to 43, 47 to 49 and 54 to 58), ``eco.rst`` (runs 50 to 52) and
+``views.rst`` (runs 44 to 46 and 53), with the check lines
 of the current layouts' sign-off runs in ``signoff_reports.rst``. Runs 38
 and 39 are the current layouts, and run 40 their flat timing. Runs 41 to 43
 are the release run of 1.0, which rebuilt them from a clean checkout and
 repeated every figure. Run 46's slacks are flat timing's from the hand-off's
 netlists and parasitics alone. Runs 47 to 49 are the release run of 1.0.1,
-which repeated them again with the partition's new views at the top. In run 35, eco marks the router's own timer on
-the extraction that the ECO made. ``signoff.csv`` holds the
+which repeated them again with the partition's new views at the top. Runs
+50 to 52 are release 1.1's ECO on run 39's routed top, its sign-off run and
+flat timing (``eco.rst``), and run 53 the hand-off of release 1.1 with its
+read-back in a reference parent (``views.rst``). In runs 35 and 50, eco marks
+the router's own timer on the extraction that the ECO made. ``signoff.csv`` holds the
 figures that each whole sign-off run recorded (written by the sign-off
 command's ``--record``).
 Bench and mutant runs that changed the design or the bench are in

@@ -30,3 +30,19 @@ mrl_top,setup_slack_ns,0.034477
 mrl_top,synth_cells,7904
 mrl_top,timed_endpoints,17618
 mrl_top,wire_length_um,145893
+mrl_top-eco,bench_bist_cycles,10420
+mrl_top-eco,bench_lookup_latency_cycles,12
+mrl_top-eco,bench_lookups_per_kcycle,977.3
+mrl_top-eco,cell_area_um2,1775.64
+mrl_top-eco,core_area_um2,14479.8
+mrl_top-eco,die_area_um2,93911.6
+mrl_top-eco,excepted_endpoints,816
+mrl_top-eco,exceptions,23
+mrl_top-eco,hold_slack_ns,0.010065
+mrl_top-eco,max_delays_ns,0.8
+mrl_top-eco,period_ns,0.8
+mrl_top-eco,power_mw,188.137
+mrl_top-eco,setup_slack_ns,0.034477
+mrl_top-eco,synth_cells,7875
+mrl_top-eco,timed_endpoints,17618
+mrl_top-eco,wire_length_um,146603

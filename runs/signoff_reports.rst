@@ -91,3 +91,46 @@ run on the same GDS::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS mrl_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+ECO top, run 51
+---------------
+
+``signoff run signoff/mrl_top_eco.toml -j 6 --record``, on the ECO of run 50, with
+the partition of run 38::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 16 s
+    PASS  grid         7 of 7 items passed, 31 s
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  structure    6 of 6 items passed, 49 s
+    PASS  frozen       7 of 7 items passed, 67 s
+    PASS  design       14 of 14 items passed, 75 s
+    PASS  crossings    9 of 9 items passed, 88 s
+    PASS  equiv        6 of 6 items passed, 97 s
+    PASS  rtl          6 of 6 items passed, 97 s
+    PASS  macros       11 of 11 items passed, 196 s
+    PASS  parasitics   3 of 3 items passed, 256 s
+    PASS  electrical   19 of 19 items passed, 284 s
+    PASS  coverage     3 of 3 items passed, 284 s
+    PASS  corners      14 of 14 items passed, 284 s
+    PASS  slack        54 of 54 items passed, 285 s
+    PASS  bench        16 of 16 items passed, 289 s
+    PASS  routing      6 of 6 items passed, 310 s
+    PASS  power        4 of 4 items passed, 388 s
+    PASS  lvs          7 of 7 items passed, 496 s
+    PASS  exceptions   3 of 3 items passed, 500 s
+    PASS  clocks       24 of 24 items passed, 500 s
+    PASS  constrained  26 of 26 items passed, 500 s
+    PASS  sdc          30 of 30 items passed, 501 s
+    PASS  ir           2 of 2 items passed, 597 s
+    PASS  gatesim      24 of 24 items passed, 747 s
+    PASS  mutants      2 of 2 items passed, 1634 s
+    PASS  drc          3 of 3 items passed, 2101 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_lookups_per_kcycle=977.3 bench_lookup_latency_cycles=12 bench_bist_cycles=10420 synth_cells=7875 die_area_um2=93912 core_area_um2=14480 cell_area_um2=1775.6 wire_length_um=1.466e+05 power_mw=188.14 period_ns=0.8 setup_slack_ns=0.034477 hold_slack_ns=0.010065 timed_endpoints=17618 exceptions=23 excepted_endpoints=816 max_delays_ns=0.8
+    SIGNOFF PASS mrl_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
