@@ -585,7 +585,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views below into ``build/handoff/`` from the
-layouts of runs 38 and 39 and their sign-off runs, in one folder per level
+partition's layout of run 38 and the ECO top of runs 50 and 51, with their
+sign-off runs (run 53 for release 1.1), in one folder per level
 (``build/handoff/mrl_top/`` and ``build/handoff/mrl_level/``). Each level has
 13 files, named after the level, and ``build/handoff/MANIFEST`` lists all 26
 with their size and checksum.
@@ -620,14 +621,15 @@ clock arrival              ``mrl_top_clock_arrival.txt``   each clock's referenc
 The partition's folder holds the same views of ``mrl_level``, its SDC files
 with its own budgets and its clock arrival table from its own registers.
 The netlists and SPEF files are those that the sign-off runs exported and
-extracted (runs 38 and 39), and flat timing reads them too. Summed over its
-nets, the top's SPEF holds 22.86 pF and the partition's 31.19 pF. ASAP7 has
+extracted (runs 38 and 51), and flat timing reads them too. Summed over its
+nets, the ECO top's SPEF holds 22.97 pF (22.86 pF before the ECO) and the
+partition's 31.19 pF. ASAP7 has
 one set of extraction rules, so the max-RC and min-RC files of a level are
 one extraction with the same checksum, and the corners' spread comes from
 the constraints' derates. Flat timing of the engine from these netlists and
 SPEF files alone, with the block's constraints, repeats the flat timing
-step's figures (run 40) in every mode at SS and FF, and the read-back checks
-that it does. The SDC files read no other file, and each was read back at all
+step's figures (run 52 for the ECO top) in every mode at SS and FF, and the
+read-back checks that it does. The SDC files read no other file, and each was read back at all
 three corners with the same slack and no new warning.
 
 The timing views are written one corner a session from the sign-off
@@ -704,7 +706,7 @@ figures in every mode at SS and FF. It did:
 ::
 
     flat func SS setup 29.2 ps (TNS 0.0) hold 27.6 ps (TNS 0.0)
-    flat func FF setup 136.9 ps (TNS 0.0) hold 11.6 ps (TNS 0.0)
+    flat func FF setup 137.0 ps (TNS 0.0) hold 11.6 ps (TNS 0.0)
     flat shift SS setup 463.9 ps (TNS 0.0) hold 27.6 ps (TNS 0.0)
     flat shift FF setup 638.0 ps (TNS 0.0) hold 11.6 ps (TNS 0.0)
 
@@ -753,12 +755,12 @@ and highest over setup and hold at SS and FF, in ps.
 ports               fitting       weak          strong
 ==================  ============  ============  ============
 west inputs         0.0 to +0.1   -2.8 to +2.2  -1.6 to +2.0
-``w_req_credit``    0.0 to 0.0    -2.8 to +2.5  -1.5 to +2.0
-east outputs        0.0 to 0.0    -3.0 to +2.4  -1.8 to +1.9
+``w_req_credit``    0.0 to +0.1   -2.8 to +2.5  -1.5 to +2.0
+east outputs        0.0 to +0.1   -2.9 to +2.3  -1.8 to +1.9
 ``s_ring_in``       -0.1 to 0.0   -3.6 to +2.1  +0.2 to +0.6
 ``s_ring_out``      -0.1 to 0.0   -1.9 to +2.2  -1.0 to +1.0
-``scan_in``         0.0 to +0.1   +0.5 to +2.0  -2.3 to +0.8
-``scan_out``        0.0 to +0.1   -2.9 to +2.4  -1.7 to +2.1
+``scan_in``         -0.1 to +0.1  +0.5 to +2.0  -2.3 to +0.8
+``scan_out``        0.0 to +0.1   -2.8 to +2.4  -1.7 to +2.1
 ==================  ============  ============  ============
 
 At the fitting point every figure is:
@@ -766,20 +768,20 @@ At the fitting point every figure is:
 =====  ======  ==================  ======  ======  ======  ======  ======  ======
 mode   corner  ports               setup   flat    error   hold    flat    error
 =====  ======  ==================  ======  ======  ======  ======  ======  ======
-func   SS      west inputs         39.5    39.5    0.0     37.9    37.9    0.0
+func   SS      west inputs         39.5    39.5    0.0     38.0    37.9    +0.1
 func   SS      ``w_req_credit``    59.6    59.6    0.0     79.3    79.3    0.0
-func   SS      east outputs        90.2    90.2    0.0     94.6    94.6    0.0
+func   SS      east outputs        90.3    90.2    +0.1    94.6    94.6    0.0
 func   SS      ``s_ring_in``       1736.7  1736.7  0.0     73.8    73.9    -0.1
 func   SS      ``s_ring_out``      2100.2  2100.3  -0.1    156.1   156.1   0.0
-func   FF      west inputs         142.6   142.5   +0.1    17.5    17.5    0.0
-func   FF      ``w_req_credit``    158.7   158.7   0.0     32.8    32.8    0.0
-func   FF      east outputs        255.2   255.2   0.0     45.0    45.0    0.0
+func   FF      west inputs         142.5   142.5   0.0     17.5    17.5    0.0
+func   FF      ``w_req_credit``    158.8   158.7   +0.1    32.8    32.8    0.0
+func   FF      east outputs        255.3   255.2   +0.1    45.0    45.0    0.0
 func   FF      ``s_ring_in``       2060.5  2060.5  0.0     34.1    34.2    -0.1
 func   FF      ``s_ring_out``      2223.0  2223.1  -0.1    82.5    82.5    0.0
 shift  SS      ``scan_in``         2600.0  2599.9  +0.1    43.3    43.2    +0.1
 shift  SS      ``scan_out``        2611.1  2611.0  +0.1    130.0   129.9   +0.1
-shift  FF      ``scan_in``         2779.3  2779.3  0.0     28.0    28.0    0.0
-shift  FF      ``scan_out``        2771.8  2771.8  0.0     69.3    69.2    +0.1
+shift  FF      ``scan_in``         2779.2  2779.3  -0.1    28.0    28.0    0.0
+shift  FF      ``scan_out``        2771.9  2771.8  +0.1    69.2    69.2    0.0
 =====  ======  ==================  ======  ======  ======  ======  ======  ======
 
 ``scan_en`` is held by case analysis in shift and has no figure. The west
@@ -871,6 +873,20 @@ These items remain open.
   and flat timing (run 40) meet hold in every mode.
 * The max-RC and min-RC SPEF files are equal, since the kit has one set of
   extraction rules (section Hand-off views).
+* The ECO of release 1.1 took its spares by wire length, not by timing, and
+  one gate stands 72.8 um from its farthest input. The path through the
+  spares keeps +48.3 ps at SS by the router's timer (run 50), and the
+  top's slack is unchanged (run 51). The router also moved one net that the
+  patch did not touch, and nothing held the others' wires but the router's
+  own incremental mode (``runs/eco.rst``).
+* The bench tests ``rpf_any`` in all four route-table SRAMs only in its
+  ``ops`` run; the workload's routes sit in the first. A route entry with
+  bits [31:25] set is neither tested nor modelled.
+* Mutant verdicts depend on the machine's load: under load a mutant can time
+  out and count as caught. One run of the ECO top's mutants counted 29 of
+  30; replayed by hand, its extra catch passed every bench run. Two more
+  runs, run 51 among them, counted 28 of 30 and 18 of 20, with the frozen
+  top's survivors.
 * Six mutants survive. The partition's run caught 30 of 30 mutants and 18
   of 20 control mutants (run 38), the top's 28 of 30 and 18 of 20 (run 39).
   No test through the ports in legal operation tells any survivor apart, and

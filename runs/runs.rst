@@ -67,6 +67,7 @@ views.
 50    top, rpf_any ECO on spares   ECO          +26.1 eco  0         +12.1 eco  n/a       0      18 spares, 44 nets
 51    top ECO of 50                sign-off     +34.5      0         +10.1      0         0, 0   51.62%; PASS, 45 nets
 52    flat timing of 38 and 51     flat         +29.2      0         +11.6      n/a       n/a    every mode, SS and FF
+53    hand-off 1.1, ECO top        views        +29.2      0         +11.6      n/a       n/a    parent -3.6 to +2.5 ps
 ====  ===========================  ===========  =========  ========  =========  ========  =====  =============================
 
 The top's WNS is the worse of func and bist; shift had at least +370 ps in

@@ -229,14 +229,22 @@ Fix
 What was run
 ~~~~~~~~~~~~
 
-From the layouts of runs 38 and 39 and their sign-off runs, in work
-folders of their own, with the layouts and the partition's layout views
-taken as they stand::
+The views were first built and read back from the layouts of runs 38 and
+39 and their sign-off runs, in work folders of their own, with the layouts
+and the partition's layout views taken as they stand::
 
     make handoff readback test-readback test-handoff \
         HANDOFF=build/hv/handoff HANDOFF_WORK=build/hv/work \
+        HANDOFF_TOP_DIR=build/top HANDOFF_TOP_SIGNOFF=build/signoff/mrl_top \
+        HANDOFF_FLAT_SUMMARY=build/flat \
         -o build/top/final/mrl_top.def -o build/level/final/mrl_level.def \
         -o build/level/final/layout/mrl_level_SS.lib
+
+Run 53 then built the hand-off of release 1.1 from the ECO top (runs 50 and
+51) and the partition of run 38 with ``make handoff readback``, whose
+defaults now name the ECO top, and ``make test-readback test-handoff`` on
+it. Its figures lie within 0.1 ps of the first build's, group by group, and
+the integration notes give run 53's.
 
 The hand-off build's own check of the fit::
 
