@@ -152,3 +152,101 @@ Open items): the items of 1.0 but the views' error, and the limits of the
 new views (exact at the read-back's conditions only, the outputs' common
 clock path credit, the two reference registers, the top's layout built on
 the partition's first views).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit aaa789d. It adds any-port RPF routes as a metal-only
+ECO on the spares of the routed top (``eco.rst``), signed off by its own
+configuration, and writes the engine's output arcs without the common clock
+path credit, read back in a reference parent (``views.rst``). The partition
+and the top of 1.0.1 are built and signed off as before. The release run
+was made as for 1.0.1, in a fresh clone of that commit beside the working
+checkout with an empty build folder::
+
+    make signoff SIGNOFF_RUN=--release
+    make handoff readback
+
+The first took 89 min and the second 3 min. ``make signoff`` built the
+partition and the top of 1.0.1 from synthesis to GDS, made the patched copy
+of the sources, synthesised it, applied the ECO to the routed top, and ran
+the three whole sign-off runs with ``--release``, so that the check
+``record`` compared every main figure with ``signoff.csv`` as committed
+from runs 38, 39 and 51. In the run table the partition's run is 54, the
+top of 1.0.1's 55, the ECO top's 56, flat timing of both tops 57 and the
+hand-off 58.
+
+::
+
+    signoff run signoff/mrl_level.toml -j 6 --release
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mrl_level: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/mrl_top.toml -j 6 --release
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mrl_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    signoff run signoff/mrl_top_eco.toml -j 6 --release
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 68 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mrl_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+    trace: 32 chains, 0 faults, 4.3 s          (top of 1.0.1; 32 passed)
+    trace: 32 chains, 0 faults, 4.2 s          (ECO top; 32 passed)
+    RESET-X PASS                               (frozen and patched sources, top and partition)
+    flat func SS setup 29.2 ps (TNS 0.0) hold 27.6 ps (TNS 0.0)     (both tops)
+    flat func FF setup 137.0 ps (TNS 0.0) hold 11.6 ps (TNS 0.0)    (ECO top; 136.9 ps with the top of 1.0.1)
+    VDD: 1.304 (mrl_top-eco) + 0.272 (mrl_level) = 1.575 % of the supply (at most 3.0) PASS
+    VSS: 1.577 (mrl_top-eco) + 0.282 (mrl_level) = 1.860 % of the supply (at most 3.0) PASS
+    check-targets on the ECO top's DEF: PASS (51.62%, channels 11.784 um, 8 chains of the top)
+    sign-off steps passed
+
+All three reports carry ``"release": true``, the verdict PASS and no check
+left out. The ECO top's goals read 0 cells added, removed, resized and
+moved, and 45 nets routed again (at most 48); ``frozen`` found no change in
+ports, pins, pin order, outline, placement, base layers or clock tree
+against the routed top of 1.0.1. The mutants are as in runs 38, 39 and 51:
+30 and 18 of 30 and 20 at the partition, 28 and 18 at both tops, with the
+survivors listed in ``bench.rst``. Flat timing in every mode at SS and FF
+(func, bist and shift) gives the figures of run 52 for the ECO top and of
+run 40 for the top of 1.0.1. The SLVT share and the BIST mux distance, which
+``make signoff`` does not run, were checked afterwards on the release run's
+DEFs with ``scripts/check_slvt.py`` and ``scripts/check_bist_mux.py``: 2.58%
+and 5.47% SLVT at the partition and the ECO top, and the farthest mux
+7.79 um and 3.46 um from its SRAM pin, as in runs 38 and 39.
+
+The GDS files of the hand-off, written without a date:
+
+=======================  ===========  ================================================================
+file                     bytes        SHA-256
+=======================  ===========  ================================================================
+mrl_top.gds (ECO top)    45,895,174   e23230c873f28203cda853d00249513df2b3039c80eaa9c021b777c9891236b1
+mrl_level.gds            24,003,392   84cf30753160440008ad0a35954c746e38c62b01a06fa7587994ea97ae9d8b2d
+=======================  ===========  ================================================================
+
+The partition's GDS is byte for byte that of releases 1.0 and 1.0.1. The
+top's is new, and the ECO stage's own GDS
+(``build/eco/top/final/mrl_top.gds``) has the SHA-256
+``760a2808d53489e64b4cdf773af6730cb4265dc81818043631ebd5e0d39a6fc2``, the
+same as the ECO stage gave in the working checkout before the release.
+
+``make readback`` placed the engine in R0 and MX (180 pins on their sides,
+routed without violations, VDD and VSS joined) and timed the reference
+parent flat and on the views at the three drivers and loads, in func and
+shift mode at SS and FF. Its rows at the fitting point and the
+partition's rows are those of run 53 that the integration notes give
+(section Read-back in a parent), number for number, and so are the error
+ranges that they give at the weak and strong points: every port group within
+-0.1 and +0.1 ps of flat timing at the fitting point and within -3.6 and
++2.5 ps at the other two (the comparison allows -10 to +3 ps). At SS with
+BUFx2_ASAP7_75t_R and 30 fF, off the budgets' driver and load,
+``w_req_credit`` misses its budget by 11.5 ps in flat timing and by
+11.7 ps on the views.
+
+``signoff lock`` in the working checkout passed after the release run
+(``LOCK PASS``, 0 of 2 locked files missing or changed). What this release
+leaves open is listed in the integration notes (section Open items).

@@ -68,6 +68,11 @@ views.
 51    top ECO of 50                sign-off     +34.5      0         +10.1      0         0, 0   51.62%; PASS, 45 nets
 52    flat timing of 38 and 51     flat         +29.2      0         +11.6      n/a       n/a    every mode, SS and FF
 53    hand-off 1.1, ECO top        views        +29.2      0         +11.6      n/a       n/a    parent -3.6 to +2.5 ps
+54    level, release run 1.1       sign-off     +40.8      0         +11.7      0         0, 0   as run 38; PASS, release
+55    top 1.0.1, release run 1.1   sign-off     +34.5      0         +10.1      0         0, 0   as run 39; PASS, release
+56    ECO top, release run 1.1     sign-off     +34.5      0         +10.1      0         0, 0   as run 51; PASS, release
+57    flat timing, 54 with 55, 56  flat         +29.2      0         +11.6      n/a       n/a    every mode, SS and FF
+58    hand-off 1.1, release run    views        +29.2      0         +11.6      n/a       n/a    as run 53
 ====  ===========================  ===========  =========  ========  =========  ========  =====  =============================
 
 The top's WNS is the worse of func and bist; shift had at least +370 ps in
@@ -84,7 +89,9 @@ netlists and parasitics alone. Runs 47 to 49 are the release run of 1.0.1,
 which repeated them again with the partition's new views at the top. Runs
 50 to 52 are release 1.1's ECO on run 39's routed top, its sign-off run and
 flat timing (``eco.rst``), and run 53 the hand-off of release 1.1 with its
-read-back in a reference parent (``views.rst``). In runs 35 and 50, eco marks
+read-back in a reference parent (``views.rst``). Runs 54 to 58 are the release run of 1.1,
+which rebuilt the partition, the top of 1.0.1 and the ECO top from a clean
+checkout and repeated their figures (``release.rst``). In runs 35 and 50, eco marks
 the router's own timer on the extraction that the ECO made. ``signoff.csv`` holds the
 figures that each whole sign-off run recorded (written by the sign-off
 command's ``--record``).
