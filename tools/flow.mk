@@ -34,10 +34,11 @@ define synthesize
 endef
 
 # Layout stages of the flow scripts, with the configuration in FLOW_DIR:
-# $(call layout,FLOW_DIR,WORK_DIR,SDC,TARGETS)
+# $(call layout,FLOW_DIR,WORK_DIR,SDC,TARGETS[,CONFIG]), where CONFIG defaults to
+# FLOW_DIR/config.mk
 define layout
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(abspath $1)/config.mk DESIGN_FLOW=$(abspath $1) \
+	  DESIGN_CONFIG=$(abspath $(or $5,$1/config.mk)) DESIGN_FLOW=$(abspath $1) \
 	  COMMON_FLOW=$(CURDIR)/flow/common \
 	  WORK_HOME=$(abspath $2) FLOW_HOME=$(FLOW_HOME) \
 	  OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(THREADS) \

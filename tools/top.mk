@@ -1,8 +1,8 @@
 # Layout stages of the top through the flow scripts, with the router's own
-# binary: $(call layout_top,WORK_DIR,SDC,TARGETS)
+# binary: $(call layout_top,WORK_DIR,SDC,TARGETS), with the settings in TOP_CONFIG
 define layout_top
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	  DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
 	  WORK_HOME=$(abspath $1) FLOW_HOME=$(FLOW_HOME) \
 	  OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
 	  TOP_FLOW=$(CURDIR)/flow/top COMMON_FLOW=$(CURDIR)/flow/common \
