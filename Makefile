@@ -18,6 +18,7 @@ LEVEL_RTL := rtl/mrl_pkg.sv rtl/mrl_clock_gate.sv rtl/mrl_sram_64x256.sv rtl/mrl
 LEVEL_SDC_DIR ?= constraints/mrl_level
 LEVEL_FLOW_SDC = $(LEVEL_SDC_DIR)/flow.sdc
 LEVEL_FLOW ?= flow/level
+LEVEL_CONFIG ?= $(LEVEL_FLOW)/config.mk
 LEVEL_PARAMETERS ?=
 
 # Each SRAM wrapper is kept whole in synthesis, so that every SRAM has its own
@@ -83,13 +84,13 @@ floorplan-level: $(LEVEL)/floorplan/floorplan.def
 
 $(LEVEL)/floorplan/inputs.sha: $(LEVEL)/synth/mrl_level.v FORCE
 	$(call stamp,$@,$< $(LEVEL_SDC_DIR)/func.sdc $(LEVEL_FLOW_SDC) tools/flow.mk \
-	  $(wildcard $(LEVEL_FLOW)/*.tcl $(LEVEL_FLOW)/*.mk) flow/common/scan_swap.tcl)
+	  $(wildcard $(LEVEL_FLOW)/*.tcl) $(LEVEL_CONFIG) flow/common/scan_swap.tcl)
 
 $(LEVEL)/floorplan/floorplan.def: $(LEVEL)/floorplan/inputs.sha
 	rm -rf $(LEVEL)/orfs && mkdir -p $(ORFS_RESULTS)
 	cp $(LEVEL)/synth/mrl_level.v $(ORFS_RESULTS)/1_2_yosys.v
 	echo 'source $(abspath $(LEVEL_FLOW_SDC))' > $(ORFS_RESULTS)/1_2_yosys.sdc
-	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),do-1_synth do-floorplan)
+	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),do-1_synth do-floorplan,$(LEVEL_CONFIG))
 	$(call check_logs,$(LEVEL)/orfs/logs/asap7/mrl_level/base/2_*.log)
 	$(call layout_script,flow/common/export.tcl,$(dir $@)export.log,EXPORT_ODB=$(ORFS_RESULTS)/2_floorplan.odb EXPORT_DEF=$@)
 
@@ -102,7 +103,7 @@ $(LEVEL)/place/inputs.sha: $(LEVEL)/floorplan/floorplan.def FORCE
 
 $(LEVEL)/place/place.def: $(LEVEL)/place/inputs.sha
 	@mkdir -p $(dir $@)
-	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(LEVEL_CONFIG))
 	$(call check_logs,$(LEVEL)/orfs/logs/asap7/mrl_level/base/3_*.log)
 	$(call layout_script,flow/common/export.tcl,$(dir $@)export.log,\
 	  EXPORT_ODB=$(ORFS_RESULTS)/3_3_place_gp.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(dir $@)mrl_level.v EXPORT_PROOF_NETLIST=$(dir $@)mrl_level_proof.v)
@@ -179,7 +180,7 @@ $(LEVEL)/cts/inputs.sha: $(LEVEL)/place/place.def FORCE
 $(LEVEL)/cts/done: $(LEVEL)/cts/inputs.sha
 	@mkdir -p $(dir $@)
 	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),\
-	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts)
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts,$(LEVEL_CONFIG))
 	$(call check_logs,$(LEVEL)/orfs/logs/asap7/mrl_level/base/4_*.log)
 	cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/4_1_cts.log $(dir $@)
 	touch $@
@@ -193,7 +194,7 @@ $(LEVEL)/grt/inputs.sha: $(LEVEL)/cts/done FORCE
 
 $(LEVEL)/grt/done: $(LEVEL)/grt/inputs.sha
 	@mkdir -p $(dir $@)
-	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),do-5_1_grt)
+	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),do-5_1_grt,$(LEVEL_CONFIG))
 	cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/5_1_grt.log $(ORFS_REPORTS)/congestion.rpt $(dir $@) 2>/dev/null || \
 	  cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/5_1_grt.log $(dir $@)
 	touch $@
@@ -208,7 +209,7 @@ $(LEVEL)/route/inputs.sha: $(LEVEL)/grt/done FORCE
 $(LEVEL)/route/done: $(LEVEL)/route/inputs.sha
 	@mkdir -p $(dir $@)
 	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),\
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(LEVEL_CONFIG))
 	$(call check_logs,$(LEVEL)/orfs/logs/asap7/mrl_level/base/5_*.log)
 	cp $(LEVEL)/orfs/logs/asap7/mrl_level/base/5_2_route.log $(dir $@)
 	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route_routed.odb
@@ -219,21 +220,21 @@ $(LEVEL)/route/done: $(LEVEL)/route/inputs.sha
 # routed database that the final stage reads.
 
 ECO_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-eco_margins = SETUP_SLACK_MARGIN=$(shell sed -n 's/^export SETUP_SLACK_MARGIN *= *//p' $1/config.mk) \
-  HOLD_SLACK_MARGIN=$(shell sed -n 's/^export ECO_HOLD_SLACK_MARGIN *= *//p' $1/config.mk)
+eco_margins = SETUP_SLACK_MARGIN=$(shell sed -n 's/^export SETUP_SLACK_MARGIN *= *//p' $1) \
+  HOLD_SLACK_MARGIN=$(shell sed -n 's/^export ECO_HOLD_SLACK_MARGIN *= *//p' $1)
 
 .PHONY: eco-level
 eco-level: $(LEVEL)/eco/done
 
 $(LEVEL)/eco/inputs.sha: $(LEVEL)/route/done FORCE
-	$(call stamp,$@,$(LEVEL)/route/inputs.sha $(ORFS_RESULTS)/5_route_routed.odb flow/common/eco_hold.tcl tools/eco_repair.tcl,$(call eco_margins,$(LEVEL_FLOW)))
+	$(call stamp,$@,$(LEVEL)/route/inputs.sha $(ORFS_RESULTS)/5_route_routed.odb flow/common/eco_hold.tcl tools/eco_repair.tcl,$(call eco_margins,$(LEVEL_CONFIG)))
 
 $(LEVEL)/eco/done: $(LEVEL)/eco/inputs.sha
 	$(call layout_script,flow/common/eco_hold.tcl,$(dir $@)eco.log,\
 	  ECO_IN=$(ORFS_RESULTS)/5_route_routed.odb ECO_OUT=$(ORFS_RESULTS)/5_route.odb ECO_SDC=$(LEVEL_FLOW_SDC) \
 	  ECO_SLOW_LIBS="$(SS_LIBS) $(SRAM_LIBS)" ECO_FAST_LIBS="$(FF_LIBS) $(SRAM_LIBS)" ECO_RULES=$(ECO_RULES) \
 	  ECO_DONT_USE="$(LAYOUT_DONT_USE)" ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M6 ECO_REPAIR=tools/eco_repair.tcl \
-	  $(call eco_margins,$(LEVEL_FLOW)) ECO_REPORTS=$(abspath $(dir $@)))
+	  $(call eco_margins,$(LEVEL_CONFIG)) ECO_REPORTS=$(abspath $(dir $@)))
 	$(call check_logs,$(dir $@)eco.log)
 	grep -h 'FLW-097' $(dir $@)eco.log
 	touch $@
@@ -248,7 +249,7 @@ $(LEVEL)/final/inputs.sha: $(LEVEL)/eco/done FORCE
 
 $(LEVEL)/final/mrl_level.def: $(LEVEL)/final/inputs.sha
 	@mkdir -p $(dir $@)
-	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),do-finish do-gds)
+	$(call layout,$(LEVEL_FLOW),$(LEVEL)/orfs,$(LEVEL_FLOW_SDC),do-finish do-gds,$(LEVEL_CONFIG))
 	$(call layout_script,flow/common/export.tcl,$(dir $@)export.log,\
 	  EXPORT_ODB=$(ORFS_RESULTS)/6_final.odb EXPORT_DEF=$@ EXPORT_NETLIST=$(dir $@)mrl_level.v \
 	  EXPORT_PROOF_NETLIST=$(dir $@)mrl_level_proof.v)
@@ -285,12 +286,12 @@ LEVEL_SIGNOFF ?= $(BUILD)/signoff/mrl_level
 
 views-level-signoff: $(foreach corner,SS TT FF,$(LEVEL)/final/mrl_level_$(corner).lib)
 
-$(LEVEL)/final/mrl_level_%.lib: $(LEVEL)/final/mrl_level.def $(LEVEL_SDC_VIEWS) constraints/mrl_level/derate.sdc \
+$(LEVEL)/final/mrl_level_%.lib: $(LEVEL)/final/mrl_level.def $(LEVEL_SDC_VIEWS) $(LEVEL_SDC_DIR)/derate.sdc \
                                 flow/common/views.tcl $(LEVEL_SIGNOFF)/parasitics/%.spef scripts/check_signoff_layout.py
 	python3 scripts/check_signoff_layout.py $(LEVEL_SIGNOFF)/report.json $(LEVEL)/final/mrl_level.def
 	$(call layout_script,flow/common/views.tcl,$(dir $@)views_$*.log,\
 	  VIEW_ODB=$(ORFS_RESULTS)/6_final.odb VIEW_LIBS="$($*_LIBS) $(SRAM_LIBS)" \
-	  VIEW_SDC="$(LEVEL_SDC_VIEWS) constraints/mrl_level/derate.sdc" VIEW_SPEF=$(LEVEL_SIGNOFF)/parasitics/$*.spef \
+	  VIEW_SDC="$(LEVEL_SDC_VIEWS) $(LEVEL_SDC_DIR)/derate.sdc" VIEW_SPEF=$(LEVEL_SIGNOFF)/parasitics/$*.spef \
 	  VIEW_CORNER=$* VIEW_CELL=mrl_level VIEW_LIB=$@)
 
 # Continuous integration: the partition through global placement, its
@@ -318,6 +319,7 @@ $(BUILD)/synth_top/mrl_top.v: $(BUILD)/synth_top/inputs.sha
 -include flow/top/top.mk
 include flow/handoff.mk
 include flow/eco/eco.mk
+include flow/grade/grade.mk
 
 # Pictures of the routed levels
 
@@ -339,6 +341,7 @@ $(TOP)/final/mrl_top.png: $(TOP)/final/mrl_top.def flow/common/picture.tcl
 FLAT := $(BUILD)/flat
 FLAT_TOP ?= $(BUILD)/signoff/mrl_top
 FLAT_LEVEL ?= $(BUILD)/signoff/mrl_level
+FLAT_SDC_DIR ?= constraints/mrl_top
 
 .PHONY: flat-timing
 
@@ -350,7 +353,7 @@ flat-timing:
 	      FLAT_LIBS="$$(if [ $$corner = SS ]; then echo $(SS_LIBS); else echo $(FF_LIBS); fi) $(SRAM_LIBS)" \
 	      FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_LEVEL_NETLIST=$(FLAT_LEVEL)/layout/final.v \
 	      FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$$corner.spef FLAT_LEVEL_SPEF=$(FLAT_LEVEL)/parasitics/$$corner.spef \
-	      FLAT_SDC=constraints/mrl_top/$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      FLAT_SDC=$(FLAT_SDC_DIR)/$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	      FLAT_REPORT=$(abspath $(FLAT))/$${mode}_$$corner); \
 	  done; \
 	done
@@ -383,13 +386,15 @@ ir-sum:
 # Sign-off from a clean checkout: each level to GDS with its whole run of the
 # sign-off command, partition first, then the top of release 1.0.1 and its
 # ECO of release 1.1, then the project's own checks of the routed designs.
-# Every step runs; the target fails if any of them failed.
+# The speed grade of release 1.2 (flow/grade/grade.mk) runs the same way
+# beside it, each with its own log. Every step runs; the target fails if any
+# of them failed.
 
 SIGNOFF_STEPS := views-level signoff-level views-level-signoff final-top signoff-top final-eco signoff-eco \
                  scan-shift-level scan-shift-top scan-shift-eco reset-x reset-x-eco flat-timing flat-timing-eco \
                  ir-sum ir-sum-eco check-targets-eco
 
-.PHONY: signoff signoff-level signoff-top
+.PHONY: signoff signoff-steps signoff-level signoff-top
 # Each whole run records its figures in runs/signoff.csv; a release run is
 # 'make signoff SIGNOFF_RUN=--release', which compares them with the file.
 SIGNOFF_RUN ?= --record
@@ -400,13 +405,25 @@ signoff-level:
 signoff-top:
 	signoff run signoff/mrl_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN)
 
-signoff:
+# $(MAKE) signoff-steps STEPS="..." runs each step in turn
+signoff-steps:
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi; \
 	echo "sign-off steps passed"
+
+signoff: $(ECO_SRC)/done
+	@mkdir -p $(BUILD)/logs
+	@$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_STEPS)" > $(BUILD)/logs/signoff_1_1.log 2>&1 & release=$$!; \
+	  $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_STEPS_1333)" > $(BUILD)/logs/signoff_1333.log 2>&1 & grade=$$!; \
+	  wait $$release; release_status=$$?; wait $$grade; grade_status=$$?; \
+	  for log in signoff_1_1 signoff_1333; do \
+	    echo "== $$log"; grep -E '^SIGNOFF |^flat |steps (passed|failed)|^(PASS|FAIL|MISS|OPEN)|per rail|passed, [0-9]+ failed' $(BUILD)/logs/$$log.log; \
+	  done; \
+	  echo "release 1.1: exit $$release_status, grade 1333: exit $$grade_status (logs in $(BUILD)/logs)"; \
+	  [ $$release_status -eq 0 ] && [ $$grade_status -eq 0 ]
 
 # Continuous integration, as .ci/run calls it: the specification's checks of
 # the RTL and bench at both levels with coverage, the reference model's
@@ -452,7 +469,7 @@ ci-mutants: eco-src synth-eco
 ci-early: $(LEVEL)/place/place.def $(BUILD)/synth_top/mrl_top.v
 	$(call signoff_pair,early,--early $(LEVEL)/place/place.def,--early $(BUILD)/synth_top/mrl_top.v)
 
-ci: tools-present ci-model test-checks test-eco-cone ci-function bench-4state bench-4state-eco reset-x test-reset-x ci-mutants ci-flow check-targets ci-early
+ci: tools-present ci-model test-checks test-eco-cone ci-function bench-4state bench-4state-eco reset-x test-reset-x ci-mutants ci-flow check-targets ci-early ci-grade
 	@echo "ci passed"
 
 # The bench's runs in four states (unknown values kept, where the bench of

@@ -12,6 +12,10 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # give release 1.0.1's layout.
 HANDOFF_TOP_DIR ?= $(BUILD)/eco/top
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mrl_top-eco
+HANDOFF_LEVEL_SIGNOFF ?= $(BUILD)/signoff/mrl_level
+# A speed grade's constraints stand in folders and files with its suffix
+# (constraints/mrl_top_1333, flow/handoff/parent_func_1333.sdc)
+HANDOFF_SUFFIX ?=
 HANDOFF_LEVELS := mrl_top mrl_level
 HANDOFF_MODES := func bist shift
 HANDOFF_CORNERS := SS TT FF
@@ -22,7 +26,10 @@ READBACK_MODES := func shift
 handoff_final = $(if $(filter mrl_top,$1),$(HANDOFF_TOP_DIR),$(LEVEL))/final
 handoff_odb = $(if $(filter mrl_top,$1),$(HANDOFF_TOP_DIR),$(LEVEL))/orfs/results/asap7/$1/base/6_final.odb
 # and the sign-off run of that layout, whose extraction the hand-off takes
-handoff_signoff = $(if $(filter mrl_top,$1),$(HANDOFF_TOP_SIGNOFF),$(BUILD)/signoff/$1)
+handoff_signoff = $(if $(filter mrl_top,$1),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_LEVEL_SIGNOFF))
+# and the constraints of a level, and of a parent in one mode
+handoff_sdc_dir = constraints/$1$(HANDOFF_SUFFIX)
+handoff_parent_sdc = flow/handoff/$1_$2$(if $(filter func,$2),$(HANDOFF_SUFFIX)).sdc
 
 # Liberty of one level at one corner: the kit's cells with the SRAMs' typical
 # view, and at the top the partition's own view from the hand-off
@@ -108,7 +115,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_layout,$(level))))
 # parent shorts against it. Then the pins are checked against the
 # integration notes.
 
-handoff_view_sdc = constraints/$1/views.sdc constraints/$1/derate.sdc
+handoff_view_sdc = $(call handoff_sdc_dir,$1)/views.sdc $(call handoff_sdc_dir,$1)/derate.sdc
 handoff_view_lib = $(if $(filter mrl_top,$1),$(HANDOFF_WORK)/mrl_top/base/mrl_top_$2.lib,$(HANDOFF)/$1/$1_$2.lib)
 HANDOFF_BASE := $(HANDOFF_WORK)/mrl_top/base
 
@@ -140,7 +147,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_views,$(level))))
 # slacks. $(call engine_parent,VIEW_DIR,CORNER,MODE,OUT)
 engine_parent = $(call handoff_script,flow/handoff/readback_timing.tcl,$4.log,\
   READBACK_HANDOFF=$1 READBACK_CORNER=$2 READBACK_MODE=$3 READBACK_LIBS="$($2_LIBS)" \
-  READBACK_PARENT=$(HANDOFF_BASE)/parent.v READBACK_SDC=flow/handoff/parent_$3.sdc \
+  READBACK_PARENT=$(HANDOFF_BASE)/parent.v READBACK_SDC=$(call handoff_parent_sdc,parent,$3) \
   READBACK_REPORT=$4.ports READBACK_PINS=$4.pins)
 ENGINE_FLAT = $(foreach mode,$(READBACK_MODES),$(HANDOFF_WORK)/flat/$(mode)_$1.pins)
 # The early and late derate of constraints/mrl_top/derate.sdc, which the
@@ -151,7 +158,7 @@ HANDOFF_DERATE := 0.95 1.05
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mrl_top/mrl_top_$(corner).lib) &: \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)/mrl_top_$(corner).lib $(call ENGINE_FLAT,$(corner))) \
     $(HANDOFF)/mrl_top/mrl_top.lef $(HANDOFF)/mrl_top/mrl_top_clock_arrival.txt \
-    flow/handoff/readback_timing.tcl flow/handoff/port_groups.tcl $(foreach mode,$(READBACK_MODES),flow/handoff/parent_$(mode).sdc) \
+    flow/handoff/readback_timing.tcl flow/handoff/port_groups.tcl $(foreach mode,$(READBACK_MODES),$(call handoff_parent_sdc,parent,$(mode))) \
     scripts/view_shifts.py scripts/liberty_views.py scripts/wrap_macro.py
 	@mkdir -p $(HANDOFF_BASE)/mrl_top
 	python3 scripts/wrap_macro.py $(HANDOFF)/mrl_top/mrl_top.lef $(HANDOFF_BASE)/parent.v --parent mrl_parent
@@ -196,12 +203,12 @@ handoff_sdc_run = $(call handoff_script,flow/handoff/mode_sdc.tcl,$(HANDOFF_WORK
 
 define handoff_constraints
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$1/$1_$(mode).sdc) $(call handoff_block_arrival,$1) &: \
-    $(call handoff_final,$1)/$1.def $(foreach mode,$(HANDOFF_MODES),constraints/$1/$(mode).sdc) \
+    $(call handoff_final,$1)/$1.def $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_dir,$1)/$(mode).sdc) \
     flow/handoff/mode_sdc.tcl scripts/check_standalone_sdc.py $(call handoff_signoff,$1)/parasitics/SS.spef \
     $(if $(filter mrl_top,$1),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mrl_level/mrl_level_$(corner).lib))
 	@mkdir -p $(HANDOFF)/$1 $(HANDOFF_WORK)/$1
 	$(foreach mode,$(HANDOFF_MODES),\
-	  $(call handoff_sdc_run,$1,$(mode).log,$(HANDOFF_CORNERS),constraints/$1/$(mode).sdc,SDC_OUT=$(HANDOFF)/$1/$1_$(mode).sdc \
+	  $(call handoff_sdc_run,$1,$(mode).log,$(HANDOFF_CORNERS),$(call handoff_sdc_dir,$1)/$(mode).sdc,SDC_OUT=$(HANDOFF)/$1/$1_$(mode).sdc \
 	    $(if $(filter func,$(mode)),SDC_ARRIVAL=$(call handoff_block_arrival,$1))); \
 	  $(foreach corner,$(HANDOFF_CORNERS),\
 	    $(call handoff_sdc_run,$1,$(mode)_$(corner)_back.log,$(corner),$(HANDOFF)/$1/$1_$(mode).sdc);) \
@@ -249,12 +256,12 @@ reference_timing = $(call reference_session,$1,$2,$3,$(call reference_words,$3))
 reference_session = $(call handoff_script,flow/handoff/reference_timing.tcl,$3.log,\
   READBACK_HANDOFF=$2 READBACK_FLAT=$1 READBACK_CORNER=$(word 4,$4) READBACK_MODE=$(word 3,$4) \
   READBACK_LIBS="$($(word 4,$4)_LIBS) $(if $(filter 1,$1),$(SRAM_LIBS))" READBACK_PARENT=$(REFERENCE)/parent.v \
-  READBACK_SDC=flow/handoff/reference_$(word 3,$4).sdc READBACK_DRIVER=$(word 1,$4)_ASAP7_75t_R \
+  READBACK_SDC=$(call handoff_parent_sdc,reference,$(word 3,$4)) READBACK_DRIVER=$(word 1,$4)_ASAP7_75t_R \
   READBACK_LOAD=$(word 2,$4) READBACK_BOUNDARY_SPEF=$(REFERENCE)/boundary.$(if $(filter FF,$(word 4,$4)),min,max).spef \
   READBACK_ARRIVAL_CHECK=$(if $(filter $(firstword $(READBACK_POINTS)),$(word 1,$4)_$(word 2,$4)),1,0) READBACK_REPORT=$3.ports)
 REFERENCE_INPUTS = $(HANDOFF)/MANIFEST $(REFERENCE)/parent.v $(REFERENCE)/boundary.max.spef $(REFERENCE)/boundary.min.spef \
   flow/handoff/reference_timing.tcl flow/handoff/port_groups.tcl \
-  $(foreach mode,$(READBACK_MODES),flow/handoff/reference_$(mode).sdc)
+  $(foreach mode,$(READBACK_MODES),$(call handoff_parent_sdc,reference,$(mode)))
 
 $(REFERENCE)/parent.v: $(HANDOFF)/MANIFEST scripts/reference_parent.py scripts/wrap_macro.py
 	@mkdir -p $(dir $@)
@@ -316,7 +323,7 @@ readback: $(HANDOFF)/MANIFEST $(call REFERENCE_PORTS,flat) $(call REFERENCE_PORT
 	    FLAT_TOP_NETLIST=$(READBACK_HANDOFF)/mrl_top/mrl_top.v FLAT_LEVEL_NETLIST=$(READBACK_HANDOFF)/mrl_level/mrl_level.v \
 	    FLAT_TOP_SPEF=$(READBACK_HANDOFF)/mrl_top/mrl_top.$(if $(filter FF,$(corner)),min,max).spef \
 	    FLAT_LEVEL_SPEF=$(READBACK_HANDOFF)/mrl_level/mrl_level.$(if $(filter FF,$(corner)),min,max).spef \
-	    FLAT_SDC=constraints/mrl_top/$(mode).sdc FLAT_MODE=$(mode) FLAT_CORNER=$(corner) \
+	    FLAT_SDC=$(call handoff_sdc_dir,mrl_top)/$(mode).sdc FLAT_MODE=$(mode) FLAT_CORNER=$(corner) \
 	    FLAT_REPORT=$(abspath $(READBACK))/flat/$(mode)_$(corner)); \
 	  cmp $(READBACK)/flat/$(mode)_$(corner).txt $(HANDOFF_FLAT_SUMMARY)/$(mode)_$(corner).txt \
 	    || { echo "flat timing from the hand-off differs from the flat timing step"; exit 1; };))
@@ -336,7 +343,7 @@ readback: $(HANDOFF)/MANIFEST $(call REFERENCE_PORTS,flat) $(call REFERENCE_PORT
 # unless these runs give the same.
 
 HANDOFF_FLAT_TOP ?= $(HANDOFF_TOP_SIGNOFF)
-HANDOFF_FLAT_LEVEL ?= $(BUILD)/signoff/mrl_level
+HANDOFF_FLAT_LEVEL ?= $(HANDOFF_LEVEL_SIGNOFF)
 HANDOFF_FLAT_SUMMARY ?= $(BUILD)/eco/flat
 
 flat-ports: $(foreach mode,$(READBACK_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat/$(mode)_$(corner).ports))
@@ -347,7 +354,7 @@ define flat_ports
 	  FLAT_LIBS="$($2_LIBS) $(SRAM_LIBS)" \
 	  FLAT_TOP_NETLIST=$(HANDOFF_FLAT_TOP)/layout/final.v FLAT_LEVEL_NETLIST=$(HANDOFF_FLAT_LEVEL)/layout/final.v \
 	  FLAT_TOP_SPEF=$(HANDOFF_FLAT_TOP)/parasitics/$2.spef FLAT_LEVEL_SPEF=$(HANDOFF_FLAT_LEVEL)/parasitics/$2.spef \
-	  FLAT_SDC=constraints/mrl_top/$3.sdc FLAT_MODE=$3 FLAT_CORNER=$2 FLAT_REPORT=$(abspath $(HANDOFF_WORK)/flat)/$1)
+	  FLAT_SDC=$(call handoff_sdc_dir,mrl_top)/$3.sdc FLAT_MODE=$3 FLAT_CORNER=$2 FLAT_REPORT=$(abspath $(HANDOFF_WORK)/flat)/$1)
 endef
 FLAT_PORTS_INPUTS := $(HANDOFF_FLAT_TOP)/layout/final.v $(HANDOFF_FLAT_LEVEL)/layout/final.v \
   flow/common/flat_timing.tcl flow/handoff/flat_ports.tcl flow/handoff/port_groups.tcl

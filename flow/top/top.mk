@@ -3,9 +3,11 @@
 
 -include tools/top.mk
 
-TOP := $(BUILD)/top
+TOP ?= $(BUILD)/top
 TOP_THREADS ?= 4
 TOP_FLOW := flow/top
+TOP_CONFIG ?= $(TOP_FLOW)/config.mk
+TOP_SDC_DIR ?= constraints/mrl_top
 TOP_RESULTS = $(TOP)/orfs/results/asap7/mrl_top/base
 TOP_REPORTS = $(TOP)/orfs/reports/asap7/mrl_top/base
 
@@ -16,7 +18,7 @@ LEVEL_LIB ?= $(LEVEL)/final/layout/mrl_level_SS.lib
 LEVEL_LIB_FAST ?= $(LEVEL)/final/layout/mrl_level_FF.lib
 LEVEL_GDS ?= $(LEVEL)/final/mrl_level.gds
 TOP_NETLIST ?= $(BUILD)/synth_top/mrl_top.v
-TOP_FLOW_SDC := constraints/mrl_top/flow.sdc
+TOP_FLOW_SDC := $(TOP_SDC_DIR)/flow.sdc
 
 .PHONY: floorplan-top place-top timing-top check-targets check-targets-top test-checks \
         cts-top grt-top route-top final-top
@@ -27,7 +29,7 @@ floorplan-top: $(TOP)/floorplan/floorplan.def
 
 $(TOP)/floorplan/inputs.sha: $(TOP_NETLIST) $(LEVEL_LEF) $(LEVEL_LIB) $(LEVEL_LIB_FAST) FORCE
 	$(call stamp,$@,$< $(LEVEL_LEF) $(LEVEL_LIB) $(LEVEL_LIB_FAST) $(TOP_SDC) $(TOP_FLOW_SDC) \
-	  $(wildcard $(TOP_FLOW)/*.tcl $(TOP_FLOW)/*.mk $(TOP_FLOW)/*.py) flow/common/scan_swap.tcl)
+	  $(wildcard $(TOP_FLOW)/*.tcl $(TOP_FLOW)/*.py) $(TOP_FLOW)/top.mk $(TOP_CONFIG) flow/common/scan_swap.tcl)
 
 $(TOP)/floorplan/floorplan.def: $(TOP)/floorplan/inputs.sha
 	rm -rf $(TOP)/orfs && mkdir -p $(TOP_RESULTS)
@@ -63,7 +65,7 @@ $(TOP)/place/timing.done: $(TOP)/place/place.def
 	for mode in func bist shift; do \
 	  $(call layout_script_top,flow/common/timing.tcl,$(dir $@)timing_$$mode.log,\
 	    TIMING_ODB=$(TOP_RESULTS)/3_5_place_dp.odb TIMING_LIBS="$(SS_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL_LIB)" \
-	    TIMING_SDC=constraints/mrl_top/$$mode.sdc TIMING_REPORTS=$(abspath $(dir $@))/timing_$$mode); \
+	    TIMING_SDC=$(TOP_SDC_DIR)/$$mode.sdc TIMING_REPORTS=$(abspath $(dir $@))/timing_$$mode); \
 	done
 	grep -h '^mode' $(dir $@)timing_*.log
 	touch $@
@@ -118,7 +120,7 @@ $(TOP)/route/done: $(TOP)/route/inputs.sha
 eco-top: $(TOP)/eco/done
 
 $(TOP)/eco/inputs.sha: $(TOP)/route/done FORCE
-	$(call stamp,$@,$(TOP)/route/inputs.sha $(TOP_RESULTS)/5_route_routed.odb flow/common/eco_hold.tcl tools/eco_repair.tcl,$(call eco_margins,$(TOP_FLOW)))
+	$(call stamp,$@,$(TOP)/route/inputs.sha $(TOP_RESULTS)/5_route_routed.odb flow/common/eco_hold.tcl tools/eco_repair.tcl,$(call eco_margins,$(TOP_CONFIG)))
 
 $(TOP)/eco/done: $(TOP)/eco/inputs.sha
 	$(call layout_script_top,flow/common/eco_hold.tcl,$(dir $@)eco.log,\
@@ -126,7 +128,7 @@ $(TOP)/eco/done: $(TOP)/eco/inputs.sha
 	  ECO_SLOW_LIBS="$(SS_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL_LIB)" \
 	  ECO_FAST_LIBS="$(FF_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL_LIB_FAST)" ECO_RULES=$(ECO_RULES) \
 	  ECO_DONT_USE="$(LAYOUT_DONT_USE)" ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 ECO_REPAIR=tools/eco_repair.tcl \
-	  $(call eco_margins,$(TOP_FLOW)) ECO_REPORTS=$(abspath $(dir $@)))
+	  $(call eco_margins,$(TOP_CONFIG)) ECO_REPORTS=$(abspath $(dir $@)))
 	$(call check_logs,$(dir $@)eco.log)
 	grep -h 'FLW-097' $(dir $@)eco.log
 	touch $@
@@ -156,10 +158,10 @@ $(TOP)/final/mrl_top.def: $(TOP)/final/inputs.sha
 TARGET_LEFS = $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef))
 
 check-targets: $(LEVEL)/place/place.def
-	python3 scripts/check_targets.py $< $(TARGET_LEFS) --level partition --settings $(LEVEL_FLOW)/config.mk
+	python3 scripts/check_targets.py $< $(TARGET_LEFS) --level partition --settings $(LEVEL_CONFIG)
 
 check-targets-top: $(TOP)/place/place.def
-	python3 scripts/check_targets.py $< $(TARGET_LEFS) --lef $(LEVEL_LEF) --level top --settings $(TOP_FLOW)/config.mk
+	python3 scripts/check_targets.py $< $(TARGET_LEFS) --lef $(LEVEL_LEF) --level top --settings $(TOP_CONFIG)
 
 # Each check must fail on its own bad input.
 
