@@ -4,6 +4,8 @@
   bad_lef.py IN.lef OUT.lef move PIN         one pin moved to mid-north on M5
   bad_lef.py IN.lef OUT.lef drop PIN LAYER   a pin's shapes on LAYER removed
   bad_lef.py IN.lef OUT.lef grow DISTANCE    obstructions grown past the south and north edges
+  bad_lef.py IN.lef OUT.lef remove PIN       one pin taken out
+  bad_lef.py IN.lef OUT.lef rename PIN NAME  one pin given another name
 """
 
 import re
@@ -53,6 +55,18 @@ def grow(text, distance):
         f"obstructions {distance} um past the south and north edges"
 
 
+def remove(text, pin):
+    block = pin_block(text, pin)
+    return text[:block.start(1)] + text[block.end(3):], f"{pin} removed"
+
+
+def rename(text, pin, name):
+    block = pin_block(text, pin)
+    head = block.group(1).replace(pin, name)
+    tail = block.group(3).replace(pin, name)
+    return text[:block.start(1)] + head + block.group(2) + tail + text[block.end(3):], f"{pin} renamed {name}"
+
+
 def main():
     source, target, action, *details = sys.argv[1:]
     text = open(source).read()
@@ -62,6 +76,10 @@ def main():
         text, note = drop(text, *details)
     elif action == "grow":
         text, note = grow(text, float(*details))
+    elif action == "remove":
+        text, note = remove(text, *details)
+    elif action == "rename":
+        text, note = rename(text, *details)
     else:
         sys.exit(f"unknown action {action}")
     open(target, "w").write(text)
