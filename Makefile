@@ -84,7 +84,7 @@ floorplan-level: $(LEVEL)/floorplan/floorplan.def
 
 $(LEVEL)/floorplan/inputs.sha: $(LEVEL)/synth/mrl_level.v FORCE
 	$(call stamp,$@,$< $(LEVEL_SDC_DIR)/func.sdc $(LEVEL_FLOW_SDC) tools/flow.mk \
-	  $(wildcard $(LEVEL_FLOW)/*.tcl) $(LEVEL_CONFIG) flow/common/scan_swap.tcl)
+	  $(sort $(wildcard $(LEVEL_FLOW)/*.tcl $(dir $(LEVEL_CONFIG))*.tcl)) $(LEVEL_CONFIG) flow/common/scan_swap.tcl)
 
 $(LEVEL)/floorplan/floorplan.def: $(LEVEL)/floorplan/inputs.sha
 	rm -rf $(LEVEL)/orfs && mkdir -p $(ORFS_RESULTS)

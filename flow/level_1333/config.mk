@@ -28,7 +28,7 @@ export CORE_AREA = 2.16 2.16 145.152 127.44
 export FOOTPRINT_TCL = $(DESIGN_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_FLOW)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(DESIGN_FLOW)/bist_muxes.tcl
+export POST_MACRO_PLACE_TCL = $(dir $(DESIGN_CONFIG))bist_muxes.tcl
 export TAPCELL_TCL = $(DESIGN_FLOW)/tapcell.tcl
 export PDN_TCL = $(DESIGN_FLOW)/pdn.tcl
 
