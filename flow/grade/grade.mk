@@ -18,7 +18,8 @@ GRADE_LEVEL_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(LEVEL_RTL))
 GRADE_VARS = LEVEL=$(GRADE_LEVEL) LEVEL_SDC_DIR=constraints/mrl_level_1333 LEVEL_CONFIG=flow/level_1333/config.mk \
   LEVEL_RTL="$(GRADE_LEVEL_RTL)" LEVEL_SIGNOFF=$(GRADE_LEVEL_SIGNOFF) \
   TOP=$(GRADE_TOP) TOP_CONFIG=flow/top_1333/config.mk TOP_SDC_DIR=constraints/mrl_top_1333 \
-  TOP_SDC=constraints/mrl_top_1333/func.sdc TOP_NETLIST=$(GRADE)/synth_top/mrl_top.v
+  TOP_SDC=constraints/mrl_top_1333/func.sdc TOP_NETLIST=$(GRADE)/synth_top/mrl_top.v \
+  TOP_ECO_FILES="tools/eco_repair_1333.tcl flow/top_1333/west_inputs.tcl" TOP_ECO_VARIABLES=ECO_WEST=flow/top_1333/west_inputs.tcl
 
 grade-%: $(ECO_SRC)/done FORCE
 	$(MAKE) --no-print-directory $* $(GRADE_VARS)

@@ -114,20 +114,24 @@ $(TOP)/route/done: $(TOP)/route/inputs.sha
 	touch $@
 
 # Timing ECO on the routed top, as on the partition, with each corner's
-# partition view
+# partition view. TOP_ECO_FILES names the repair step first, then the files
+# it reads, which TOP_ECO_VARIABLES passes to it.
+
+TOP_ECO_FILES ?= tools/eco_repair.tcl
+TOP_ECO_VARIABLES ?=
 
 .PHONY: eco-top
 eco-top: $(TOP)/eco/done
 
 $(TOP)/eco/inputs.sha: $(TOP)/route/done FORCE
-	$(call stamp,$@,$(TOP)/route/inputs.sha $(TOP_RESULTS)/5_route_routed.odb flow/common/eco_hold.tcl tools/eco_repair.tcl,$(call eco_margins,$(TOP_CONFIG)))
+	$(call stamp,$@,$(TOP)/route/inputs.sha $(TOP_RESULTS)/5_route_routed.odb flow/common/eco_hold.tcl $(TOP_ECO_FILES),$(call eco_margins,$(TOP_CONFIG)) $(TOP_ECO_VARIABLES))
 
 $(TOP)/eco/done: $(TOP)/eco/inputs.sha
 	$(call layout_script_top,flow/common/eco_hold.tcl,$(dir $@)eco.log,\
 	  ECO_IN=$(TOP_RESULTS)/5_route_routed.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_FLOW_SDC) \
 	  ECO_SLOW_LIBS="$(SS_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL_LIB)" \
 	  ECO_FAST_LIBS="$(FF_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL_LIB_FAST)" ECO_RULES=$(ECO_RULES) \
-	  ECO_DONT_USE="$(LAYOUT_DONT_USE)" ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 ECO_REPAIR=tools/eco_repair.tcl \
+	  ECO_DONT_USE="$(LAYOUT_DONT_USE)" ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 ECO_REPAIR=$(firstword $(TOP_ECO_FILES)) $(TOP_ECO_VARIABLES) \
 	  $(call eco_margins,$(TOP_CONFIG)) ECO_REPORTS=$(abspath $(dir $@)))
 	$(call check_logs,$(dir $@)eco.log)
 	grep -h 'FLW-097' $(dir $@)eco.log
