@@ -68,10 +68,13 @@ export SPARE_TIE = TIELOx1_ASAP7_75t_R
 # Repair margins, as in the partition
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
-# The ECO on the routed database repairs hold on extracted parasitics to 2 ps
-# past that: on the same parasitics the sign-off timer read hold up to 1.1 ps
-# below the router's on the partition, and 2.6 ps on a west input of the top.
-export ECO_HOLD_SLACK_MARGIN = 12
+# The ECO on the routed database repairs hold on extracted parasitics to 6
+# ps. The west inputs' window between setup and hold is about 23 ps here,
+# and flat timing, whose reference register is a partition's, reads their
+# setup about 12 ps below the top alone and their hold 1 ps below, so hold
+# is padded to the window's middle. The sign-off timer read hold up to 2.6
+# ps below the router's on a west input (release 1.1).
+export ECO_HOLD_SLACK_MARGIN = 6
 
 # Clock tree
 # The partitions' views carry their own tree's delay, which the tree builder
