@@ -37,11 +37,12 @@ endef
 # Content stamps: $(call stamp,FILE,INPUT_FILES,SETTINGS) rewrites FILE only
 # when the hash of the inputs' content and the settings changes. A stage
 # depends on its stamp alone, so it runs again when what it reads changes,
-# not when a date does.
+# not when a date does. The new hash goes to a file of the shell's own, since
+# the release's and the grade's sign-off steps run side by side.
 define stamp
 	@mkdir -p $(dir $1)
-	@{ sha256sum $2 | cut -c1-64; echo '$3'; } | sha256sum > $1.new
-	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "$(notdir $1): inputs changed"; fi
+	@new=$1.new.$$$$; { sha256sum $2 | cut -c1-64; echo '$3'; } | sha256sum > $$new; \
+	  if cmp -s $$new $1; then rm $$new; else mv $$new $1; echo "$(notdir $1): inputs changed"; fi
 endef
 
 .PHONY: FORCE synth-level floorplan-level place-level synth-top equivalence-level ci-flow \
