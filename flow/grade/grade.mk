@@ -99,7 +99,7 @@ path-classes-1333:
 # against those of release 1.1's hand-off
 
 GRADE_HANDOFF := $(GRADE)/handoff
-GRADE_HANDOFF_VARS = LEVEL=$(GRADE_LEVEL) HANDOFF=$(GRADE_HANDOFF) HANDOFF_WORK=$(GRADE)/h_handoff \
+GRADE_HANDOFF_VARS = $(GRADE_VARS) HANDOFF=$(GRADE_HANDOFF) HANDOFF_WORK=$(GRADE)/h_handoff \
   HANDOFF_TOP_DIR=$(GRADE_TOP) HANDOFF_TOP_SIGNOFF=$(GRADE_TOP_SIGNOFF) HANDOFF_LEVEL_SIGNOFF=$(GRADE_LEVEL_SIGNOFF) \
   HANDOFF_SUFFIX=_1333 HANDOFF_FLAT_SUMMARY=$(GRADE)/flat
 
@@ -144,3 +144,10 @@ ci-grade: $(ECO_SRC)/done $(GRADE)/synth_top/mrl_top.v
 	  status=0; for run in $$level $$top $$level_early $$top_early; do wait $$run || status=1; done; \
 	  cat $(foreach run,level_1333 top_1333 level_1333_early top_1333_early,$(BUILD)/ci/$(run).log); \
 	  exit $$status
+
+# The grade top's pin positions, written from release 1.1's abstract into
+# flow/top_1333/pins_release_1_1.tcl, which is committed
+.PHONY: pins-1333
+pins-1333: $(HANDOFF)/mrl_top/mrl_top.lef scripts/pin_placement.py
+	python3 scripts/pin_placement.py $< flow/top_1333/pins_release_1_1.tcl --macro mrl_top \
+	  --source-name "release 1.1's abstract, build/handoff/mrl_top/mrl_top.lef (make pins-1333)"

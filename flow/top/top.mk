@@ -29,7 +29,7 @@ floorplan-top: $(TOP)/floorplan/floorplan.def
 
 $(TOP)/floorplan/inputs.sha: $(TOP_NETLIST) $(LEVEL_LEF) $(LEVEL_LIB) $(LEVEL_LIB_FAST) FORCE
 	$(call stamp,$@,$< $(LEVEL_LEF) $(LEVEL_LIB) $(LEVEL_LIB_FAST) $(TOP_SDC) $(TOP_FLOW_SDC) \
-	  $(wildcard $(TOP_FLOW)/*.tcl $(TOP_FLOW)/*.py) $(TOP_FLOW)/top.mk $(TOP_CONFIG) flow/common/scan_swap.tcl)
+	  $(sort $(wildcard $(TOP_FLOW)/*.tcl $(TOP_FLOW)/*.py $(dir $(TOP_CONFIG))*.tcl)) $(TOP_FLOW)/top.mk $(TOP_CONFIG) flow/common/scan_swap.tcl)
 
 $(TOP)/floorplan/floorplan.def: $(TOP)/floorplan/inputs.sha
 	rm -rf $(TOP)/orfs && mkdir -p $(TOP_RESULTS)

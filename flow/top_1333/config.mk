@@ -42,7 +42,9 @@ export CORE_AREA = $(wordlist 5,8,$(TOP_OUTLINE))
 export BAND_STRAP_WIDTH = 0.12
 export BAND_STRAP_PITCH = 2.16
 export BAND_STRAP_OFFSET = 1.08
-export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+# Release 1.1's pin positions, so that a router swaps the views and keeps
+# its floorplan
+export FOOTPRINT_TCL = $(dir $(DESIGN_CONFIG))pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
@@ -68,13 +70,13 @@ export SPARE_TIE = TIELOx1_ASAP7_75t_R
 # Repair margins, as in the partition
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
-# The ECO on the routed database repairs hold on extracted parasitics to 6
-# ps. The west inputs' window between setup and hold is about 23 ps here,
-# and flat timing, whose reference register is a partition's, reads their
-# setup about 12 ps below the top alone and their hold 1 ps below, so hold
-# is padded to the window's middle. The sign-off timer read hold up to 2.6
-# ps below the router's on a west input (release 1.1).
-export ECO_HOLD_SLACK_MARGIN = 6
+# The ECO on the routed database repairs hold on extracted parasitics to 3
+# ps. Flat timing, whose reference register is a partition's, reads the
+# west inputs' setup about 16 ps below the top alone and their hold several
+# ps above it, so their hold is padded no further than the top alone needs.
+# The sign-off timer read hold up to 2.6 ps below the router's on a west
+# input (release 1.1).
+export ECO_HOLD_SLACK_MARGIN = 3
 
 # Clock tree
 # The partitions' views carry their own tree's delay, which the tree builder
