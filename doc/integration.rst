@@ -824,6 +824,122 @@ The partition's arcs are not fitted to flat timing. Each is the view
 writer's worst over the paths behind a pin, so the views read 6.4 ps less
 than flat at most and 2.1 ps more at most.
 
+The 1333 MHz grade
+------------------
+
+Release 1.2 adds a speed grade of the engine that runs the core clock at
+0.75 ns (1.333 GHz). It has release 1.1's function, ports, outline and pin
+positions, so a router swaps its views for 1.1's and keeps its floorplan
+(``make lef-pins-1333`` compares the two abstracts pin by pin and shape by
+shape). Its hand-off views are built the same way into
+``build/g1333/handoff/`` from the grade's layouts (runs 62 and 64), and
+every section above holds for them except where this one says otherwise.
+
+What differs from release 1.1:
+
+* ``clk`` runs at 750 ps in func and bist. ``ring_clk`` stays at 4.0 ns and
+  scan shift at 5.0 ns for both clocks.
+* The outside budgets of the west and east ports stay in absolute time, so
+  the block's share of the cycle shrinks (table below).
+* The bound on the wires from the reset pins and across the ring crossings
+  follows the core period, 750 ps.
+* Each SRAM is assumed to draw 2.14 mW, so power and IR drop are higher.
+* The gates differ. The grade was synthesised at 0.75 ns, and its
+  partition's netlist and GDS are not 1.1's. The partition's pins stand
+  where they did.
+
+=========================  ============  ===============================  =============
+ports                      clock         outside the block, max           inside
+=========================  ============  ===============================  =============
+west inputs                ``clk``       520 ps, clock to pin             206 ps
+``w_req_credit``           ``clk``       520 ps, pin to the parser's      206 ps
+                                         flop
+east outputs               ``clk``       360 ps, pin to the receiving     366 ps
+                                         flop
+``s_ring_in``              ``ring_clk``  1.6 ns, clock to pin             2,376 ps
+``s_ring_out``             ``ring_clk``  1.6 ns, pin to the next          2,376 ps
+                                         engine's flop
+every pin in scan shift    both          2.0 ns, 40% of 5.0 ns            2,976 ps
+=========================  ============  ===============================  =============
+
+As in 1.1, the budgets count from the clock's arrival at the block's
+reference register, so the router's tree must reach ``clk`` one insertion
+delay before its own flops. The grade's clock arrival table
+(``build/g1333/handoff/mrl_top/mrl_top_clock_arrival.txt``) gives it:
+
+============  ======  =============  ========  =============  ========
+clock         corner  reference,     mean,     reference,     mean,
+                      early to late  grade     early to late  1.1
+============  ======  =============  ========  =============  ========
+``clk``       SS      316.1-370.5    343.3     313.0-367.7    340.4
+``clk``       TT      224.7-263.2    244.0     225.8-264.6    245.2
+``clk``       FF      173.7-202.5    188.1     176.6-207.0    191.8
+``ring_clk``  SS      207.0-243.1    225.1     179.5-212.8    196.1
+``ring_clk``  TT      145.7-171.3    158.5     126.4-149.0    137.7
+``ring_clk``  FF      111.3-130.5    120.9     96.5-113.7     105.1
+============  ======  =============  ========  =============  ========
+
+All figures are in ps, from flat timing of the engine with its partitions in
+place (run 65 for the grade). The reference register on ``clk`` is a
+partition's at every corner (``u_level3/read_tag[22]`` at SS). The
+``ring_clk`` tree is about 29 ps longer at SS than 1.1's.
+
+``make readback-1333`` reads the grade's hand-off as section Read-back in a
+parent describes, at 0.75 ns. R0 and MX pass (180 pins on their sides and
+routed without violations, VDD and VSS joined), flat timing from the
+hand-off repeats run 65 in every mode at SS and FF, and the partition's
+views read flat timing within -3.9 and +1.8 ps. In the reference parent at
+the fitting point (a BUFx4_ASAP7_75t_R on every input and clock pin, 10 fF
+on every output) the ports read, in ps:
+
+=====  ======  ==================  ======  ======  ======  ======  ======  ======
+mode   corner  ports               setup   flat    error   hold    flat    error
+=====  ======  ==================  ======  ======  ======  ======  ======  ======
+func   SS      west inputs         15.7    15.6    +0.1    43.5    43.6    -0.1
+func   SS      ``w_req_credit``    47.5    47.5    0.0     48.2    48.1    +0.1
+func   SS      east outputs        114.9   114.9   0.0     54.3    54.3    0.0
+func   SS      ``s_ring_in``       1777.5  1777.6  -0.1    75.0    75.0    0.0
+func   SS      ``s_ring_out``      2085.8  2085.9  -0.1    153.2   153.2   0.0
+func   FF      west inputs         97.1    97.1    0.0     21.3    21.3    0.0
+func   FF      ``w_req_credit``    126.0   126.0   0.0     20.5    20.5    0.0
+func   FF      east outputs        244.1   244.2   -0.1    19.0    19.0    0.0
+func   FF      ``s_ring_in``       2074.8  2074.8  0.0     36.3    36.3    0.0
+func   FF      ``s_ring_out``      2227.4  2227.4  0.0     79.6    79.6    0.0
+shift  SS      ``scan_in``         2635.4  2635.3  +0.1    45.2    45.2    0.0
+shift  SS      ``scan_out``        2611.2  2611.2  0.0     124.8   124.7   +0.1
+shift  FF      ``scan_in``         2789.9  2789.9  0.0     21.8    21.8    0.0
+shift  FF      ``scan_out``        2778.0  2778.0  0.0     59.9    59.9    0.0
+=====  ======  ==================  ======  ======  ======  ======  ======  ======
+
+These are the figures that a router reads at the budgets' driver and load.
+The west inputs keep 15.7 ps of setup in a 206 ps share and ``w_req_credit``
+47.5 ps. Off the fitting point the views' error stays inside the allowed
+-10 to +3 ps except in one place:
+
+==================  ============  ============  ============
+ports               fitting       weak          strong
+==================  ============  ============  ============
+west inputs         -0.1 to +0.1  -1.8 to +2.2  -1.1 to +1.1
+``w_req_credit``    0.0 to +0.1   -2.0 to +2.1  -1.1 to +1.2
+east outputs        -0.1 to 0.0   -2.1 to +2.1  -1.0 to +1.1
+``s_ring_in``       -0.1 to 0.0   -4.0 to +3.8  -0.3 to +0.6
+``s_ring_out``      -0.1 to 0.0   -2.2 to +2.5  -1.0 to +1.1
+``scan_in``         0.0 to +0.1   -2.8 to +2.5  0.0 to +1.9
+``scan_out``        0.0 to +0.1   -2.0 to +2.1  -1.2 to +1.3
+==================  ============  ============  ============
+
+At the weak point (BUFx2_ASAP7_75t_R, 30 fF) the views read the hold of
+``s_ring_in`` at SS 3.8 ps above flat timing (56.0 ps against 52.2 ps),
+0.8 ps past the bound, so ``make readback-1333`` fails there. The ring
+input keeps 52.2 ps of hold in flat timing at that point, and the router
+should not count on the views' extra 3.8 ps. At the weak point
+``w_req_credit`` misses its budget at SS by 33.7 ps in flat timing (31.6 ps
+on the views), the east outputs by 2.8 ps and the west inputs' hold by 2.8
+ps. At the strong point (BUFx6f_ASAP7_75t_R, 2 fF) the west inputs' setup
+at SS is 0.1 ps in flat timing. So a router that drives the grade's pins
+from weaker cells or loads its outputs beyond 10 fF must time those ports
+itself.
+
 Open items
 ----------
 
@@ -887,6 +1003,15 @@ These items remain open.
   30; replayed by hand, its extra catch passed every bench run. Two more
   runs, run 51 among them, counted 28 of 30 and 18 of 20, with the frozen
   top's survivors.
+* The 1333 MHz grade's read-back fails at the weak point, where the views
+  read the hold of ``s_ring_in`` at SS 3.8 ps above flat timing against the
+  +3 ps allowed (section The 1333 MHz grade). The fitting and strong points
+  and every other group pass. The cause was not traced.
+* In the grade, flat timing takes a partition's register as the reference
+  and reads the west inputs' setup about 16 ps below the top alone. Their
+  hold is padded only to 3 ps in the top alone for that reason, so the top
+  alone keeps +5.4 ps of hold and flat timing +5.6 ps of setup (runs 64
+  and 65). The grade's SRAM views, DRC sampling and SPEF are as in 1.1.
 * Six mutants survive. The partition's run caught 30 of 30 mutants and 18
   of 20 control mutants (run 38), the top's 28 of 30 and 18 of 20 (run 39).
   No test through the ports in legal operation tells any survivor apart, and

@@ -437,6 +437,31 @@ The partition's constraint set gives every input and output an external delay
 of 388 ps, which holds in all four positions. All minimum delays are 0. Every
 input is driven by a BUFx4_ASAP7_75t_R and every output carries 10 fF.
 
+Budgets at the 1333 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds a speed grade that runs the core clock at 750 ps, with the
+same function, pins and outlines. The external delays on the west and east
+ports are wire across the router's ingress pipeline, so they stay in
+absolute time and the engine's share shrinks by the whole 50 ps. The ring,
+scan shift and the partition's rule of half the cycle each side stay as
+they are.
+
+==================================  ========  ========  ==========
+ports                               period    outside   inside
+==================================  ========  ========  ==========
+west inputs and ``w_req_credit``    750 ps    520 ps    206 ps
+east outputs                        750 ps    360 ps    366 ps
+ring in and out                     4.0 ns    1.6 ns    2,376 ps
+scan pins in shift (40%)            5.0 ns    2.0 ns    2,976 ps
+partition ports, each side          750 ps    363 ps    363 ps
+==================================  ========  ========  ==========
+
+The partition's port budgets become (750 - 24) / 2 = 363 ps, and the scan
+pins in the functional modes 300 ps (40%). The bound on the ring crossings
+and on the wire from each reset pin follows the core period, 0.75 ns. Each
+SRAM is assumed to draw 2.14 mW, the 2 mW above scaled with the clock.
+
 Power grid and IR drop
 ----------------------
 

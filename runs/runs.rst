@@ -73,13 +73,21 @@ views.
 56    ECO top, release run 1.1     sign-off     +34.5      0         +10.1      0         0, 0   as run 51; PASS, release
 57    flat timing, 54 with 55, 56  flat         +29.2      0         +11.6      n/a       n/a    every mode, SS and FF
 58    hand-off 1.1, release run    views        +29.2      0         +11.6      n/a       n/a    as run 53
+59    grade level, first run       sign-off     +37.2      0         +10.9      0         0, 0   PASS; BIST mux 61.9 um
+60    grade top on 59              sign-off     +6.7       0         +4.4       0         0, 0   PASS; west window 11 ps
+61    flat timing of 59 with 60    flat         +8.5       0         +4.2       n/a       n/a    every mode, SS and FF
+62    grade level, mux bands       sign-off     +38.4      0         +9.2       0         0, 0   PASS; BIST mux 7.4 um
+63    grade top on 62              ECO          +10.9 eco  0         -2.9 eco   0         n/a    west hold, RVT padding
+64    grade top, 1.1 pins, SLVT    sign-off     +24.7      0         +5.4       0         0, 0   PASS; 51.57%, 8.91% SLVT
+65    flat timing of 62 with 64    flat         +5.6       0         +11.0      n/a       n/a    every mode, SS and FF
+66    hand-off 1.2 grade           views        +5.6       0         +11.0      n/a       n/a    weak point 3.8 ps over
 ====  ===========================  ===========  =========  ========  =========  ========  =====  =============================
 
 The top's WNS is the worse of func and bist; shift had at least +370 ps in
 every top run. Records: ``level_size.rst`` (runs 1, 2, 8, 9),
 ``level_place.rst`` (runs 3, 4, 9, 11, 14), ``top_place.rst`` (runs 5 to
 7, 10, 12, 13 and 15), ``routing.rst`` (runs 16 to 34) and ``closure.rst``
-(runs 35 to 40), ``release.rst`` (runs 41 to 43, 47 to 49 and 54 to 58), ``eco.rst`` (runs 50 to 52) and
+(runs 35 to 40), ``release.rst`` (runs 41 to 43, 47 to 49 and 54 to 58), ``eco.rst`` (runs 50 to 52), ``grade.rst`` (runs 59 to 66) and
 ``views.rst`` (runs 44 to 46 and 53), with the check lines
 of the current layouts' sign-off runs in ``signoff_reports.rst``. Runs 38
 and 39 are the current layouts, and run 40 their flat timing. Runs 41 to 43

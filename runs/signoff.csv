@@ -14,6 +14,21 @@ mrl_level,setup_slack_ns,0.040826
 mrl_level,synth_cells,9036
 mrl_level,timed_endpoints,14814
 mrl_level,wire_length_um,173927
+mrl_level_1333,bench_bist_cycles,10405
+mrl_level_1333,bench_lookup_latency_cycles,12
+mrl_level_1333,bench_lookups_per_kcycle,978.7
+mrl_level_1333,cell_area_um2,1736.13
+mrl_level_1333,core_area_um2,17914
+mrl_level_1333,die_area_um2,19091.6
+mrl_level_1333,excepted_endpoints,0
+mrl_level_1333,exceptions,5
+mrl_level_1333,hold_slack_ns,0.009167
+mrl_level_1333,period_ns,0.75
+mrl_level_1333,power_mw,36.9239
+mrl_level_1333,setup_slack_ns,0.038351
+mrl_level_1333,synth_cells,8725
+mrl_level_1333,timed_endpoints,14814
+mrl_level_1333,wire_length_um,172536
 mrl_top,bench_bist_cycles,10420
 mrl_top,bench_lookup_latency_cycles,12
 mrl_top,bench_lookups_per_kcycle,977.3
@@ -46,3 +61,19 @@ mrl_top-eco,setup_slack_ns,0.034477
 mrl_top-eco,synth_cells,7875
 mrl_top-eco,timed_endpoints,17618
 mrl_top-eco,wire_length_um,146603
+mrl_top_1333,bench_bist_cycles,10405
+mrl_top_1333,bench_lookup_latency_cycles,12
+mrl_top_1333,bench_lookups_per_kcycle,978.7
+mrl_top_1333,cell_area_um2,1767.85
+mrl_top_1333,core_area_um2,14479.8
+mrl_top_1333,die_area_um2,93911.6
+mrl_top_1333,excepted_endpoints,816
+mrl_top_1333,exceptions,23
+mrl_top_1333,hold_slack_ns,0.005447
+mrl_top_1333,max_delays_ns,0.75
+mrl_top_1333,period_ns,0.75
+mrl_top_1333,power_mw,200.448
+mrl_top_1333,setup_slack_ns,0.024664
+mrl_top_1333,synth_cells,7820
+mrl_top_1333,timed_endpoints,17618
+mrl_top_1333,wire_length_um,143253
