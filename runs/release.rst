@@ -250,3 +250,93 @@ BUFx2_ASAP7_75t_R and 30 fF, off the budgets' driver and load,
 ``signoff lock`` in the working checkout passed after the release run
 (``LOCK PASS``, 0 of 2 locked files missing or changed). What this release
 leaves open is listed in the integration notes (section Open items).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 1fb7091. It adds the 1333 MHz grade of both levels
+beside release 1.1 (``grade.rst``), signed off by its own configurations,
+and builds and signs off release 1.0.1's top and 1.1's ECO top as before.
+The release run was made in a fresh clone of that commit beside the working
+checkout with an empty build folder::
+
+    make signoff SIGNOFF_RUN=--release
+    make handoff readback
+    make handoff-1333 readback-1333 lef-pins-1333 test-lef-pins
+
+``make signoff`` ran release 1.1's steps and the grade's side by side, each
+with its own log, and took 115 min. The five whole sign-off runs ran
+with ``--release``, so that the check ``record`` compared every main figure
+with ``signoff.csv`` as committed from runs 54 to 56 (1.1) and 62 and 64
+(the grade). In the run table the partition of 1.1 is run 67, the top of
+1.0.1 run 68, the ECO top run 69, the grade's partition run 70 and top run
+71, flat timing of 1.1 and the grade runs 72 and 73, and the hand-offs runs
+74 and 75.
+
+::
+
+    signoff run signoff/mrl_level.toml -j 6 --release
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mrl_level: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/mrl_top.toml -j 6 --release
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mrl_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff run signoff/mrl_top_eco.toml -j 6 --release
+    PASS  frozen       7 of 7 items passed, 79 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mrl_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff run signoff/mrl_level_1333.toml -j 6 --release
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mrl_level_1333: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/mrl_top_1333.toml -j 6 --release
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mrl_top_1333: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    release 1.1: exit 0, grade 1333: exit 0 (logs in build/logs)
+
+Every run passed ``lock``. Release 1.1's own checks repeated run 57's
+figures: scan shift through all 32 chains of both tops, the four-state
+reset check on the frozen and the patched sources, flat timing with +29.2
+ps setup at SS and +11.6 ps hold at FF (+137.0 ps setup at FF with the ECO
+top, 136.9 ps with the top of 1.0.1), the IR sum at 1.575% and 1.860%, and
+the ECO top's floorplan targets. ``make handoff readback`` took 4 min 52 s
+and passed as in run 58. The GDS files of release 1.1 keep their SHA-256:
+the partition's ``84cf30753160440008ad0a35954c746e38c62b01a06fa7587994ea97ae9d8b2d``,
+the ECO top's hand-off ``e23230c873f28203cda853d00249513df2b3039c80eaa9c021b777c9891236b1``
+and the ECO stage's ``760a2808d53489e64b4cdf773af6730cb4265dc81818043631ebd5e0d39a6fc2``.
+
+``make lef-pins-1333`` compared the grade engine's abstract with the
+release run's own 1.1 abstract (``LEF pins equal: 182 pins, 1,115 shapes,
+size 306.45 x 306.45 um``), and ``make test-lef-pins`` showed the
+comparison failing on a moved, a removed and a renamed pin and on a cut
+file, and passing on the abstract itself and on one with grown
+obstructions.
+
+The grade's sign-off runs repeated runs 62 and 64 figure for figure
+(``record`` 17 of 17 and 18 of 18), and so did its own checks: flat timing
+in every mode at SS and FF gives run 65's +5.6 ps setup at SS and +11.0 ps
+hold at FF, scan shift passes through the partition's 6 chains and all 32,
+the IR sum is 1.871% on VDD and 2.007% on VSS, and the floorplan targets
+pass with 52.64% and 51.57% utilisation, 3.85% and 8.91% SLVT and the
+farthest BIST mux 7.36 um and 4.05 um from its pin. The path classes are
+those of ``grade.rst``, number for number.
+
+``make handoff-1333`` wrote 26 files, and the manifest is byte for byte
+that of run 66. ``make readback-1333`` placed and routed the engine in R0
+and MX, repeated flat timing from the hand-off and read the partition's
+views within -3.9 and +1.8 ps, and then failed as run 66 did, on the same
+single fault at the weak point::
+
+    FAULT func SS ring_in hold: the view reads 3.8 ps above flat timing
+
+The grade's GDS files, written without a date:
+
+=======================  ===========  ================================================================
+file                     bytes        SHA-256
+=======================  ===========  ================================================================
+mrl_top.gds (grade)      45,832,566   90bc6bf17900d08c9596eb8547805017eca83c3249e84c1537f006fe6f9c112d
+mrl_level.gds (grade)    24,184,452   4f445f503f3424d9afa2eb76096f1382afaf613c713429171176b35eec8f7f64
+=======================  ===========  ================================================================
+
+``signoff lock`` in the working checkout passed after the release run
+(``LOCK PASS``). What this release leaves open is listed in the integration
+notes (section Open items).

@@ -81,13 +81,22 @@ views.
 64    grade top, 1.1 pins, SLVT    sign-off     +24.7      0         +5.4       0         0, 0   PASS; 51.57%, 8.91% SLVT
 65    flat timing of 62 with 64    flat         +5.6       0         +11.0      n/a       n/a    every mode, SS and FF
 66    hand-off 1.2 grade           views        +5.6       0         +11.0      n/a       n/a    weak point 3.8 ps over
+67    level, release run 1.2       sign-off     +40.8      0         +11.7      0         0, 0   as run 54; PASS, release
+68    top 1.0.1, release run 1.2   sign-off     +34.5      0         +10.1      0         0, 0   as run 55; PASS, release
+69    ECO top, release run 1.2     sign-off     +34.5      0         +10.1      0         0, 0   as run 56; PASS, release
+70    grade level, release run     sign-off     +38.4      0         +9.2       0         0, 0   as run 62; PASS, release
+71    grade top, release run       sign-off     +24.7      0         +5.4       0         0, 0   as run 64; PASS, release
+72    flat timing, 67 with 68, 69  flat         +29.2      0         +11.6      n/a       n/a    as run 57
+73    flat timing, 70 with 71      flat         +5.6       0         +11.0      n/a       n/a    as run 65
+74    hand-off 1.1, release run 1.2  views        +29.2      0         +11.6      n/a       n/a    as run 58
+75    hand-off 1.2 grade, release  views        +5.6       0         +11.0      n/a       n/a    as run 66
 ====  ===========================  ===========  =========  ========  =========  ========  =====  =============================
 
 The top's WNS is the worse of func and bist; shift had at least +370 ps in
 every top run. Records: ``level_size.rst`` (runs 1, 2, 8, 9),
 ``level_place.rst`` (runs 3, 4, 9, 11, 14), ``top_place.rst`` (runs 5 to
 7, 10, 12, 13 and 15), ``routing.rst`` (runs 16 to 34) and ``closure.rst``
-(runs 35 to 40), ``release.rst`` (runs 41 to 43, 47 to 49 and 54 to 58), ``eco.rst`` (runs 50 to 52), ``grade.rst`` (runs 59 to 66) and
+(runs 35 to 40), ``release.rst`` (runs 41 to 43, 47 to 49, 54 to 58 and 67 to 75), ``eco.rst`` (runs 50 to 52), ``grade.rst`` (runs 59 to 66) and
 ``views.rst`` (runs 44 to 46 and 53), with the check lines
 of the current layouts' sign-off runs in ``signoff_reports.rst``. Runs 38
 and 39 are the current layouts, and run 40 their flat timing. Runs 41 to 43
