@@ -21,6 +21,8 @@ HANDOFF_MODES := func bist shift
 HANDOFF_CORNERS := SS TT FF
 READBACK_CORNERS := SS FF
 READBACK_MODES := func shift
+REFERENCE_CORNERS := SS TT FF
+REFERENCE_MODES := func bist shift
 
 # Each level's routed results: final/ of its flow, and the flow's database
 handoff_final = $(if $(filter mrl_top,$1),$(HANDOFF_TOP_DIR),$(LEVEL))/final
@@ -29,7 +31,8 @@ handoff_odb = $(if $(filter mrl_top,$1),$(HANDOFF_TOP_DIR),$(LEVEL))/orfs/result
 handoff_signoff = $(if $(filter mrl_top,$1),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_LEVEL_SIGNOFF))
 # and the constraints of a level, and of a parent in one mode
 handoff_sdc_dir = constraints/$1$(HANDOFF_SUFFIX)
-handoff_parent_sdc = flow/handoff/$1_$2$(if $(filter func,$2),$(HANDOFF_SUFFIX)).sdc
+# (bist mode has func's clocks and budgets)
+handoff_parent_sdc = flow/handoff/$1_$(if $(filter shift,$2),shift,func$(HANDOFF_SUFFIX)).sdc
 
 # Liberty of one level at one corner: the kit's cells with the SRAMs' typical
 # view, and at the top the partition's own view from the hand-off
@@ -140,46 +143,103 @@ $(HANDOFF)/$1/$1.lef $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view_lib
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_views,$(level))))
 
-# The engine's port arcs. The fitting parent, whose outside flops are virtual
-# and clocked at the reference register's arrival, gives each port's slack on
-# the base views at every corner and mode; with flat timing's it gives the
-# shifts, and the parent on the final views must then read flat timing's
-# slacks. $(call engine_parent,VIEW_DIR,CORNER,MODE,OUT)
+# The engine's port arcs, as tables over the drivers and loads of a router.
+# The reference parent (section Read-back below) is timed flat and on the
+# base views at every point of VIEW_POINTS, in func and shift mode. A point
+# DATA_CLOCK_LOAD puts one ASAP7 RVT buffer on every data input, one on both
+# clock pins, and a load (fF) on every output. Each setup and hold arc then
+# becomes a table over the clock pin's and the data pin's transition, and
+# each clock-to-output arc one over the clock pin's transition and the load,
+# whose entries are the base view's moved by the port's error at that point
+# (scripts/range_views.py). The clock tree arcs take the parent's pin
+# arrival to flat timing's at the reference register. Data drivers act on
+# the inputs' arcs alone and loads on the outputs' alone, so twenty points
+# give every pair. The views must then read every port at every point as
+# flat timing does, and the fitting parent must read each port at the
+# fitting point as flat timing of the engine alone does.
+FITTING_POINT := BUFx4_BUFx4_10
+VIEW_POINTS := BUFx2_BUFx2_20 BUFx2_BUFx4_40 BUFx2_BUFx6f_10 BUFx2_BUFx10_2 BUFx2_BUFx24_20 \
+  BUFx4_BUFx2_40 BUFx4_BUFx4_10 BUFx4_BUFx6f_2 BUFx4_BUFx10_20 BUFx4_BUFx24_40 \
+  BUFx6f_BUFx2_10 BUFx6f_BUFx4_2 BUFx6f_BUFx6f_20 BUFx6f_BUFx10_40 BUFx6f_BUFx24_10 \
+  BUFx12f_BUFx2_2 BUFx12f_BUFx4_20 BUFx12f_BUFx6f_40 BUFx12f_BUFx10_10 BUFx12f_BUFx24_2
+FIT := $(HANDOFF_WORK)/mrl_top/fit
+FIT_MODES := func shift
+
+# The reference parent at a list of points:
+# $(call reference_session,FLAT,HANDOFF_DIR,OUT_DIR,MODE,CORNER,POINTS,PARENT_DIR[,VARIABLES])
+reference_session = $(call handoff_script,flow/handoff/reference_timing.tcl,$3/$4_$5.log,\
+  READBACK_HANDOFF=$2 READBACK_FLAT=$1 READBACK_CORNER=$5 READBACK_MODE=$4 \
+  READBACK_LIBS="$($5_LIBS) $(if $(filter 1,$1),$(SRAM_LIBS))" READBACK_PARENT=$7/parent.v \
+  READBACK_SDC=$(call handoff_parent_sdc,reference,$4) READBACK_BOUNDARY_SPEF=$7/boundary.$(if $(filter FF,$5),min,max).spef \
+  READBACK_POINTS="$6" READBACK_FITTING=$(FITTING_POINT) READBACK_OUT=$3 $8)
+session_words = $(subst _, ,$1)
+
+# The engine's port nets are nets of the parent, which takes their networks
+# from the engine's SPEF, renamed.
+$(FIT)/parent.v: $(HANDOFF)/mrl_top/mrl_top.lef scripts/reference_parent.py scripts/wrap_macro.py
+	@mkdir -p $(dir $@)
+	python3 scripts/reference_parent.py $< $@
+
+$(FIT)/boundary.%.spef: $(HANDOFF)/mrl_top/mrl_top.%.spef scripts/boundary_spef.py
+	@mkdir -p $(dir $@)
+	python3 scripts/boundary_spef.py $< $@ --instance u_engine --design mrl_reference
+
+FIT_INPUTS := $(FIT)/parent.v $(FIT)/boundary.max.spef $(FIT)/boundary.min.spef \
+  $(HANDOFF)/mrl_top/mrl_top_clock_arrival.txt flow/handoff/reference_timing.tcl flow/handoff/port_groups.tcl \
+  $(foreach mode,$(FIT_MODES),$(call handoff_parent_sdc,reference,$(mode)))
+
+$(FIT)/flat/%.done: $(FIT_INPUTS) $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level),.v .max.spef .min.spef))
+	@mkdir -p $(dir $@)
+	$(call reference_session,1,$(HANDOFF),$(FIT)/flat,$(word 1,$(call session_words,$*)),$(word 2,$(call session_words,$*)),\
+	  $(VIEW_POINTS),$(FIT),READBACK_PINS=1)
+	touch $@
+
+# The base views stand in a hand-off folder of their own.
+$(HANDOFF_BASE)/mrl_top/linked: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)/mrl_top_$(corner).lib) \
+    $(HANDOFF)/mrl_top/mrl_top.lef $(HANDOFF)/mrl_top/mrl_top_clock_arrival.txt
+	@mkdir -p $(dir $@)
+	ln -sfn $(abspath $(HANDOFF))/mrl_top/mrl_top.lef $(abspath $(HANDOFF))/mrl_top/mrl_top_clock_arrival.txt $(dir $@)
+	$(foreach corner,$(HANDOFF_CORNERS),ln -sfn ../mrl_top_$(corner).lib $(dir $@)mrl_top_$(corner).lib;)
+	touch $@
+
+$(FIT)/base/%.done: $(FIT_INPUTS) $(HANDOFF_BASE)/mrl_top/linked
+	@mkdir -p $(dir $@)
+	$(call reference_session,0,$(HANDOFF_BASE),$(FIT)/base,$(word 1,$(call session_words,$*)),$(word 2,$(call session_words,$*)),\
+	  $(VIEW_POINTS),$(FIT),READBACK_PINS=1)
+	touch $@
+
+# The fitting parent, whose outside flops are virtual and clocked at the
+# reference register's arrival: $(call engine_parent,VIEW_DIR,CORNER,MODE,OUT)
 engine_parent = $(call handoff_script,flow/handoff/readback_timing.tcl,$4.log,\
   READBACK_HANDOFF=$1 READBACK_CORNER=$2 READBACK_MODE=$3 READBACK_LIBS="$($2_LIBS)" \
   READBACK_PARENT=$(HANDOFF_BASE)/parent.v READBACK_SDC=$(call handoff_parent_sdc,parent,$3) \
   READBACK_REPORT=$4.ports READBACK_PINS=$4.pins)
 ENGINE_FLAT = $(foreach mode,$(READBACK_MODES),$(HANDOFF_WORK)/flat/$(mode)_$1.pins)
-# The early and late derate of constraints/mrl_top/derate.sdc, which the
-# clock-to-output tables take about the fitting point (10 fF and the fitting
-# parent's clock transition)
-HANDOFF_DERATE := 0.95 1.05
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mrl_top/mrl_top_$(corner).lib) &: \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)/mrl_top_$(corner).lib $(call ENGINE_FLAT,$(corner))) \
-    $(HANDOFF)/mrl_top/mrl_top.lef $(HANDOFF)/mrl_top/mrl_top_clock_arrival.txt \
-    flow/handoff/readback_timing.tcl flow/handoff/port_groups.tcl $(foreach mode,$(READBACK_MODES),$(call handoff_parent_sdc,parent,$(mode))) \
-    scripts/view_shifts.py scripts/liberty_views.py scripts/wrap_macro.py
-	@mkdir -p $(HANDOFF_BASE)/mrl_top
-	python3 scripts/wrap_macro.py $(HANDOFF)/mrl_top/mrl_top.lef $(HANDOFF_BASE)/parent.v --parent mrl_parent
-	ln -sfn $(abspath $(HANDOFF))/mrl_top/mrl_top.lef $(abspath $(HANDOFF))/mrl_top/mrl_top_clock_arrival.txt $(HANDOFF_BASE)/mrl_top/
-	$(foreach corner,$(HANDOFF_CORNERS),\
-	  ln -sfn ../mrl_top_$(corner).lib $(HANDOFF_BASE)/mrl_top/mrl_top_$(corner).lib; \
-	  $(foreach mode,$(READBACK_MODES),$(call engine_parent,$(HANDOFF_BASE),$(corner),$(mode),$(HANDOFF_BASE)/$(mode)_$(corner));) \
-	  python3 scripts/view_shifts.py --corner $(corner) --target $(call ENGINE_FLAT,$(corner)) \
-	    --lib $(HANDOFF_BASE)/mrl_top_$(corner).lib --table $(HANDOFF)/mrl_top/mrl_top_clock_arrival.txt \
-	    --block-table $(HANDOFF_WORK)/mrl_top/block_arrival.txt --base $(HANDOFF_BASE)/arrival_$(corner).txt \
-	    --view $(foreach mode,$(READBACK_MODES),$(HANDOFF_BASE)/$(mode)_$(corner).pins) --out $(HANDOFF_BASE)/shifts_$(corner).txt; \
-	  python3 scripts/liberty_views.py shift --lib $(HANDOFF_BASE)/mrl_top_$(corner).lib \
-	    --shifts $(HANDOFF_BASE)/shifts_$(corner).txt --out $(HANDOFF)/mrl_top/mrl_top_$(corner).lib \
-	    --joined $(HANDOFF_BASE)/joined_$(corner).txt --derate $(HANDOFF_DERATE) --load 10 \
-	    --slews $(foreach mode,$(READBACK_MODES),$(HANDOFF_BASE)/$(mode)_$(corner).pins); \
-	  $(foreach mode,$(READBACK_MODES),$(call engine_parent,$(HANDOFF),$(corner),$(mode),$(HANDOFF_BASE)/final_$(mode)_$(corner));) \
-	  python3 scripts/view_shifts.py --corner $(corner) --target $(call ENGINE_FLAT,$(corner)) --check \
-	    --lib $(HANDOFF)/mrl_top/mrl_top_$(corner).lib --table $(HANDOFF)/mrl_top/mrl_top_clock_arrival.txt \
-	    --view $(foreach mode,$(READBACK_MODES),$(HANDOFF_BASE)/final_$(mode)_$(corner).pins) \
-	    --joined $(HANDOFF_BASE)/joined_$(corner).txt \
-	    || { rm -f $(HANDOFF)/mrl_top/mrl_top_$(corner).lib; exit 1; };)
+# Kept for the tests and the read-back
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(FIT_MODES),\
+  $(FIT)/flat/$(mode)_$(corner).done $(FIT)/base/$(mode)_$(corner).done \
+  $(HANDOFF_WORK)/flat/$(mode)_$(corner).pins $(HANDOFF_WORK)/flat/$(mode)_$(corner).ports))
+
+$(HANDOFF_BASE)/parent.v: $(HANDOFF)/mrl_top/mrl_top.lef scripts/wrap_macro.py
+	@mkdir -p $(dir $@)
+	python3 scripts/wrap_macro.py $< $@ --parent mrl_parent
+
+$(HANDOFF)/mrl_top/mrl_top_%.lib: $(foreach side,flat base,$(foreach mode,$(FIT_MODES),$(FIT)/$(side)/$(mode)_%.done)) \
+    $(HANDOFF_WORK)/flat/func_%.pins $(HANDOFF_WORK)/flat/shift_%.pins $(HANDOFF_BASE)/parent.v \
+    flow/handoff/readback_timing.tcl $(foreach mode,$(READBACK_MODES),$(call handoff_parent_sdc,parent,$(mode))) \
+    scripts/range_views.py scripts/liberty_views.py scripts/view_shifts.py
+	@mkdir -p $(FIT)/views
+	python3 scripts/range_views.py --lib $(HANDOFF_BASE)/mrl_top_$*.lib --corner $* --flat $(FIT)/flat --view $(FIT)/base \
+	  --points $(VIEW_POINTS) --out $@ --report $(FIT)/arcs_$*.txt
+	$(foreach mode,$(FIT_MODES),$(call reference_session,0,$(HANDOFF),$(FIT)/views,$(mode),$*,$(VIEW_POINTS),$(FIT),READBACK_PINS=1);) \
+	python3 scripts/range_views.py --check --lib $@ --corner $* --flat $(FIT)/flat --view $(FIT)/views --points $(VIEW_POINTS) \
+	  || { rm -f $@; exit 1; }
+	$(foreach mode,$(READBACK_MODES),$(call engine_parent,$(HANDOFF),$*,$(mode),$(HANDOFF_BASE)/final_$(mode)_$*);) \
+	python3 scripts/view_shifts.py --corner $* --target $(call ENGINE_FLAT,$*) --check \
+	  --lib $@ --table $(HANDOFF)/mrl_top/mrl_top_clock_arrival.txt \
+	  --view $(foreach mode,$(READBACK_MODES),$(HANDOFF_BASE)/final_$(mode)_$*.pins) \
+	  || { rm -f $@; exit 1; }
 
 # The engine's clock arrival table, from flat timing
 $(HANDOFF)/mrl_top/mrl_top_clock_arrival.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat/func_$(corner).ports) \
@@ -240,48 +300,48 @@ READBACK_MARGIN := 40
 # budgets count, on branches of the parent's clocks that split from the
 # engine's above its clock pins and reach the flops at the engine's mean
 # arrival. It is timed flat, with the hand-off's netlists and SPEF files in
-# place, and on the views, in func and shift mode at SS and FF, with the
-# driver on every input and clock pin and the load on every output of each
-# point below (DRIVER_LOAD, the driver's ASAP7 RVT cell and fF). The first
-# point is the one that the engine's arcs are fitted at.
-READBACK_POINTS := BUFx4_10 BUFx2_30 BUFx6f_2
+# place, and on the views, in every mode at SS, TT and FF, at each point
+# below: the fitting point, the eight corners of the range that the views
+# hold over, the points where release 1.2's views erred (the weak point of
+# its read-back and BUFx12 on every pin), and points between the tables'
+# index points.
+READBACK_POINTS := $(FITTING_POINT) \
+  BUFx2_BUFx4_2 BUFx2_BUFx4_40 BUFx2_BUFx24_2 BUFx2_BUFx24_40 \
+  BUFx12f_BUFx4_2 BUFx12f_BUFx4_40 BUFx12f_BUFx24_2 BUFx12f_BUFx24_40 \
+  BUFx2_BUFx2_30 BUFx6f_BUFx6f_2 BUFx12_BUFx12_2 \
+  BUFx3_BUFx8_30 BUFx5_BUFx12_5 BUFx8_BUFx16f_15 BUFx12f_BUFx5_5
+READBACK_JOBS := 3
 REFERENCE = $(READBACK)/reference
-REFERENCE_PORTS = $(foreach point,$(READBACK_POINTS),$(foreach mode,$(READBACK_MODES),\
-  $(foreach corner,$(READBACK_CORNERS),$(REFERENCE)/$1/$(point)/$(mode)_$(corner).ports)))
-
-# $(call reference_timing,FLAT,HANDOFF_DIR,STEM) with STEM as
-# .../POINT/MODE_CORNER
-reference_words = $(subst _, ,$(notdir $(patsubst %/,%,$(dir $1)))) $(subst _, ,$(notdir $1))
-reference_timing = $(call reference_session,$1,$2,$3,$(call reference_words,$3))
-reference_session = $(call handoff_script,flow/handoff/reference_timing.tcl,$3.log,\
-  READBACK_HANDOFF=$2 READBACK_FLAT=$1 READBACK_CORNER=$(word 4,$4) READBACK_MODE=$(word 3,$4) \
-  READBACK_LIBS="$($(word 4,$4)_LIBS) $(if $(filter 1,$1),$(SRAM_LIBS))" READBACK_PARENT=$(REFERENCE)/parent.v \
-  READBACK_SDC=$(call handoff_parent_sdc,reference,$(word 3,$4)) READBACK_DRIVER=$(word 1,$4)_ASAP7_75t_R \
-  READBACK_LOAD=$(word 2,$4) READBACK_BOUNDARY_SPEF=$(REFERENCE)/boundary.$(if $(filter FF,$(word 4,$4)),min,max).spef \
-  READBACK_ARRIVAL_CHECK=$(if $(filter $(firstword $(READBACK_POINTS)),$(word 1,$4)_$(word 2,$4)),1,0) READBACK_REPORT=$3.ports)
+REFERENCE_SESSIONS = $(foreach side,flat views,$(foreach mode,$(REFERENCE_MODES),\
+  $(foreach corner,$(REFERENCE_CORNERS),$(REFERENCE)/$(side)/$(mode)_$(corner).done)))
 REFERENCE_INPUTS = $(HANDOFF)/MANIFEST $(REFERENCE)/parent.v $(REFERENCE)/boundary.max.spef $(REFERENCE)/boundary.min.spef \
   flow/handoff/reference_timing.tcl flow/handoff/port_groups.tcl \
-  $(foreach mode,$(READBACK_MODES),$(call handoff_parent_sdc,reference,$(mode)))
+  $(foreach mode,$(REFERENCE_MODES),$(call handoff_parent_sdc,reference,$(mode)))
 
 $(REFERENCE)/parent.v: $(HANDOFF)/MANIFEST scripts/reference_parent.py scripts/wrap_macro.py
 	@mkdir -p $(dir $@)
 	python3 scripts/reference_parent.py $(READBACK_HANDOFF)/mrl_top/mrl_top.lef $@
 
-# The engine's port nets are nets of the parent, which takes their networks
-# from the engine's SPEF, renamed. At the fitting point the flat run must
-# then give the engine's reference registers the arrival of the clock
-# arrival table.
+# At the fitting point the flat run must give the engine's reference
+# registers the arrival of the clock arrival table.
 $(REFERENCE)/boundary.%.spef: $(HANDOFF)/MANIFEST scripts/boundary_spef.py
 	@mkdir -p $(dir $@)
 	python3 scripts/boundary_spef.py $(READBACK_HANDOFF)/mrl_top/mrl_top.$*.spef $@ --instance u_engine --design mrl_reference
 
-$(call REFERENCE_PORTS,flat): $(REFERENCE)/flat/%.ports: $(REFERENCE_INPUTS)
+$(REFERENCE)/flat/%.done: $(REFERENCE_INPUTS)
 	@mkdir -p $(dir $@)
-	$(call reference_timing,1,$(READBACK_HANDOFF),$(REFERENCE)/flat/$*)
+	$(call reference_session,1,$(READBACK_HANDOFF),$(REFERENCE)/flat,$(word 1,$(call session_words,$*)),$(word 2,$(call session_words,$*)),\
+	  $(READBACK_POINTS),$(REFERENCE),READBACK_PINS=1)
+	touch $@
 
-$(call REFERENCE_PORTS,views): $(REFERENCE)/views/%.ports: $(REFERENCE_INPUTS)
+$(REFERENCE)/views/%.done: $(REFERENCE_INPUTS)
 	@mkdir -p $(dir $@)
-	$(call reference_timing,0,$(READBACK_HANDOFF),$(REFERENCE)/views/$*)
+	$(call reference_session,0,$(READBACK_HANDOFF),$(REFERENCE)/views,$(word 1,$(call session_words,$*)),$(word 2,$(call session_words,$*)),\
+	  $(READBACK_POINTS),$(REFERENCE),READBACK_PINS=1)
+	touch $@
+
+.PHONY: reference-sessions
+reference-sessions: $(REFERENCE_SESSIONS)
 
 # Parent netlist from the abstract, after the hand-off's files are checked
 # against its list: $(call readback_parent,HANDOFF_DIR,WORK_DIR)
@@ -298,7 +358,8 @@ readback_variables = READBACK_HANDOFF=$1 READBACK_ORIENTATION=$3 READBACK_MARGIN
 readback_physical = $(call handoff_script,flow/handoff/readback.tcl,$2/$3.log,$(readback_variables))
 readback_physical_status = $(call handoff_script_status,flow/handoff/readback.tcl,$2/$3.log,$(readback_variables))
 
-readback: $(HANDOFF)/MANIFEST $(call REFERENCE_PORTS,flat) $(call REFERENCE_PORTS,views)
+readback: $(HANDOFF)/MANIFEST
+	$(MAKE) --no-print-directory -j$(READBACK_JOBS) reference-sessions
 	$(call readback_parent,$(READBACK_HANDOFF),$(READBACK))
 	$(foreach orientation,$(READBACK_ORIENTATIONS),$(call readback_physical,$(READBACK_HANDOFF),$(READBACK),$(orientation));)
 	@mkdir -p $(READBACK)/levels $(READBACK)/levels_flat
@@ -334,8 +395,11 @@ readback: $(HANDOFF)/MANIFEST $(call REFERENCE_PORTS,flat) $(call REFERENCE_PORT
 	status=0; for point in $(READBACK_POINTS); do \
 	  python3 flow/handoff/compare_ports.py --view $(REFERENCE)/views/$$point --flat $(REFERENCE)/flat/$$point \
 	    --out $(REFERENCE)/$$point.txt --title "Port slack (ps) of the engine's Liberty views in the reference parent, $$point" \
-	    $$([ $$point = $(firstword $(READBACK_POINTS)) ] || echo --off-budget) || status=1; \
-	done; exit $$status
+	    $$([ $$point = $(FITTING_POINT) ] || echo --off-budget) > /dev/null || { status=1; grep FAULT $(REFERENCE)/$$point.txt; }; \
+	done; \
+	python3 flow/handoff/range_summary.py --expect "$(REFERENCE_MODES)" "$(REFERENCE_CORNERS)" \
+	  $(foreach point,$(READBACK_POINTS),$(REFERENCE)/$(point).txt) > $(REFERENCE)/summary.txt || status=1; \
+	cat $(REFERENCE)/summary.txt; exit $$status
 
 # Port slacks of flat timing, from the same netlists, parasitics and script
 # as the flat timing step, whose own reports give the worst paths of each
@@ -394,11 +458,9 @@ test-handoff: $(HANDOFF)/MANIFEST
 	! python3 scripts/check_signoff_layout.py $(call handoff_signoff,mrl_top)/report.json \
 	  $(call handoff_final,mrl_level)/mrl_level.def > $(HANDOFF_TESTS)/foreign.txt
 	grep -q 'mrl_level.def is not among the run.s inputs' $(HANDOFF_TESTS)/foreign.txt
-	! python3 scripts/view_shifts.py --corner SS --check --lib $(HANDOFF_BASE)/mrl_top_SS.lib \
-	  --table $(HANDOFF)/mrl_top/mrl_top_clock_arrival.txt \
-	  --target $(foreach mode,$(READBACK_MODES),$(HANDOFF_WORK)/flat/$(mode)_SS.pins) \
-	  --view $(foreach mode,$(READBACK_MODES),$(HANDOFF_BASE)/$(mode)_SS.pins) > $(HANDOFF_TESTS)/base_view.txt
-	grep -q '^FAULT SS func w_req_data.* setup: view' $(HANDOFF_TESTS)/base_view.txt
+	! python3 scripts/range_views.py --check --lib $(HANDOFF_BASE)/mrl_top_SS.lib --corner SS --flat $(FIT)/flat \
+	  --view $(FIT)/base --points $(VIEW_POINTS) > $(HANDOFF_TESTS)/base_view.txt
+	grep -q '^FAULT SS $(FITTING_POINT) func w_req_data.* setup: view' $(HANDOFF_TESTS)/base_view.txt
 	@echo "ok: the hand-off checks fail on a dated GDS, a netlist without supplies, a moved pin, a sourced SDC, a new warning,"
 	@echo "ok: parasitics of another layout, and an engine view whose port arcs are not taken from flat timing"
 
@@ -416,7 +478,7 @@ READBACK_BAD_CASES := moved:move:w_req_data[5]:FLW-0992 unfed:drop:VDD,M9:FLW-09
 
 test-readback: $(HANDOFF)/MANIFEST $(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),\
                  $(HANDOFF_WORK)/flat/$(mode)_$(corner).ports)) $(READBACK)/levels_flat/func_SS.ports \
-                 $(LEVEL)/final/layout/mrl_level_SS.lib $(call REFERENCE_PORTS,flat)
+                 $(LEVEL)/final/layout/mrl_level_SS.lib $(filter $(REFERENCE)/flat/%,$(REFERENCE_SESSIONS))
 	@mkdir -p $(HANDOFF_TESTS)
 	@for case in $(READBACK_BAD_CASES); do \
 	  IFS=: read -r name action detail message <<< "$$case"; \
@@ -443,8 +505,9 @@ test-readback: $(HANDOFF)/MANIFEST $(foreach mode,$(READBACK_MODES),$(foreach co
 	grep -q 'func SS west_in setup: the view reads 34.5 ps above flat timing' $(HANDOFF_TESTS)/views_1_0.txt
 	grep -q 'func SS credit_out setup: the view reads 38.7 ps below flat timing' $(HANDOFF_TESTS)/views_1_0.txt
 	@echo "ok: the port comparison fails on release 1.0's views, above and below flat timing"
-	for point in $(READBACK_POINTS); do \
-	  if python3 flow/handoff/compare_ports.py --view tests/cases/handoff/views_1_0_1/$$point --flat $(REFERENCE)/flat/$$point \
+	for pair in BUFx4_10:BUFx4_BUFx4_10 BUFx2_30:BUFx2_BUFx2_30 BUFx6f_2:BUFx6f_BUFx6f_2; do \
+	  point=$${pair%%:*}; \
+	  if python3 flow/handoff/compare_ports.py --view tests/cases/handoff/views_1_0_1/$$point --flat $(REFERENCE)/flat/$${pair#*:} \
 	      --out $(HANDOFF_TESTS)/views_1_0_1_$$point.txt --off-budget > /dev/null; then \
 	    echo "NOT CAUGHT: the reference parent's comparison passed release 1.0.1's views at $$point"; exit 1; fi; \
 	done
@@ -453,15 +516,28 @@ test-readback: $(HANDOFF)/MANIFEST $(foreach mode,$(READBACK_MODES),$(foreach co
 	@echo "ok: the reference parent's comparison fails on release 1.0.1's views at every point, outputs above flat timing"
 	rm -rf $(HANDOFF_TESTS)/unrenamed && mkdir -p $(HANDOFF_TESTS)/unrenamed
 	sed '/^\*D_NET clk /,/^\*END/d' $(REFERENCE)/boundary.max.spef > $(HANDOFF_TESTS)/unrenamed/boundary.max.spef
+	cp $(REFERENCE)/parent.v $(HANDOFF_TESTS)/unrenamed/
 	if $(call handoff_script_status,flow/handoff/reference_timing.tcl,$(HANDOFF_TESTS)/unrenamed/func_SS.log,\
 	    READBACK_HANDOFF=$(HANDOFF) READBACK_FLAT=1 READBACK_CORNER=SS READBACK_MODE=func \
-	    READBACK_LIBS="$(SS_LIBS) $(SRAM_LIBS)" READBACK_PARENT=$(REFERENCE)/parent.v \
-	    READBACK_SDC=flow/handoff/reference_func.sdc READBACK_DRIVER=BUFx4_ASAP7_75t_R READBACK_LOAD=10 \
-	    READBACK_BOUNDARY_SPEF=$(HANDOFF_TESTS)/unrenamed/boundary.max.spef READBACK_ARRIVAL_CHECK=1 \
-	    READBACK_REPORT=$(HANDOFF_TESTS)/unrenamed/func_SS.ports); then \
+	    READBACK_LIBS="$(SS_LIBS) $(SRAM_LIBS)" READBACK_PARENT=$(HANDOFF_TESTS)/unrenamed/parent.v \
+	    READBACK_SDC=$(call handoff_parent_sdc,reference,func) READBACK_BOUNDARY_SPEF=$(HANDOFF_TESTS)/unrenamed/boundary.max.spef \
+	    READBACK_POINTS=$(FITTING_POINT) READBACK_FITTING=$(FITTING_POINT) READBACK_OUT=$(HANDOFF_TESTS)/unrenamed); then \
 	  echo "NOT CAUGHT: the reference parent timed flat without the clk pin's net"; exit 1; fi
 	grep -q "the engine's clk reaches .* ps, the clock arrival table at" $(HANDOFF_TESTS)/unrenamed/func_SS.log
 	@echo "ok: the reference parent's flat run fails without the clk pin's net renamed for it"
+	rm -rf $(HANDOFF_TESTS)/flattened && mkdir -p $(HANDOFF_TESTS)/flattened/handoff/mrl_top
+	python3 tests/cases/handoff/flatten_view.py $(READBACK_HANDOFF)/mrl_top/mrl_top_SS.lib \
+	  $(HANDOFF_TESTS)/flattened/handoff/mrl_top/mrl_top_SS.lib --transitions $(REFERENCE)/views/$(FITTING_POINT)/func_SS.pins
+	ln -s $(abspath $(READBACK_HANDOFF))/mrl_top/mrl_top_clock_arrival.txt $(HANDOFF_TESTS)/flattened/handoff/mrl_top/
+	$(call reference_session,0,$(HANDOFF_TESTS)/flattened/handoff,$(HANDOFF_TESTS)/flattened,func,SS,$(READBACK_POINTS),$(REFERENCE))
+	python3 flow/handoff/compare_ports.py --view $(HANDOFF_TESTS)/flattened/$(FITTING_POINT) --flat $(REFERENCE)/flat/$(FITTING_POINT) \
+	  --out $(HANDOFF_TESTS)/flattened/$(FITTING_POINT).txt > /dev/null
+	status=0; for point in $(filter-out $(FITTING_POINT),$(READBACK_POINTS)); do \
+	  python3 flow/handoff/compare_ports.py --view $(HANDOFF_TESTS)/flattened/$$point --flat $(REFERENCE)/flat/$$point \
+	    --out $(HANDOFF_TESTS)/flattened/$$point.txt --off-budget > /dev/null || status=1; \
+	done; [ $$status = 1 ] || { echo "NOT CAUGHT: the read-back passed a view that ignores the clock driver"; exit 1; }
+	grep -h '^FAULT' $(HANDOFF_TESTS)/flattened/*.txt | head -3
+	@echo "ok: the read-back fails on a view that is exact at the fitting point and ignores the clock pin's transition"
 	rm -rf $(HANDOFF_TESTS)/levels_1_0 && mkdir -p $(HANDOFF_TESTS)/levels_1_0
 	$(call handoff_script,flow/handoff/level_ports.tcl,$(HANDOFF_TESTS)/levels_1_0/func_SS.log,\
 	  LEVEL_FLAT=0 LEVEL_LIBS="$(SS_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL)/final/layout/mrl_level_SS.lib" \
@@ -475,7 +551,7 @@ test-readback: $(HANDOFF)/MANIFEST $(foreach mode,$(READBACK_MODES),$(foreach co
 
 # Account, term by term, for a hand-off's view error against flat timing at
 # the worst west input and east output of flat timing at each corner, in
-# setup and hold: make view-terms VIEW_TERMS_HANDOFF=FOLDER. The top alone is
+# setup and hold: make view-terms-fitting VIEW_TERMS_HANDOFF=FOLDER. The top alone is
 # timed as the views' writer times it, with the flow's and with sign-off's
 # parasitics, and with the derate, on the hand-off's partition views. For
 # release 1.0's views, give the parent's constraints of that release and
@@ -496,8 +572,8 @@ view_terms_alone = $(call handoff_script,flow/handoff/view_terms.tcl,$(VIEW_TERM
   VIEW_LIBS="$($1_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(VIEW_TERMS_HANDOFF)/mrl_level/mrl_level_$1.lib" \
   VIEW_SDC="$4" VIEW_SPEF=$3)
 
-.PHONY: view-terms
-view-terms: $(foreach corner,$(READBACK_CORNERS),$(HANDOFF_FLAT_SUMMARY)/func_$(corner).txt)
+.PHONY: view-terms-fitting
+view-terms-fitting: $(foreach corner,$(READBACK_CORNERS),$(HANDOFF_FLAT_SUMMARY)/func_$(corner).txt)
 	@mkdir -p $(VIEW_TERMS)
 	python3 scripts/wrap_macro.py $(VIEW_TERMS_HANDOFF)/mrl_top/mrl_top.lef $(VIEW_TERMS)/parent.v --parent mrl_parent
 	$(foreach corner,$(READBACK_CORNERS),\
@@ -519,3 +595,5 @@ view-terms: $(foreach corner,$(READBACK_CORNERS),$(HANDOFF_FLAT_SUMMARY)/func_$(
 	    constraints/mrl_top/views.sdc constraints/mrl_top/derate.sdc); \
 	  python3 scripts/view_terms.py --dir $(VIEW_TERMS) --corner $(corner) $(VIEW_TERMS_OPTIONS) > $(VIEW_TERMS)/terms_$(corner).txt;)
 	cat $(foreach corner,$(READBACK_CORNERS),$(VIEW_TERMS)/terms_$(corner).txt)
+
+include flow/handoff/terms.mk

@@ -6,6 +6,11 @@ set port_groups {
   func  east_out   out {e_res_valid e_res_data[*]}
   func  ring_in    in  {s_ring_in[*]}
   func  ring_out   out {s_ring_out[*]}
+  bist  west_in    in  {w_req_valid w_req_data[*]}
+  bist  credit_out out {w_req_credit}
+  bist  east_out   out {e_res_valid e_res_data[*]}
+  bist  ring_in    in  {s_ring_in[*]}
+  bist  ring_out   out {s_ring_out[*]}
   shift scan_in    in  {scan_in[*]}
   shift scan_en    in  {scan_en}
   shift scan_out   out {scan_out[*]}

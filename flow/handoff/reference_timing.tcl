@@ -1,6 +1,11 @@
-# The reference parent at one corner, mode, input driver and output load,
-# timed flat with the engine's and the partitions' netlists and parasitics in
-# place, or on the engine's Liberty view
+# The reference parent at one corner and one mode, timed flat with the
+# engine's and the partitions' netlists and parasitics in place, or on the
+# engine's Liberty view, at each of a list of points. A point names the
+# driver on every data input, the driver on both clock pins and the load on
+# every output: DATA_CLOCK_LOAD, as BUFx4_BUFx4_10 (ASAP7 RVT buffers, fF).
+# Each point's port groups go to OUT/POINT/MODE_CORNER.ports; with
+# READBACK_PINS = 1 each port's slacks, and the transitions and clock
+# arrivals that the views' tables are built from, go to .pins beside it.
 
 source [file join [file dirname [info script]] port_groups.tcl]
 
@@ -8,6 +13,18 @@ set handoff $::env(READBACK_HANDOFF)
 set corner $::env(READBACK_CORNER)
 set mode $::env(READBACK_MODE)
 set flat $::env(READBACK_FLAT)
+set points $::env(READBACK_POINTS)
+set out $::env(READBACK_OUT)
+set with_pins [expr {[info exists ::env(READBACK_PINS)] && $::env(READBACK_PINS) eq "1"}]
+set fitting [expr {[info exists ::env(READBACK_FITTING)] ? $::env(READBACK_FITTING) : ""}]
+if {[llength $points] == 0} {
+  error "no points to time"
+}
+foreach point $points {
+  if {![regexp {^(BUF[A-Za-z0-9]+)_(BUF[A-Za-z0-9]+)_([0-9.]+)$} $point]} {
+    error "point $point is not DATA_CLOCK_LOAD"
+  }
+}
 
 foreach lib $::env(READBACK_LIBS) {
   read_liberty $lib
@@ -34,22 +51,9 @@ if {$flat} {
   # The engine's port nets belong to the parent, and their networks come
   # from the engine's SPEF renamed for it.
   read_spef $::env(READBACK_BOUNDARY_SPEF)
-
 }
 
 read_sdc $::env(READBACK_SDC)
-
-# Drivers and loads
-set branches {core_branch_clk ring_branch_clk}
-set engine_inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni $branches} {
-    lappend engine_inputs $port
-  }
-}
-set_driving_cell -lib_cell $::env(READBACK_DRIVER) -pin Y $engine_inputs
-set_input_transition 0 [get_ports $branches]
-set_load $::env(READBACK_LOAD) [all_outputs]
 
 # Each of the parent's branches reaches its flops at the engine's mean
 # arrival from the clock arrival table, before the parent's derate
@@ -68,33 +72,16 @@ if {[dict size $arrivals] != 2} {
   error "the clock arrival table gives [dict size $arrivals] of the 2 clocks at $corner"
 }
 
-# At the budgets' driver, flat timing here must give the engine's reference
-# registers the arrival of the clock arrival table. A port net whose network
-# did not reach the parent would move them.
-if {$flat && $::env(READBACK_ARRIVAL_CHECK)} {
-  dict for {clock times} $arrivals {
-    lassign $times pin early late
-    set reference [get_pins -quiet u_engine/$pin]
-    if {[llength $reference] != 1} {
-      error "no register u_engine/$pin for $clock"
-    }
-    set ours [list [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise]]
-    puts [format "arrival %s %s %.1f %.1f, table %.1f %.1f" $clock $corner {*}$ours $early $late]
-    if {abs([lindex $ours 0] - $early) > 0.1 || abs([lindex $ours 1] - $late) > 0.1} {
-      error "the engine's $clock reaches $pin at [format %.1f/%.1f {*}$ours] ps, the clock arrival table at $early/$late ps"
-    }
-  }
-}
-
 if {$flat} {
   # What the engine's own constraints of the mode and the partitions' add
   # inside it, as in flat timing
   set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
   set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
-  if {$mode eq "func"} {
-    set_case_analysis 1 [get_pins {u_engine/u_bist.start_q$*/QN}]
+  if {$mode in {func bist}} {
+    set select [expr {$mode eq "func" ? 1 : 0}]
+    set_case_analysis $select [get_pins {u_engine/u_bist.start_q$*/QN}]
     foreach copy $copies {
-      set_case_analysis 1 [get_pins "[get_full_name $copy]/bist_select\$*/QN"]
+      set_case_analysis $select [get_pins "[get_full_name $copy]/bist_select\$*/QN"]
     }
   }
 } else {
@@ -103,7 +90,80 @@ if {$flat} {
   set_timing_derate -cell_delay -late 1.0 [get_cells u_engine]
 }
 
-set channel [open $::env(READBACK_REPORT) w]
-report_port_groups $mode $corner $channel
-close $channel
-report_checks -path_delay min_max -group_path_count 2 -format full_clock_expanded -digits 1 > $::env(READBACK_REPORT).rpt
+set branches {core_branch_clk ring_branch_clk}
+set clock_ports [get_ports {clk ring_clk}]
+set data_ports {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni [concat $branches clk ring_clk]} {
+    lappend data_ports $port
+  }
+}
+set_input_transition 0 [get_ports $branches]
+
+proc pin_slews {pin} {
+  set slews {}
+  foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+    lappend slews [format %.3f [get_property $pin $property]]
+  }
+  return $slews
+}
+
+foreach point $points {
+  lassign [split $point _] data_driver clock_driver load
+  set_driving_cell -lib_cell ${data_driver}_ASAP7_75t_R -pin Y $data_ports
+  set_driving_cell -lib_cell ${clock_driver}_ASAP7_75t_R -pin Y $clock_ports
+  set_load $load [all_outputs]
+  file mkdir $out/$point
+  set stem $out/$point/${mode}_$corner
+
+  # At the budgets' driver, flat timing here must give the engine's
+  # reference registers the arrival of the clock arrival table. A port net
+  # whose network did not reach the parent would move them.
+  if {$flat && $point eq $fitting} {
+    dict for {clock times} $arrivals {
+      lassign $times pin early late
+      set reference [get_pins -quiet u_engine/$pin]
+      if {[llength $reference] != 1} {
+        error "no register u_engine/$pin for $clock"
+      }
+      set ours [list [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise]]
+      puts [format "arrival %s %s %.1f %.1f, table %.1f %.1f" $clock $corner {*}$ours $early $late]
+      if {abs([lindex $ours 0] - $early) > 0.1 || abs([lindex $ours 1] - $late) > 0.1} {
+        error "the engine's $clock reaches $pin at [format %.1f/%.1f {*}$ours] ps, the clock arrival table at $early/$late ps"
+      }
+    }
+  }
+
+  set channel [open $stem.ports w]
+  report_port_groups $mode $corner $channel
+  close $channel
+  report_checks -path_delay min_max -group_path_count 2 -format full_clock_expanded -digits 1 \
+    -fields {slew cap} > $stem.ports.rpt
+
+  if {[info exists ::env(READBACK_EXTRA)]} {
+    source $::env(READBACK_EXTRA)
+  }
+
+  if {$with_pins} {
+    set channel [open $stem.pins w]
+    report_port_pins $mode $corner $channel
+    if {$flat} {
+      # The clocks at the engine's reference registers
+      set pins {}
+      dict for {clock times} $arrivals {
+        dict set pins $clock u_engine/[lindex $times 0]
+      }
+      report_clock_arrivals $corner $channel $pins
+    } else {
+      # The clocks at the engine's pins, and the transitions there (max rise,
+      # max fall, min rise, min fall), by which the views' tables look up
+      report_clock_arrivals $corner $channel {clk u_engine/clk ring_clk u_engine/ring_clk}
+      foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $branches} continue
+        puts $channel [format "transition %s %s %s" $corner $name [pin_slews [get_pins u_engine/$name]]]
+      }
+    }
+    close $channel
+  }
+}
