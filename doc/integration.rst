@@ -24,8 +24,9 @@ the same slacks. So the figures below from run 39 for the outline, the pins
 and the clocks hold for the engine of 1.1 too. The hand-off views in
 ``build/handoff/`` are built from the partition's layout and the ECO top,
 with their sign-off runs, and have been read back in a parent design
-(section Hand-off views). They are those of release 1.1, whose timing views
-read every port in a parent within 3 ps above and 10 ps below flat timing.
+(section Hand-off views). They are those of release 1.1 with the engine's
+timing views of release 1.2.1, which read every port in a parent within
+1.4 ps of flat timing over the drivers and loads that a router uses.
 Release 1.0's views read the inputs up to 45.8 ps optimistic, and release
 1.0.1's read the outputs up to 25.9 ps optimistic to a router flop, so
 neither must be used. Every figure below names its run, as numbered in the
@@ -638,23 +639,52 @@ the setup and hold arcs. The partition's views are the ones on which the
 top's sign-off times the four copies. The top applies its own derate to
 their clock-to-output arcs, as a parent does to any cell.
 
-The engine's views then take their port arcs from flat timing. A fitting
-parent, the engine with every pin brought out to a port and the outside
-flops on virtual clocks at the reference register's arrival, times every
-port on the first views. Flat timing times the same ports at SS, TT and FF
-in func and shift mode with the block's constraints but without the common
-clock path credit, and each setup, hold and clock-to-output arc is moved by
-the difference. The arcs so carry what flat timing applies and a Liberty
-view cannot say: the derate on both clock and data, and the delay of the
-clock pins' own wire as a driver sees it. They are fitted at one point, a
-BUFx4_ASAP7_75t_R on every input and clock pin, 10 fF on every output and
-no derate on the engine. The view writer leaves the clock-to-output tables
-without the derate, so each is first scaled by 1.05 (late arc) or 0.95
-(early arc) about its value at the fitting point, and its slopes by load
-and clock transition then carry the derate as flat timing's paths do. The
-hand-off is built only if the fitting parent then reads every port's setup
-and hold slack within 0.5 ps of flat timing at every corner. The read-back
-checks the views in another parent and away from the fitting point.
+The engine's views then take their port arcs from flat timing, over the
+range of drivers and loads that a router puts on the pins (release 1.2.1;
+the trace that led to it is in Timing views against flat timing, section
+Release 1.2.1). The reference parent of section Read-back in a parent is
+timed flat and on the first views at twenty points in func and shift mode
+at each corner, with the block's constraints but without the common clock
+path credit. A point puts one RVT buffer on every data input (BUFx2, BUFx4,
+BUFx6f or BUFx12f), one on both clock pins (BUFx2, BUFx4, BUFx6f, BUFx10 or
+BUFx24) and one load on every output (2, 10, 20 or 40 fF). The method
+follows from three facts:
+
+* Table points. A setup or hold arc depends only on the clock pin's and the
+  data pin's transition, and a clock-to-output arc only on the clock pin's
+  transition and the load, so each becomes a table over those two, and
+  twenty points that pair every data driver with every clock driver and
+  every clock driver with every load fill every entry. The index points are
+  the transitions that the parent computes at the pins with those drivers
+  (setup at the clock's early transition, hold at its late one), so the
+  range's ends are index points and the tables never extrapolate inside it.
+  An entry is the first view's value moved by the port's error at its
+  point, so the views read flat timing exactly at every index point. Clock
+  transitions closer than 2 ps would make the tables steep between them, so
+  BUFx16f, whose edge at SS is within 0.6 ps of BUFx24's, is no index point.
+* Pin capacitance. A parent charges ``clk`` and ``ring_clk`` as one lumped
+  capacitance, where flat timing sees the 150 um wire's far end shielded by
+  its resistance, and no single capacitance matches both for every driver
+  (BUFx24 gains 24.7 ps on BUFx4 into the lump and 16.9 ps into the wire at
+  SS). The views keep the whole wire and first buffer, 15.8 to 16.0 fF on
+  ``clk`` and 18.4 to 18.5 fF on ``ring_clk``, so that the parent's clock
+  transition orders the drivers as flat timing does, and the tables, indexed
+  by that transition, carry the difference at each driver. The clock tree
+  arcs are tables over the same transition that take the parent from its
+  pin arrival to flat timing's arrival at the reference register.
+* Derate. Flat timing derates data and clock by 1.05 late and 0.95 early,
+  and the arcs are fitted to it, so they carry the derate and a parent sets
+  1.0 on the engine's instance. A derate of its own on top would count it
+  twice.
+
+The hand-off is built only if the views then read every port at every one
+of the twenty points within 0.1 ps of flat timing, at every corner and in
+both modes, and the fitting parent (the engine with every pin brought out
+and the outside flops on virtual clocks at the reference register's
+arrival) reads every port at the fitting point (a BUFx4_ASAP7_75t_R on
+every input and clock pin, 10 fF on every output) within 0.5 ps of flat
+timing. The read-back checks the views between the index points and in
+bist mode.
 
 Read-back in a parent
 ~~~~~~~~~~~~~~~~~~~~~
@@ -710,8 +740,8 @@ figures in every mode at SS and FF. It did:
     flat shift SS setup 463.9 ps (TNS 0.0) hold 27.6 ps (TNS 0.0)
     flat shift FF setup 638.0 ps (TNS 0.0) hold 11.6 ps (TNS 0.0)
 
-and bist as func. The ports are then timed in a reference parent, in func
-and shift mode at SS and FF, with the budgets of section Port budgets and
+and bist as func. The ports are then timed in a reference parent, in func,
+bist and shift mode at SS, TT and FF, with the budgets of section Port budgets and
 the constraints' uncertainty and derates. The parent brings every pin of the
 engine out to a port of its own and holds four flops of its own, one
 launching and one capturing on each clock, and every budget counts from the
@@ -732,38 +762,60 @@ them from the engine's SPEF renamed for the parent
 (``scripts/boundary_spef.py``). At the fitting point the flat run must give
 the engine's reference registers the arrival of the clock arrival table,
 which it does to 0.1 ps. The parent has no wires of its own, so one run
-serves both orientations. Three points are timed:
+serves both orientations. Each session times all sixteen points of the
+table below at one mode and corner, and three sessions run side by side.
+A point puts one RVT buffer on every data input, one on both clock pins
+and one load on every output:
 
-========  ====================================  ===========
-point     driver on every input and clock pin   output load
-========  ====================================  ===========
-fitting   BUFx4_ASAP7_75t_R                     10 fF
-weak      BUFx2_ASAP7_75t_R                     30 fF
-strong    BUFx6f_ASAP7_75t_R                    2 fF
-========  ====================================  ===========
+=====================  ===============  ===============  ===========
+point                  data inputs      ``clk``,         output load
+                                        ``ring_clk``
+=====================  ===============  ===============  ===========
+fitting                BUFx4            BUFx4            10 fF
+range corners (8)      BUFx2, BUFx12f   BUFx4, BUFx24    2, 40 fF
+release 1.2's weak     BUFx2            BUFx2            30 fF
+release 1.2's strong   BUFx6f           BUFx6f           2 fF
+strong clock           BUFx12           BUFx12           2 fF
+between index points   BUFx3            BUFx8            30 fF
+between index points   BUFx5            BUFx12           5 fF
+between index points   BUFx8            BUFx16f          15 fF
+between index points   BUFx12f          BUFx5            5 fF
+=====================  ===============  ===============  ===========
 
 The comparison fails where a group's slack on the views lies more than 3 ps
 above flat timing's or more than 10 ps below it at any point, or where the
-views miss a budget at the fitting point. The weak and strong points are off
-the budgets' driver and load, and a slack below zero there is only reported.
-At the weak point ``w_req_credit`` misses its budget at SS by 11.5 ps in
-flat timing (11.7 ps on the views). The comparison found no fault. The table
-gives each group's error, the views' slack less the flat one, as the lowest
-and highest over setup and hold at SS and FF, in ps.
+views miss a budget at the fitting point. The other points are off the
+budgets' driver and load, and a slack below zero there is only reported.
+At release 1.2's weak point ``w_req_credit`` misses its budget at SS by
+11.5 ps in flat timing; that is the port's own timing with a weaker driver
+and a heavier load than the budgets assume, not the views' error. The
+comparison found no fault. The views hold over the range of data drivers
+BUFx2_ASAP7_75t_R to BUFx12f_ASAP7_75t_R, clock drivers BUFx4_ASAP7_75t_R to
+BUFx24_ASAP7_75t_R and loads of 2 to 40 fF, at SS, TT and FF in every mode.
+The table gives each group's error over all sixteen points, the views'
+slack less the flat one, lowest and highest over setup and hold, every mode
+and corner, in ps (run 77, the hand-off of release 1.2.1 in the working
+checkout):
 
-==================  ============  ============  ============
-ports               fitting       weak          strong
-==================  ============  ============  ============
-west inputs         0.0 to +0.1   -2.8 to +2.2  -1.6 to +2.0
-``w_req_credit``    0.0 to +0.1   -2.8 to +2.5  -1.5 to +2.0
-east outputs        0.0 to +0.1   -2.9 to +2.3  -1.8 to +1.9
-``s_ring_in``       -0.1 to 0.0   -3.6 to +2.1  +0.2 to +0.6
-``s_ring_out``      -0.1 to 0.0   -1.9 to +2.2  -1.0 to +1.0
-``scan_in``         -0.1 to +0.1  +0.5 to +2.0  -2.3 to +0.8
-``scan_out``        0.0 to +0.1   -2.8 to +2.4  -1.7 to +2.1
-==================  ============  ============  ============
+==================  ============
+ports               error
+==================  ============
+west inputs         -0.5 to +0.6
+``w_req_credit``    -0.4 to +0.3
+east outputs        -0.4 to +0.6
+``s_ring_in``       -1.2 to +1.2
+``s_ring_out``      -0.4 to +0.3
+``scan_in``         -1.4 to +1.2
+``scan_out``        -0.4 to +0.3
+==================  ============
 
-At the fitting point every figure is:
+The largest errors fall between index points, where the tables
+interpolate. Release 1.2's views read up to 4.4 ps above flat timing with
+BUFx12 on the clock pins and 6.1 ps with BUFx24, and the notes then asked
+for a clock driver no stronger than BUFx6f; that limit is gone.
+
+At the fitting point, in func and shift mode at SS and FF, every figure
+is (run 53):
 
 =====  ======  ==================  ======  ======  ======  ======  ======  ======
 mode   corner  ports               setup   flat    error   hold    flat    error
@@ -787,9 +839,9 @@ shift  FF      ``scan_out``        2771.9  2771.8  +0.1    69.2    69.2    0.0
 ``scan_en`` is held by case analysis in shift and has no figure. The west
 inputs read 10.3 ps more setup and hold here than in sign-off, because the
 parent's flops launch at 323.4 to 357.4 ps where the reference register
-arrives at 313.0 to 367.7 ps. The views read flat timing to 0.1 ps at the
-fitting point, although their arcs were fitted in the other parent, and to
-within 3.6 ps below and 2.5 ps above it at the weak and strong points.
+arrives at 313.0 to 367.7 ps. Release 1.1's views read flat timing to 0.1 ps at
+the fitting point, although their arcs were fitted in the other parent, and
+to within 3.6 ps below and 2.5 ps above it at the weak and strong points.
 Release 1.0.1's views read the outputs 25.9 ps above flat timing at SS at
 the fitting point and up to 29.3 ps above it at the weak point, and release
 1.0's read the west inputs 34.5 ps above flat timing at SS, the scan inputs
@@ -890,7 +942,8 @@ routed without violations, VDD and VSS joined), flat timing from the
 hand-off repeats run 65 in every mode at SS and FF, and the partition's
 views read flat timing within -3.9 and +1.8 ps. In the reference parent at
 the fitting point (a BUFx4_ASAP7_75t_R on every input and clock pin, 10 fF
-on every output) the ports read, in ps:
+on every output) the ports read, in ps (run 66, release 1.2's views; the
+flat columns are the same for 1.2.1):
 
 =====  ======  ==================  ======  ======  ======  ======  ======  ======
 mode   corner  ports               setup   flat    error   hold    flat    error
@@ -913,32 +966,33 @@ shift  FF      ``scan_out``        2778.0  2778.0  0.0     59.9    59.9    0.0
 
 These are the figures that a router reads at the budgets' driver and load.
 The west inputs keep 15.7 ps of setup in a 206 ps share and ``w_req_credit``
-47.5 ps. Off the fitting point the views' error stays inside the allowed
--10 to +3 ps except in one place:
+47.5 ps. Over the range of section Read-back in a parent, at all sixteen
+points in every mode at SS, TT and FF, release 1.2.1's views read each
+group within these errors, in ps (run 78, the grade's hand-off in the
+working checkout):
 
-==================  ============  ============  ============
-ports               fitting       weak          strong
-==================  ============  ============  ============
-west inputs         -0.1 to +0.1  -1.8 to +2.2  -1.1 to +1.1
-``w_req_credit``    0.0 to +0.1   -2.0 to +2.1  -1.1 to +1.2
-east outputs        -0.1 to 0.0   -2.1 to +2.1  -1.0 to +1.1
-``s_ring_in``       -0.1 to 0.0   -4.0 to +3.8  -0.3 to +0.6
-``s_ring_out``      -0.1 to 0.0   -2.2 to +2.5  -1.0 to +1.1
-``scan_in``         0.0 to +0.1   -2.8 to +2.5  0.0 to +1.9
-``scan_out``        0.0 to +0.1   -2.0 to +2.1  -1.2 to +1.3
-==================  ============  ============  ============
+==================  ============
+ports               error
+==================  ============
+west inputs         -0.4 to +0.5
+``w_req_credit``    -0.4 to +0.4
+east outputs        -0.4 to +0.5
+``s_ring_in``       -1.3 to +1.2
+``s_ring_out``      -0.4 to +0.4
+``scan_in``         -0.8 to +1.1
+``scan_out``        -0.4 to +0.4
+==================  ============
 
-At the weak point (BUFx2_ASAP7_75t_R, 30 fF) the views read the hold of
-``s_ring_in`` at SS 3.8 ps above flat timing (56.0 ps against 52.2 ps),
-0.8 ps past the bound, so ``make readback-1333`` fails there. The ring
-input keeps 52.2 ps of hold in flat timing at that point, and the router
-should not count on the views' extra 3.8 ps. At the weak point
-``w_req_credit`` misses its budget at SS by 33.7 ps in flat timing (31.6 ps
-on the views), the east outputs by 2.8 ps and the west inputs' hold by 2.8
-ps. At the strong point (BUFx6f_ASAP7_75t_R, 2 fF) the west inputs' setup
-at SS is 0.1 ps in flat timing. So a router that drives the grade's pins
-from weaker cells or loads its outputs beyond 10 fF must time those ports
-itself.
+Release 1.2's views read the hold of ``s_ring_in`` at SS at the weak point
+(BUFx2_ASAP7_75t_R on every pin, 30 fF) 3.8 ps above flat timing, and
+``make readback-1333`` failed there; it passes now. The port's own timing
+off the budgets' driver and load is unchanged, since it is flat timing's:
+at that weak point ``w_req_credit`` misses its budget at SS by 33.7 ps in
+flat timing, the east outputs by 2.8 ps and the west inputs' hold by
+2.8 ps, and the ring input keeps 52.2 ps of hold. At BUFx6f_ASAP7_75t_R
+with 2 fF the west inputs' setup at SS is 0.1 ps in flat timing. So a
+router that drives the grade's pins from weaker cells or loads its outputs
+beyond 10 fF must budget those ports for it.
 
 Open items
 ----------
@@ -963,18 +1017,16 @@ These items remain open.
 * The kit's SRAMs have no layout. The GDS holds ``fakeram_256x64`` and
   ``fakeram7_64x256`` as empty cells, and DRC and LVS took them as their LEF
   pins.
-* The engine's arcs are fitted at one point (a BUFx4_ASAP7_75t_R on every
-  input and clock pin, 10 fF on every output) and were read back from
-  BUFx2_ASAP7_75t_R with 30 fF to BUFx6f_ASAP7_75t_R with 2 fF. A stronger
-  driver on a clock pin reads them optimistic, because the parent charges
-  the pin's 150 um wire as a lumped capacitance where flat timing sees its
-  far end shielded by its resistance. With 2 fF loads at SS, the outputs'
-  setup and the west inputs' hold read up to 3.2 ps above flat timing with
-  BUFx8_ASAP7_75t_R on every pin and up to 4.5 ps with BUFx12_ASAP7_75t_R.
-  The router should drive ``clk`` and ``ring_clk`` with a buffer no
-  stronger than BUFx6f, or keep 5 ps of margin on those paths.
-* The TT view rests on flat timing at TT, which no sign-off run judges and
-  the read-back does not time.
+* The engine's views hold over data drivers BUFx2_ASAP7_75t_R to
+  BUFx12f_ASAP7_75t_R, clock drivers BUFx4_ASAP7_75t_R to BUFx24_ASAP7_75t_R
+  and loads of 2 to 40 fF at SS, TT and FF in every mode, each port group
+  within 1.4 ps of flat timing (section Read-back in a parent). Outside
+  that range, with drivers that differ between pins of one group or
+  between ``clk`` and ``ring_clk``, and with cells other than the RVT
+  buffers, they were not read back.
+* The TT view rests on flat timing at TT, which no sign-off run judges.
+  The read-back compares it with flat timing at TT, and that is all that
+  checks it.
 * The top's sign-off and flat timing count the outputs' common clock path
   credit against the reference register, up to 25.9 ps at SS, and their
   output slacks are that much above what a router reads (section Port arcs
@@ -1003,10 +1055,6 @@ These items remain open.
   30; replayed by hand, its extra catch passed every bench run. Two more
   runs, run 51 among them, counted 28 of 30 and 18 of 20, with the frozen
   top's survivors.
-* The 1333 MHz grade's read-back fails at the weak point, where the views
-  read the hold of ``s_ring_in`` at SS 3.8 ps above flat timing against the
-  +3 ps allowed (section The 1333 MHz grade). The fitting and strong points
-  and every other group pass. The cause was not traced.
 * In the grade, flat timing takes a partition's register as the reference
   and reads the west inputs' setup about 16 ps below the top alone. Their
   hold is padded only to 3 ps in the top alone for that reason, so the top

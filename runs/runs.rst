@@ -88,8 +88,11 @@ views.
 71    grade top, release run       sign-off     +24.7      0         +5.4       0         0, 0   as run 64; PASS, release
 72    flat timing, 67 with 68, 69  flat         +29.2      0         +11.6      n/a       n/a    as run 57
 73    flat timing, 70 with 71      flat         +5.6       0         +11.0      n/a       n/a    as run 65
-74    hand-off 1.1, release run 1.2  views        +29.2      0         +11.6      n/a       n/a    as run 58
+74    hand-off 1.1, release 1.2    views        +29.2      0         +11.6      n/a       n/a    as run 58
 75    hand-off 1.2 grade, release  views        +5.6       0         +11.0      n/a       n/a    as run 66
+76    trace of 1.2's engine views  views        n/a        n/a       n/a        n/a       n/a    error term by term
+77    hand-off 1.1, views 1.2.1    views        +29.2      0         +11.6      n/a       n/a    16 points, -1.4 to +1.2 ps
+78    hand-off grade, views 1.2.1  views        +5.6       0         +11.0      n/a       n/a    16 points, -1.3 to +1.2 ps
 ====  ===========================  ===========  =========  ========  =========  ========  =====  =============================
 
 The top's WNS is the worse of func and bist; shift had at least +370 ps in
@@ -97,7 +100,7 @@ every top run. Records: ``level_size.rst`` (runs 1, 2, 8, 9),
 ``level_place.rst`` (runs 3, 4, 9, 11, 14), ``top_place.rst`` (runs 5 to
 7, 10, 12, 13 and 15), ``routing.rst`` (runs 16 to 34) and ``closure.rst``
 (runs 35 to 40), ``release.rst`` (runs 41 to 43, 47 to 49, 54 to 58 and 67 to 75), ``eco.rst`` (runs 50 to 52), ``grade.rst`` (runs 59 to 66) and
-``views.rst`` (runs 44 to 46 and 53), with the check lines
+``views.rst`` (runs 44 to 46, 53 and 76 to 78), with the check lines
 of the current layouts' sign-off runs in ``signoff_reports.rst``. Runs 38
 and 39 are the current layouts, and run 40 their flat timing. Runs 41 to 43
 are the release run of 1.0, which rebuilt them from a clean checkout and

@@ -4,10 +4,13 @@ Timing views against flat timing
 Release 1.0 handed over Liberty views of the engine that a parent timed with
 up to 45.8 ps more slack than flat timing at the inputs and up to 38.7 ps
 less at the outputs. This record covers runs 44 to 46, which found the
-cause, and the views that replace them. The layout, the RTL and the
-sign-off configurations are those of runs 38 and 39. The last section
-covers release 1.1, whose output arcs leave out the common clock path
-credit that release 1.0.1's carried.
+cause, and the views that replace them, then release 1.1's outputs (run
+53) and release 1.2.1's views over a router's drivers and loads (runs 76
+to 78). The layout, the RTL and the
+sign-off configurations are those of runs 38 and 39. Two later sections
+cover release 1.1, whose output arcs leave out the common clock path credit
+that release 1.0.1's carried, and release 1.2.1, whose arcs are tables over
+the drivers and loads that a router uses.
 
 Cause
 -----
@@ -20,7 +23,7 @@ alone as the view writer timed it, with the flow's parasitics, with
 sign-off's, and with sign-off's and the derate. The command, on release
 1.0's hand-off folder and that release's parent constraints::
 
-    make view-terms VIEW_TERMS_HANDOFF=<release 1.0 hand-off> \
+    make view-terms-fitting VIEW_TERMS_HANDOFF=<release 1.0 hand-off> \
         VIEW_TERMS_PARENT_SDC=<v1.0:flow/handoff/parent_func.sdc> VIEW_TERMS_OPTIONS=--parent-derates
 
 ``scripts/view_terms.py`` reads the path reports and splits the view's
@@ -302,3 +305,193 @@ What was not checked
 * The parent's branch is one buffer with its delay set, derated like any
   cell. A router's real tree arrives with its own spread, and the outputs'
   slack moves with it (integration notes, section Port arcs of the views).
+
+Release 1.2.1: views over a router's drivers and loads
+------------------------------------------------------
+
+Release 1.2's engine views were fitted at one point, a BUFx4_ASAP7_75t_R on
+every input and clock pin and 10 fF on every output, and read back at two
+more. Two faults stood in the integration notes: the grade's read-back
+failed at the weak point (BUFx2_ASAP7_75t_R, 30 fF), where the views read
+the hold of ``s_ring_in`` at SS 3.8 ps above flat timing, and a clock pin
+driven harder than BUFx6f read release 1.1's views optimistic, up to
+4.5 ps with BUFx12_ASAP7_75t_R. The layouts, the RTL and the sign-off
+configurations are those of release 1.2.
+
+Cause
+~~~~~
+
+Run 76 traced both faults term by term on release 1.2's hand-offs, as
+release 1.2's release run built them, with ``make view-terms``
+(``flow/handoff/terms.mk``). A case names a point of the reference parent,
+a mode, a corner, a port group and a check. The worst port of the group in
+flat timing at that point is timed flat and on the views, at the point and
+at the fitting point, and ``scripts/point_terms.py`` splits the change of
+the views' error from the fitting point to the case's point into terms
+that add up to it. The terms are: the driver of the data or clock pin (the
+parent's cell delay into the pin's lumped capacitance on the views, into
+the shielded wire in flat timing), the pin's wire up to the first leaf
+input or clock buffer in flat timing, the engine's clock tree and data path
+in flat timing, the output stage and its load in flat timing, and the view's
+arc looked up at the new transition or load index. Positive terms make the
+views optimistic. Only func mode at SS was traced. The commands::
+
+    make view-terms VIEW_TERMS_CASES="BUFx12_BUFx12_2:func:SS:east_out:setup \
+        BUFx12_BUFx12_2:func:SS:west_in:hold BUFx12f_BUFx24_2:func:SS:east_out:setup \
+        BUFx12f_BUFx24_2:func:SS:west_in:hold"
+    make view-terms HANDOFF=build/g1333/handoff HANDOFF_WORK=build/g1333/h_handoff \
+        VIEW_TERMS_SDC=flow/handoff/reference_func_1333.sdc \
+        VIEW_TERMS_CASES=BUFx2_BUFx2_30:func:SS:ring_in:hold
+
+The grade's weak point, ``s_ring_in`` hold at SS, +3.8 ps:
+
+=============================================  ========
+term (from the fitting point to BUFx2, 30 fF)  ps
+=============================================  ========
+clock pin driver, views against flat           -1.21
+clock pin wire, flat                           +1.17
+``ring_clk`` tree in flat timing against the   +2.46
+hold arc's clock transition index
+data side: lumped 17.3 fF against the          +2.41
+shielded data pin in flat timing
+data side: engine data path in flat timing     -6.61
+data side: hold arc's data transition index    +6.46
+data side: the rest                            -0.85
+**change of the error**                        **+3.82**
+=============================================  ========
+
+The figures are rounded to 0.01 ps, and the data side's rest is the
+remainder of its total (+1.41 ps) after the three rows above it.
+
+The clock side gives +2.41 ps. The BUFx2 on ``ring_clk`` drives the pin at
+a 135 ps transition. In flat timing the tree then reaches the capturing flop
+16.16 ps later than at the fitting point, while the ``hold_rising`` arc's
+``fall_constraint`` table, looked up at that transition, moves by only
+13.70 ps: one table of the cell's checks cannot follow the tree's own
+slowing down. The driver's and the wire's terms nearly cancel. The data
+side gives +1.41 ps, mostly the BUFx2 on ``s_ring_in`` into the pin's
+lumped 17.3 fF, which delays the data in the parent by 2.41 ps more than
+flat timing's shielded wire does. Its effect on the path and the table's
+data index cancel within 0.15 ps.
+
+Release 1.1's views with a strong clock driver and 2 fF on the outputs, the
+east outputs' setup at SS, in ps:
+
+=============================================  ===================  ====================
+term (from the fitting point)                  BUFx12 on the clock  BUFx24 on the clock
+=============================================  ===================  ====================
+clock pin driver, views against flat           +4.84                +7.83
+clock pin wire, flat                           -2.35                -3.41
+engine clock tree, flat                        -6.56                -8.62
+clock-to-output arc, clock transition index    +8.48                +10.23
+clock-to-output arc, load index                +9.35                +9.35
+output stage and its load, flat                -9.80                -9.80
+**change of the error**                        **+3.96**            **+5.58**
+=============================================  ===================  ====================
+
+The parent charges the clock pin's lumped 15.9 fF, so a BUFx12 gains 18.4 ps
+on the BUFx4 there and a BUFx24 24.7 ps, where in flat timing, against the
+shielded 150 um wire, they gain only 13.5 and 16.9 ps. The wire itself is
+faster with the sharper edge (26.3 ps at the fitting point, 24.0 and
+22.9 ps), and so is the tree. The view's clock-to-output table, extrapolated
+below its fitting transition, gains 8.5 and 10.2 ps where the wire and tree
+together gain 8.9 and 12.0 ps, and its load index gains 0.45 ps less than
+the output stage. The views were fitted with a single lumped capacitance
+and a single clock transition, and the error grows with the distance from
+that point. The west inputs' hold moved by +4.30 and +6.02 ps the same
+way, and each group's worst port read 4.4 ps (BUFx12) and 6.0 to 6.1 ps
+(BUFx24) above flat timing.
+
+Both faults therefore come from the same source: the views carry the
+engine's clock pin, its wire and its tree as one lumped capacitance and
+tables fitted at one transition, and no single pin capacitance or single
+derate can make the arcs follow flat timing away from that point.
+
+Fix
+~~~
+
+The views are now fitted over the range instead of at one point
+(``scripts/range_views.py``, ``flow/handoff.mk``).
+
+* The reference parent is timed flat and on the base views at twenty points
+  that pair every data driver of BUFx2, BUFx4, BUFx6f and BUFx12f with every
+  clock driver of BUFx2, BUFx4, BUFx6f, BUFx10 and BUFx24, with loads of 2,
+  10, 20 and 40 fF taken in turn, in func and shift mode at each corner.
+  Data drivers act on the inputs' arcs alone and loads on the outputs'
+  alone, so twenty points give every pair that an arc depends on.
+* Each setup and hold arc becomes a table over the clock pin's transition
+  (setup at the early transition, hold at the late one) and the data pin's
+  transition. Each clock-to-output arc becomes a table over the clock pin's
+  transition and the output load. An entry is the base view's value at that
+  transition and load, moved by the port's error at the point, so the view
+  reads flat timing there. Data transitions within 0.5 ps make one index
+  point. Clock transitions must stand at least 2 ps apart, so BUFx16f, whose
+  edge at the pin is within 0.6 ps of BUFx24's at SS, is not an index point.
+* The clock tree arcs become tables over the clock pin's transition that take
+  the parent from its pin arrival to flat timing's arrival at the reference
+  register.
+* The pin capacitance of ``clk`` and ``ring_clk`` stays the whole wire and
+  first buffer, 15.8 to 16.0 fF and 18.4 to 18.5 fF: the tables carry the
+  difference between that lumped load and the shielded wire at each driver,
+  and any smaller capacitance would only move that difference into other
+  entries. The derate stays inside the arcs, and a parent still sets 1.0 on
+  the engine.
+* The hand-off build fails unless the new view reads every port at every
+  fitting point within 0.1 ps of flat timing and the fitting parent reads
+  every port at the fitting point within 0.5 ps of flat timing alone.
+
+Only the engine's Liberty views changed. Runs 77 and 78 built the hand-offs
+of release 1.1 and of the grade with them in the working checkout: their
+manifests differ from release 1.2's only in ``mrl_top/mrl_top_SS.lib``,
+``mrl_top/mrl_top_TT.lib`` and ``mrl_top/mrl_top_FF.lib``. The views were
+within 0.04 ps of flat timing at every fitting point, and the fitting
+parent within 0.05 ps at the fitting point. ``make view-terms`` on the new
+views at the traced cases read errors of 0.0 ps.
+
+Read-back over the range
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make readback`` and ``make readback-1333`` now time the reference parent
+at sixteen points, in func, bist and shift mode at SS, TT and FF, three
+sessions side by side at a fixed thread count, and fail where a group's
+views read more than 3 ps above or 10 ps below flat timing at any point
+(``flow/handoff/range_summary.py`` writes the worst per group). The points
+are the fitting point, the eight corners of the range (BUFx2 or BUFx12f on
+the data pins, BUFx4 or BUFx24 on the clock pins, 2 or 40 fF), the points
+where release 1.2's views erred (BUFx2 with 30 fF, and BUFx12 with 2 fF),
+BUFx6f with 2 fF, and four points between the tables' index points: BUFx3
+data with BUFx8 clock and 30 fF, BUFx5 with BUFx12 and 5 fF, BUFx8 with
+BUFx16f and 15 fF, and BUFx12f with BUFx5 and 5 fF.
+
+Both passed (runs 77 and 78). The views' error, lowest and highest over the
+sixteen points, setup and hold, every mode and corner, in ps:
+
+==================  ============  ============
+ports               1.1 (run 77)  grade (78)
+==================  ============  ============
+west inputs         -0.5 to +0.6  -0.4 to +0.5
+``w_req_credit``    -0.4 to +0.3  -0.4 to +0.4
+east outputs        -0.4 to +0.6  -0.4 to +0.5
+``s_ring_in``       -1.2 to +1.2  -1.3 to +1.2
+``s_ring_out``      -0.4 to +0.3  -0.4 to +0.4
+``scan_in``         -1.4 to +1.2  -0.8 to +1.1
+``scan_out``        -0.4 to +0.3  -0.4 to +0.4
+==================  ============  ============
+
+The largest errors fall at the points between index points, where the
+tables interpolate. ``make test-readback`` now also times a view whose
+tables have their transition index flattened (``tests/cases/handoff/flatten_view.py``):
+it reads the fitting point as the real view does and fails elsewhere, for
+example ``s_ring_in`` setup 8.8 ps above flat timing.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* The trace covered func mode at SS only; the read-back covers every mode and
+  corner but reads slacks, not terms.
+* Loads above 40 fF, data drivers stronger than BUFx12f, clock drivers
+  weaker than BUFx2, and cells other than the RVT buffers.
+* Points where the drivers differ between the data pins, or between
+  ``clk`` and ``ring_clk``.
+* The parent's branch is one buffer with its delay set, as before. A router's
+  tree arrives with its own spread.
