@@ -536,7 +536,8 @@ test-readback: $(HANDOFF)/MANIFEST $(foreach mode,$(READBACK_MODES),$(foreach co
 	  python3 flow/handoff/compare_ports.py --view $(HANDOFF_TESTS)/flattened/$$point --flat $(REFERENCE)/flat/$$point \
 	    --out $(HANDOFF_TESTS)/flattened/$$point.txt --off-budget > /dev/null || status=1; \
 	done; [ $$status = 1 ] || { echo "NOT CAUGHT: the read-back passed a view that ignores the clock driver"; exit 1; }
-	grep -h '^FAULT' $(HANDOFF_TESTS)/flattened/*.txt | head -3
+	@# the first three faults, read without a pipe that head could close under pipefail
+	awk '/^FAULT/ && shown++ < 3' $(HANDOFF_TESTS)/flattened/*.txt
 	@echo "ok: the read-back fails on a view that is exact at the fitting point and ignores the clock pin's transition"
 	rm -rf $(HANDOFF_TESTS)/levels_1_0 && mkdir -p $(HANDOFF_TESTS)/levels_1_0
 	$(call handoff_script,flow/handoff/level_ports.tcl,$(HANDOFF_TESTS)/levels_1_0/func_SS.log,\
