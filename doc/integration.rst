@@ -113,17 +113,17 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The timing views carry the block's clock trees as ``min_clock_tree_path``
-and ``max_clock_tree_path`` arcs on the two clock pins, the earliest and
-latest arrival at the block's registers, counted from the pin. The parent
-adds the delay of whatever drives the pin. The arcs are set so that a
-BUFx4_ASAP7_75t_R driving the pin, as the port budgets assume, gives the
-block's own arrival. The parent reads the buffer's delay into the pin's
-lumped capacitance and the arcs at the buffer's transition, and together
-they equal the block's arrival with the same buffer driving the pin's wire
-inside the block. The table gives the arcs at a 20 ps transition, then what
-the fitting parent reads with the buffer (its pin arrival, early and late,
-plus the two arcs at its transition, 65 to 74 ps at SS), beside the figures
-that the port budgets rest on.
+and ``max_clock_tree_path`` arcs on the two clock pins, counted from the
+pin. The parent adds the delay of whatever drives the pin. Each arc is a
+table over the clock pin's transition (release 1.2.1, section Hand-off
+views): with any clock driver from BUFx4_ASAP7_75t_R to BUFx24_ASAP7_75t_R,
+the parent's arrival at the pin, read into the pin's lumped capacitance,
+plus the arcs at the pin's transition give the early and late arrival at
+the reference register that flat timing gives with the same buffer driving
+the pin's wire inside the block. The table gives the arcs at a 20 ps
+transition, then what the fitting parent reads with a BUFx4_ASAP7_75t_R on
+the pin (its pin arrival, early and late, plus the two arcs at its
+transition), beside the figures that the port budgets rest on.
 
 The hand-off's clock arrival table
 (``build/handoff/mrl_top/mrl_top_clock_arrival.txt``) gives, from flat timing
@@ -138,22 +138,26 @@ paths by 0.95 and late ones by 1.05. All figures are in ps.
 clock         corner  views at      parent, with   reference,     mean,     mean,
                       20 ps         the buffer     early to late  flat      run 39
 ============  ======  ============  =============  =============  ========  ========
-``clk``       SS      280.6-346.4   318.3-387.5    313.0-367.7    340.4     336.6
-``clk``       TT      207.4-259.8   228.1-282.7    225.8-264.6    245.2     241.3
-``clk``       FF      164.2-210.0   177.2-224.5    176.6-207.0    191.8     188.1
-``ring_clk``  SS      140.4-156.4   186.1-205.7    179.5-212.8    196.1     196.1
-``ring_clk``  TT      105.3-116.3   130.7-144.0    126.4-149.0    137.7     137.7
-``ring_clk``  FF      84.0-92.8     99.7-110.1     96.5-113.7     105.1     105.1
+``clk``       SS      281.7-332.7   313.2-367.7    313.0-367.7    340.4     336.6
+``clk``       TT      208.7-243.8   226.7-263.7    226.6-263.7    245.2     241.3
+``clk``       FF      164.7-193.5   176.6-206.9    176.6-206.9    191.8     188.1
+``ring_clk``  SS      138.0-166.7   179.6-212.8    179.5-212.8    196.1     196.1
+``ring_clk``  TT      103.7-123.7   126.4-149.0    126.4-149.0    137.7     137.7
+``ring_clk``  FF      82.1-97.7     96.5-113.7     96.5-113.7     105.1     105.1
 ============  ======  ============  =============  =============  ========  ========
 
-The hand-off is built only if the parent's reading spans the mean arrival,
-as it does at every corner. On ``ring_clk`` at SS the parent reads 186.1 to
-205.7 ps around the sign-off command's 196.1 ps.
+The figures are those of the release run of 1.2.1 (run 86); the clock
+arrival table is the same file as in release 1.2. The parent's reading
+lies within 0.2 ps of the reference register's early and late arrival at
+every corner. The hand-off is built only if the parent's reading spans the
+mean arrival, as it does at every corner. On ``ring_clk`` at SS the parent
+reads 179.6 to 212.8 ps around the sign-off command's 196.1 ps.
 
 The reference register is the one nearest the mean arrival. Flat timing
-chooses it at each corner among all registers, so it is
-``u_input.g_store[6].data_q[7]`` on ``clk`` at SS but a partition's register
-at TT and FF (``u_level2/u_stash.g_entry[9].tag[10]`` at FF), and
+chooses it at each corner among all registers, so in the hand-off of
+release 1.1's ECO top it is ``u_input.g_store[6].data_q[8]`` on ``clk`` at
+SS, ``u_input.g_store[1].data_q[50]`` at TT and a partition's register at FF
+(``u_level4/u_stash.g_entry[15].tag[14]``), and
 ``u_control.u_ring_node.payload_q[78]`` on ``ring_clk`` at SS. The
 stand-alone SDC files are the block's own constraints resolved in the top
 alone with all three corners loaded, and name the register that suits every
@@ -175,17 +179,17 @@ it with ``at_mean_arrival``). The outside figures below therefore hold when
 the router's flops at the other end of each port see the clock edge at the
 same moment as the block's registers. In other words, the router's tree must
 reach the block's ``clk`` pin one insertion delay earlier than it reaches the
-parser's and the replication engine's flops. From the pin that delay is 281
-to 346 ps at SS in the views, and flat timing's means, which also count the
-buffer driving the pin, are 340 ps at SS, 245 ps at TT and 192 ps at FF. The
-views' clock tree arcs carry this delay for a clock tree tool that reads
-them.
+parser's and the replication engine's flops. From the pin that delay is 282
+to 333 ps at SS in the views at a 20 ps clock transition, and flat timing's
+means, which also count the buffer driving the pin, are 340 ps at SS, 245
+ps at TT and 192 ps at FF. The views' clock tree arcs carry this delay for a
+clock tree tool that reads them.
 
 A tree balanced to the clock pin instead would leave the block's registers
 late by the whole insertion delay. The east outputs and ``w_req_credit``
-would then leave 281 to 346 ps later at SS, so only 14 to 79 ps of the 360
-ps east budget would be left. The west inputs must hold for up to 248 ps
-after the edge at the pin at SS (146 ps at FF, in the views), which a short
+would then leave 282 to 333 ps later at SS, so only 27 to 78 ps of the 360
+ps east budget would be left. The west inputs must hold for up to 255 ps
+after the edge at the pin at SS (147 ps at FF, in the views), which a short
 path from a parser flop clocked by that same edge does not give.
 
 =========================  ============  ===============================  =============
@@ -249,22 +253,23 @@ its own clock path above the pin. The input arcs never carried a credit and
 are as before.
 
 The table gives the worst of each group at a 20 ps transition on clock and
-data and a 10 fF load. The early clock to output times stand in the timing
-groups with an ``sdf_cond``, as the views' header says.
+data and a 10 fF load, in release 1.2.1's views (run 86). The early clock
+to output times stand in the timing groups with an ``sdf_cond``, as the
+views' header says.
 
 ======================  ==========================  ========  ========  ========
 ports                   arc                         SS (ps)   TT (ps)   FF (ps)
 ======================  ==========================  ========  ========  ========
-west inputs             setup                       -111.1    -96.4     -79.1
-west inputs             hold                        248.4     185.1     146.1
-``w_req_credit``        clock to output, late       478.0     343.1     264.9
-``w_req_credit``        clock to output, early      407.7     295.3     229.3
-east outputs            clock to output, late       605.6     428.6     327.7
-east outputs            clock to output, early      415.7     303.0     237.5
-``s_ring_in``           setup                       441.2     286.6     206.2
-``s_ring_in``           hold                        84.6      63.2      51.6
-``s_ring_out``          clock to output, late       380.5     270.3     207.9
-``s_ring_out``          clock to output, early      296.1     210.0     160.2
+west inputs             setup                       -116.6    -98.2     -79.1
+west inputs             hold                        255.2     188.3     147.2
+``w_req_credit``        clock to output, late       484.6     346.2     266.0
+``w_req_credit``        clock to output, early      413.2     297.8     230.2
+east outputs            clock to output, late       612.2     431.6     328.7
+east outputs            clock to output, early      421.2     305.5     238.3
+``s_ring_in``           setup                       440.5     286.4     206.0
+``s_ring_in``           hold                        87.7      64.9      52.6
+``s_ring_out``          clock to output, late       384.9     273.4     209.3
+``s_ring_out``          clock to output, early      299.8     212.8     161.5
 ======================  ==========================  ========  ========  ========
 
 ``scripts/liberty_views.py table`` writes this table from a view.
@@ -794,8 +799,8 @@ BUFx2_ASAP7_75t_R to BUFx12f_ASAP7_75t_R, clock drivers BUFx4_ASAP7_75t_R to
 BUFx24_ASAP7_75t_R and loads of 2 to 40 fF, at SS, TT and FF in every mode.
 The table gives each group's error over all sixteen points, the views'
 slack less the flat one, lowest and highest over setup and hold, every mode
-and corner, in ps (run 77, the hand-off of release 1.2.1 in the working
-checkout):
+and corner, in ps (run 86, the release run of 1.2.1, as run 77 in the
+working checkout):
 
 ==================  ============
 ports               error
@@ -815,33 +820,35 @@ BUFx12 on the clock pins and 6.1 ps with BUFx24, and the notes then asked
 for a clock driver no stronger than BUFx6f; that limit is gone.
 
 At the fitting point, in func and shift mode at SS and FF, every figure
-is (run 53):
+is (run 86, release 1.2.1's views):
 
 =====  ======  ==================  ======  ======  ======  ======  ======  ======
 mode   corner  ports               setup   flat    error   hold    flat    error
 =====  ======  ==================  ======  ======  ======  ======  ======  ======
-func   SS      west inputs         39.5    39.5    0.0     38.0    37.9    +0.1
+func   SS      west inputs         39.5    39.5    0.0     37.9    37.9    0.0
 func   SS      ``w_req_credit``    59.6    59.6    0.0     79.3    79.3    0.0
-func   SS      east outputs        90.3    90.2    +0.1    94.6    94.6    0.0
-func   SS      ``s_ring_in``       1736.7  1736.7  0.0     73.8    73.9    -0.1
-func   SS      ``s_ring_out``      2100.2  2100.3  -0.1    156.1   156.1   0.0
+func   SS      east outputs        90.2    90.2    0.0     94.6    94.6    0.0
+func   SS      ``s_ring_in``       1736.7  1736.7  0.0     73.9    73.9    0.0
+func   SS      ``s_ring_out``      2100.3  2100.3  0.0     156.1   156.1   0.0
 func   FF      west inputs         142.5   142.5   0.0     17.5    17.5    0.0
-func   FF      ``w_req_credit``    158.8   158.7   +0.1    32.8    32.8    0.0
-func   FF      east outputs        255.3   255.2   +0.1    45.0    45.0    0.0
-func   FF      ``s_ring_in``       2060.5  2060.5  0.0     34.1    34.2    -0.1
-func   FF      ``s_ring_out``      2223.0  2223.1  -0.1    82.5    82.5    0.0
-shift  SS      ``scan_in``         2600.0  2599.9  +0.1    43.3    43.2    +0.1
-shift  SS      ``scan_out``        2611.1  2611.0  +0.1    130.0   129.9   +0.1
-shift  FF      ``scan_in``         2779.2  2779.3  -0.1    28.0    28.0    0.0
-shift  FF      ``scan_out``        2771.9  2771.8  +0.1    69.2    69.2    0.0
+func   FF      ``w_req_credit``    158.7   158.7   0.0     32.8    32.8    0.0
+func   FF      east outputs        255.2   255.2   0.0     45.0    45.0    0.0
+func   FF      ``s_ring_in``       2060.5  2060.5  0.0     34.2    34.2    0.0
+func   FF      ``s_ring_out``      2223.1  2223.1  0.0     82.5    82.5    0.0
+shift  SS      ``scan_in``         2599.9  2599.9  0.0     43.2    43.2    0.0
+shift  SS      ``scan_out``        2611.0  2611.0  0.0     129.9   129.9   0.0
+shift  FF      ``scan_in``         2779.3  2779.3  0.0     28.0    28.0    0.0
+shift  FF      ``scan_out``        2771.8  2771.8  0.0     69.2    69.2    0.0
 =====  ======  ==================  ======  ======  ======  ======  ======  ======
 
 ``scan_en`` is held by case analysis in shift and has no figure. The west
 inputs read 10.3 ps more setup and hold here than in sign-off, because the
 parent's flops launch at 323.4 to 357.4 ps where the reference register
-arrives at 313.0 to 367.7 ps. Release 1.1's views read flat timing to 0.1 ps at
-the fitting point, although their arcs were fitted in the other parent, and
-to within 3.6 ps below and 2.5 ps above it at the weak and strong points.
+arrives at 313.0 to 367.7 ps. Release 1.2.1's views read flat timing there
+to the 0.1 ps shown, since the fitting point is one of their tables' index
+points. Release 1.1's read it to 0.1 ps at the fitting point, although
+their arcs were fitted in the other parent, and to within 3.6 ps below and
+2.5 ps above it at the weak and strong points.
 Release 1.0.1's views read the outputs 25.9 ps above flat timing at SS at
 the fitting point and up to 29.3 ps above it at the weak point, and release
 1.0's read the west inputs 34.5 ps above flat timing at SS, the scan inputs
@@ -924,16 +931,17 @@ clock         corner  reference,     mean,     reference,     mean,
                       early to late  grade     early to late  1.1
 ============  ======  =============  ========  =============  ========
 ``clk``       SS      316.1-370.5    343.3     313.0-367.7    340.4
-``clk``       TT      224.7-263.2    244.0     225.8-264.6    245.2
-``clk``       FF      173.7-202.5    188.1     176.6-207.0    191.8
+``clk``       TT      224.7-263.2    244.0     226.6-263.7    245.2
+``clk``       FF      173.7-202.5    188.1     176.6-206.9    191.8
 ``ring_clk``  SS      207.0-243.1    225.1     179.5-212.8    196.1
 ``ring_clk``  TT      145.7-171.3    158.5     126.4-149.0    137.7
 ``ring_clk``  FF      111.3-130.5    120.9     96.5-113.7     105.1
 ============  ======  =============  ========  =============  ========
 
 All figures are in ps, from flat timing of the engine with its partitions in
-place (run 65 for the grade). The reference register on ``clk`` is a
-partition's at every corner (``u_level3/read_tag[22]`` at SS). The
+place (run 65 for the grade; for 1.1 the hand-off of run 86). The grade's
+reference register on ``clk`` is a partition's at every corner
+(``u_level3/read_tag[22]`` at SS). The
 ``ring_clk`` tree is about 29 ps longer at SS than 1.1's.
 
 ``make readback-1333`` reads the grade's hand-off as section Read-back in a
@@ -942,34 +950,34 @@ routed without violations, VDD and VSS joined), flat timing from the
 hand-off repeats run 65 in every mode at SS and FF, and the partition's
 views read flat timing within -3.9 and +1.8 ps. In the reference parent at
 the fitting point (a BUFx4_ASAP7_75t_R on every input and clock pin, 10 fF
-on every output) the ports read, in ps (run 66, release 1.2's views; the
-flat columns are the same for 1.2.1):
+on every output) the ports read, in ps (run 87, release 1.2.1's views; the
+flat columns are those of run 66):
 
 =====  ======  ==================  ======  ======  ======  ======  ======  ======
 mode   corner  ports               setup   flat    error   hold    flat    error
 =====  ======  ==================  ======  ======  ======  ======  ======  ======
-func   SS      west inputs         15.7    15.6    +0.1    43.5    43.6    -0.1
-func   SS      ``w_req_credit``    47.5    47.5    0.0     48.2    48.1    +0.1
+func   SS      west inputs         15.6    15.6    0.0     43.6    43.6    0.0
+func   SS      ``w_req_credit``    47.5    47.5    0.0     48.1    48.1    0.0
 func   SS      east outputs        114.9   114.9   0.0     54.3    54.3    0.0
-func   SS      ``s_ring_in``       1777.5  1777.6  -0.1    75.0    75.0    0.0
+func   SS      ``s_ring_in``       1777.6  1777.6  0.0     75.0    75.0    0.0
 func   SS      ``s_ring_out``      2085.8  2085.9  -0.1    153.2   153.2   0.0
 func   FF      west inputs         97.1    97.1    0.0     21.3    21.3    0.0
 func   FF      ``w_req_credit``    126.0   126.0   0.0     20.5    20.5    0.0
-func   FF      east outputs        244.1   244.2   -0.1    19.0    19.0    0.0
+func   FF      east outputs        244.2   244.2   0.0     19.0    19.0    0.0
 func   FF      ``s_ring_in``       2074.8  2074.8  0.0     36.3    36.3    0.0
 func   FF      ``s_ring_out``      2227.4  2227.4  0.0     79.6    79.6    0.0
-shift  SS      ``scan_in``         2635.4  2635.3  +0.1    45.2    45.2    0.0
-shift  SS      ``scan_out``        2611.2  2611.2  0.0     124.8   124.7   +0.1
+shift  SS      ``scan_in``         2635.3  2635.3  0.0     45.2    45.2    0.0
+shift  SS      ``scan_out``        2611.2  2611.2  0.0     124.7   124.7   0.0
 shift  FF      ``scan_in``         2789.9  2789.9  0.0     21.8    21.8    0.0
 shift  FF      ``scan_out``        2778.0  2778.0  0.0     59.9    59.9    0.0
 =====  ======  ==================  ======  ======  ======  ======  ======  ======
 
 These are the figures that a router reads at the budgets' driver and load.
-The west inputs keep 15.7 ps of setup in a 206 ps share and ``w_req_credit``
+The west inputs keep 15.6 ps of setup in a 206 ps share and ``w_req_credit``
 47.5 ps. Over the range of section Read-back in a parent, at all sixteen
 points in every mode at SS, TT and FF, release 1.2.1's views read each
-group within these errors, in ps (run 78, the grade's hand-off in the
-working checkout):
+group within these errors, in ps (run 87, the release run of 1.2.1, as
+run 78 in the working checkout):
 
 ==================  ============
 ports               error

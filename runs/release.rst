@@ -340,3 +340,132 @@ mrl_level.gds (grade)    24,184,452   4f445f503f3424d9afa2eb76096f1382afaf613c71
 ``signoff lock`` in the working checkout passed after the release run
 (``LOCK PASS``). What this release leaves open is listed in the integration
 notes (section Open items).
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is commit a51c1f0. It changes only the engine's timing views
+of release 1.1 and of the grade, which become tables over a router's
+drivers and loads (``views.rst``, section Release 1.2.1); the layouts, their
+sign-off and every other hand-off file are 1.2's. The release run was made
+in a fresh clone of that commit beside the working checkout with an empty
+build folder::
+
+    make signoff SIGNOFF_RUN=--release
+    make handoff readback test-handoff test-readback
+    make handoff-1333 readback-1333 lef-pins-1333 test-lef-pins
+
+A first release run, from commit 99017d8, passed every step of ``make
+signoff`` and both hand-offs and read-backs, and then failed
+``test-readback`` on its last line: it printed the flattened view's faults
+through ``head``, which closed the pipe, and under ``pipefail`` the grep's
+SIGPIPE (exit 141) failed the target. Commit a51c1f0 prints them without a
+pipe, and the release run was made again from it, from the start. Its
+figures are those below. The first run's sign-off lines (in another order,
+since checks run side by side), manifests and read-back figures were the
+same.
+
+``make signoff`` took 113 min. The five whole sign-off runs ran with
+``--release``, so that the check ``record`` compared every main figure
+with ``signoff.csv`` as committed. In the run table the partition of 1.1 is
+run 79, the top of 1.0.1 run 80, the ECO top run 81, the grade's partition
+run 82 and top run 83, flat timing of 1.1 and the grade runs 84 and 85, and
+the hand-offs runs 86 and 87.
+
+::
+
+    signoff run signoff/mrl_level.toml -j 6 --release
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mrl_level: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/mrl_top.toml -j 6 --release
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mrl_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff run signoff/mrl_top_eco.toml -j 6 --release
+    PASS  frozen       7 of 7 items passed, 98 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mrl_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff run signoff/mrl_level_1333.toml -j 6 --release
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mrl_level_1333: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/mrl_top_1333.toml -j 6 --release
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mrl_top_1333: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    release 1.1: exit 0, grade 1333: exit 0 (logs in build/logs)
+
+Every run passed ``lock``. Release 1.1's own checks repeated run 57's and
+run 72's figures: scan shift through all 32 chains of both tops, the
+four-state reset check on the frozen and the patched sources, flat timing
+with +29.2 ps setup at SS and +11.6 ps hold at FF (+137.0 ps setup at FF
+with the ECO top, 136.9 ps with the top of 1.0.1), the IR sum at 1.575% on
+VDD and 1.860% on VSS, and the ECO top's floorplan targets (51.62%
+utilisation). The grade's own checks repeated run 73's: flat timing with
++5.6 ps setup at SS and +11.0 ps hold at FF, scan shift through the
+partition's 6 chains and all 32, the floorplan targets with 52.64% and
+51.57% utilisation and 3.85% and 8.91% SLVT, the farthest BIST mux 7.36 um and 4.05 um from its
+pin, and the path classes of ``grade.rst``.
+
+``make handoff readback test-handoff test-readback`` took 6 min 38 s and
+passed. The read-back placed and routed the engine in R0 and MX (180 pins
+on their sides and routed without violations, VDD and VSS joined),
+repeated flat timing from the hand-off, read the partition's views within
+-6.4 and +2.1 ps of flat timing as in run 74 (the grade's within -3.9 and
++1.8 ps, as in run 75), and timed the reference parent at all sixteen points in func,
+bist and shift at SS, TT and FF without a fault. ``make handoff-1333
+readback-1333 lef-pins-1333 test-lef-pins`` took 6 min 24 s and passed the
+same way; the grade's engine keeps 1.1's pins (``LEF pins equal: 182 pins,
+1,115 shapes, size 306.45 x 306.45 um``). The views' error over the
+sixteen points, lowest and highest over setup and hold, every mode and
+corner, in ps:
+
+==================  ============  ============
+ports               1.1 (run 86)  grade (87)
+==================  ============  ============
+west inputs         -0.5 to +0.6  -0.4 to +0.5
+``w_req_credit``    -0.4 to +0.3  -0.4 to +0.4
+east outputs        -0.4 to +0.6  -0.4 to +0.5
+``s_ring_in``       -1.2 to +1.2  -1.3 to +1.2
+``s_ring_out``      -0.4 to +0.3  -0.4 to +0.4
+``scan_in``         -1.4 to +1.2  -0.8 to +1.1
+``scan_out``        -0.4 to +0.3  -0.4 to +0.4
+==================  ============  ============
+
+These are runs 77's and 78's figures, to the tenth. At the fitting point
+every port reads flat timing to 0.1 ps in both hand-offs.
+
+Both manifests were set against release 1.2's. Those were rebuilt for the
+comparison in a clone of 1.2's release commit, 1fb7091, with a copy of this
+run's build folder (its layouts and sign-off runs, without the hand-offs)
+and the clone's files dated before the copy's, so that ``make handoff
+handoff-1333`` built the hand-offs alone. Each manifest lists 26 files, and
+in both only the engine's Liberty views differ:
+
+===========  ==========================  ============  ==============
+hand-off     file                        bytes, 1.2    bytes, 1.2.1
+===========  ==========================  ============  ==============
+1.1          ``mrl_top/mrl_top_SS.lib``  488,587       453,654
+1.1          ``mrl_top/mrl_top_TT.lib``  479,565       444,378
+1.1          ``mrl_top/mrl_top_FF.lib``  478,628       442,414
+grade        ``mrl_top/mrl_top_SS.lib``  494,170       454,160
+grade        ``mrl_top/mrl_top_TT.lib``  487,642       446,272
+grade        ``mrl_top/mrl_top_FF.lib``  487,556       437,759
+===========  ==========================  ============  ==============
+
+The three files are the views that this release changes. The partition's
+views, GDS, LEF, netlists, SPEF, SDC and clock arrival tables are byte for
+byte 1.2's.
+
+The GDS files keep their SHA-256 values:
+
+==========================  ===========  ================================================================
+file                        bytes        SHA-256
+==========================  ===========  ================================================================
+mrl_level.gds (1.1)         24,003,392   84cf30753160440008ad0a35954c746e38c62b01a06fa7587994ea97ae9d8b2d
+mrl_top.gds (1.1 hand-off)  45,895,174   e23230c873f28203cda853d00249513df2b3039c80eaa9c021b777c9891236b1
+mrl_top.gds (ECO stage)     45,895,174   760a2808d53489e64b4cdf773af6730cb4265dc81818043631ebd5e0d39a6fc2
+mrl_top.gds (grade)         45,832,566   90bc6bf17900d08c9596eb8547805017eca83c3249e84c1537f006fe6f9c112d
+mrl_level.gds (grade)       24,184,452   4f445f503f3424d9afa2eb76096f1382afaf613c713429171176b35eec8f7f64
+==========================  ===========  ================================================================
+
+``signoff lock`` in the working checkout passed after the release run
+(``LOCK PASS``). What this release leaves open is listed in the integration
+notes (section Open items).

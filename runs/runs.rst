@@ -93,13 +93,24 @@ views.
 76    trace of 1.2's engine views  views        n/a        n/a       n/a        n/a       n/a    error term by term
 77    hand-off 1.1, views 1.2.1    views        +29.2      0         +11.6      n/a       n/a    16 points, -1.4 to +1.2 ps
 78    hand-off grade, views 1.2.1  views        +5.6       0         +11.0      n/a       n/a    16 points, -1.3 to +1.2 ps
+79    level, release run 1.2.1     sign-off     +40.8      0         +11.7      0         0, 0   as run 54; PASS, release
+80    top 1.0.1, release 1.2.1     sign-off     +34.5      0         +10.1      0         0, 0   as run 55; PASS, release
+81    ECO top, release run 1.2.1   sign-off     +34.5      0         +10.1      0         0, 0   as run 56; PASS, release
+82    grade level, release 1.2.1   sign-off     +38.4      0         +9.2       0         0, 0   as run 62; PASS, release
+83    grade top, release 1.2.1     sign-off     +24.7      0         +5.4       0         0, 0   as run 64; PASS, release
+84    flat timing, 79 with 80, 81  flat         +29.2      0         +11.6      n/a       n/a    as run 57
+85    flat timing, 82 with 83      flat         +5.6       0         +11.0      n/a       n/a    as run 65
+86    hand-off 1.1, release 1.2.1  views        +29.2      0         +11.6      n/a       n/a    as run 77
+87    hand-off grade, rel. 1.2.1   views        +5.6       0         +11.0      n/a       n/a    as run 78
 ====  ===========================  ===========  =========  ========  =========  ========  =====  =============================
 
 The top's WNS is the worse of func and bist; shift had at least +370 ps in
 every top run. Records: ``level_size.rst`` (runs 1, 2, 8, 9),
 ``level_place.rst`` (runs 3, 4, 9, 11, 14), ``top_place.rst`` (runs 5 to
 7, 10, 12, 13 and 15), ``routing.rst`` (runs 16 to 34) and ``closure.rst``
-(runs 35 to 40), ``release.rst`` (runs 41 to 43, 47 to 49, 54 to 58 and 67 to 75), ``eco.rst`` (runs 50 to 52), ``grade.rst`` (runs 59 to 66) and
+(runs 35 to 40), ``release.rst`` (runs 41 to 43, 47 to 49, 54 to 58, 67
+to 75 and 79 to 87), ``eco.rst`` (runs 50 to 52), ``grade.rst`` (runs 59
+to 66) and
 ``views.rst`` (runs 44 to 46, 53 and 76 to 78), with the check lines
 of the current layouts' sign-off runs in ``signoff_reports.rst``. Runs 38
 and 39 are the current layouts, and run 40 their flat timing. Runs 41 to 43
@@ -111,7 +122,9 @@ which repeated them again with the partition's new views at the top. Runs
 flat timing (``eco.rst``), and run 53 the hand-off of release 1.1 with its
 read-back in a reference parent (``views.rst``). Runs 54 to 58 are the release run of 1.1,
 which rebuilt the partition, the top of 1.0.1 and the ECO top from a clean
-checkout and repeated their figures (``release.rst``). In runs 35 and 50, eco marks
+checkout and repeated their figures (``release.rst``). Runs 67 to 75 are
+the release run of 1.2 and runs 79 to 87 that of 1.2.1, which repeated
+them with the engine's new views. In runs 35 and 50, eco marks
 the router's own timer on the extraction that the ECO made. ``signoff.csv`` holds the
 figures that each whole sign-off run recorded (written by the sign-off
 command's ``--record``).

@@ -484,6 +484,12 @@ tables have their transition index flattened (``tests/cases/handoff/flatten_view
 it reads the fitting point as the real view does and fails elsewhere, for
 example ``s_ring_in`` setup 8.8 ps above flat timing.
 
+The release run of 1.2.1, from a fresh clone of its release commit with an
+empty build folder (runs 79 to 87, ``release.rst``), repeated both columns
+of the table figure for figure (runs 86 and 87). Its manifests, set against
+release 1.2's hand-offs built from 1.2's release commit on the same
+layouts, differ in the same three files.
+
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
