@@ -15,7 +15,7 @@
   liberty_views.py table --lib LIB [--transition PS] [--load FF]
       the worst arc of each port group, and the clock pins' capacitance and
       clock tree arcs, at one transition on clock and data and one load,
-      as the integration notes give them
+      as the run records give them
 """
 
 import argparse

@@ -14,7 +14,8 @@ engine's reference registers.
 
 Each setup and hold arc becomes a table over the clock pin's transition and
 the data pin's transition, one entry for each clock and data driver of the
-points. Each clock-to-output arc becomes a table over the clock pin's
+points, or for each group of drivers that give a pin nearly the same
+transition. Each clock-to-output arc becomes a table over the clock pin's
 transition and the load. An entry is the base view's value at that
 transition and load, moved by the port's slack on the base view less its
 flat slack at the point, so that the view reads flat timing exactly there.
@@ -41,9 +42,13 @@ AGREE = 0.05
 EXACT = 0.1
 # Data transitions closer than this make one index point (ps)
 MERGE = 0.5
-# The clock drivers must give transitions this far apart at the clock pins,
-# or the tables would grow steep between them (ps)
-CLOCK_APART = 2.0
+# Clock drivers whose transitions at a clock pin lie within CLOCK_MERGE of
+# their neighbour make one index point (ps), and no table may change faster
+# than CLOCK_SLOPE (ps a ps) between two index points. Behind the clock
+# entry buffers every driver gives the pins 6 to 15 ps, some of them within
+# 0.2 ps, and the arrival moves with that transition alone.
+CLOCK_MERGE = 0.5
+CLOCK_SLOPE = 1.0
 
 
 def parse_point(point):
@@ -129,13 +134,13 @@ class Grid:
         return values.pop()
 
 
-def axis(values, what, apart):
-    ordered = sorted(values)
-    for left, right in zip(ordered, ordered[1:]):
-        if right - left < apart:
-            raise SystemExit(f"{what}: two drivers give transitions {left:.3f} and {right:.3f} ps, "
-                             f"less than {apart} ps apart")
-    return ordered
+def steep(what, index, values):
+    """Fails where a table over the clock axis changes faster than
+    CLOCK_SLOPE between neighbouring index points."""
+    for (left, low), (right, high) in zip(zip(index, values), zip(index[1:], values[1:])):
+        if abs(high - low) > CLOCK_SLOPE * (right - left):
+            raise SystemExit(f"{what}: {low:.2f} to {high:.2f} ps between clock transitions {left:.3f} and "
+                             f"{right:.3f} ps, steeper than {CLOCK_SLOPE} ps a ps")
 
 
 def merge(slews):
@@ -190,16 +195,36 @@ def build(args):
     grid = Grid(args.points, args.flat, args.view, args.corner)
     replacements = []
     report = []
-    shapes = set()
+    shapes, clock_shapes = set(), set()
 
     # Transitions by clock driver at each clock pin; setup and the late
     # arcs take the late transitions, hold and the early arcs the early ones
-    clock_axes = {}
+    def mean(values):
+        values = list(values)
+        return sum(values) / len(values)
+
+    clock_axes, clock_clusters = {}, {}
     for clock in CLOCKS:
         for late, column in ((True, 0), (False, 2)):
             values = [grid.transition(clock, driver, column, clock=True) for driver in grid.clocks]
             clock_axes[(clock, late)] = dict(zip(grid.clocks, values))
-            axis(values, f"{clock} transition", CLOCK_APART)
+        # One grouping of the drivers serves the early and the late tables,
+        # so that both have the same shape: neighbours closer than
+        # CLOCK_MERGE on either axis, or in another order on the two, join.
+        clusters = [[driver] for driver in grid.clocks]
+        while True:
+            clusters.sort(key=lambda cluster: mean(clock_axes[(clock, True)][driver] for driver in cluster))
+            for position in range(len(clusters) - 1):
+                left, right = clusters[position], clusters[position + 1]
+                gaps = [mean(clock_axes[(clock, late)][driver] for driver in right)
+                        - mean(clock_axes[(clock, late)][driver] for driver in left) for late in (True, False)]
+                if min(gaps) < CLOCK_MERGE:
+                    clusters[position:position + 2] = [left + right]
+                    break
+            else:
+                break
+        for late in (True, False):
+            clock_clusters[(clock, late)] = clusters
 
     def at(group, first, second=None):
         return liberty_views.table_at(text, group, found_templates, first, second)
@@ -225,7 +250,8 @@ def build(args):
                 if related not in CLOCKS:
                     raise SystemExit(f"{port} {kind} arc related to {related}")
                 clock_slews = clock_axes[(related, not late)]
-                clock_order = sorted(grid.clocks, key=lambda driver: clock_slews[driver])
+                clock_order = clock_clusters[(related, not late)]
+                clock_index = [mean(clock_slews[clock] for clock in cluster) for cluster in clock_order]
                 new = {}
                 for name, column in (("rise_constraint", 0 if late else 2), ("fall_constraint", 1 if late else 3)):
                     groups = tables_of(timing, (name,))
@@ -235,18 +261,20 @@ def build(args):
                     data_slews = {driver: grid.transition(port, driver, column) for driver in grid.data}
                     clusters = merge(data_slews)
                     rows = []
-                    for clock in clock_order:
+                    for clock_cluster in clock_order:
                         row = []
                         for cluster in clusters:
                             values = [at(group, clock_slews[clock], data_slews[data]) + deltas[(data, clock)]
-                                      for data in cluster]
+                                      for data in cluster for clock in clock_cluster]
                             spread = max(spread, max(values) - min(values))
                             row.append(sum(values) / len(values))
                         rows.append(row)
                     index = [sum(data_slews[data] for data in cluster) / len(cluster) for cluster in clusters]
+                    for column, cluster in enumerate(clusters):
+                        steep(f"{mode} {port} {kind} {name}", clock_index, [row[column] for row in rows])
                     new[name] = table_text(name, f"range_check_{len(clock_order)}x{len(index)}",
-                                           [[clock_slews[clock] for clock in clock_order], index], rows)
-                    shapes.add(len(index))
+                                           [clock_index, index], rows)
+                    shapes.add((len(clock_order), len(index)))
                 replacements.append((timing.start, timing.end, group_text(text, timing, new)))
             report.append(f"{mode} {port} {kind}: error on the base view {min(deltas.values()):+.2f} to "
                           f"{max(deltas.values()):+.2f} ps over the points"
@@ -271,7 +299,8 @@ def build(args):
                 raise SystemExit(f"{mode} {port}: not timed at every point")
             related = liberty_views.attribute(text, timing, "related_pin")
             clock_slews = clock_axes[(related, index == 0)]
-            clock_order = sorted(grid.clocks, key=lambda driver: clock_slews[driver])
+            clock_order = clock_clusters[(related, index == 0)]
+            clock_index = [mean(clock_slews[clock] for clock in cluster) for cluster in clock_order]
             # The parent's load adds to the output's own capacitance, its
             # wire in the block.
             loads = [load + float(own.group(1)) for load in grid.loads]
@@ -280,10 +309,14 @@ def build(args):
                 groups = tables_of(timing, (name,))
                 if name not in groups:
                     raise SystemExit(f"{port} clock-to-output arc has no {name}")
-                rows = [[at(groups[name], clock_slews[clock], total) + sign * deltas[(clock, load)]
-                         for load, total in zip(grid.loads, loads)] for clock in clock_order]
+                rows = [[mean(at(groups[name], clock_slews[clock], total) + sign * deltas[(clock, load)]
+                              for clock in cluster)
+                         for load, total in zip(grid.loads, loads)] for cluster in clock_order]
+                for column, load in enumerate(grid.loads):
+                    steep(f"{mode} {port} {name} at {load:g} fF", clock_index, [row[column] for row in rows])
                 new[name] = table_text(name, f"range_output_{len(clock_order)}x{len(loads)}",
-                                       [[clock_slews[clock] for clock in clock_order], loads], rows)
+                                       [clock_index, loads], rows)
+                clock_shapes.add(len(clock_order))
             replacements.append((timing.start, timing.end, group_text(text, timing, new)))
             report.append(f"{mode} {port} {'setup' if index == 0 else 'hold'}: error on the base view "
                           f"{min(deltas.values()):+.2f} to {max(deltas.values()):+.2f} ps over the points")
@@ -295,7 +328,7 @@ def build(args):
             if len(arcs) != 1:
                 raise SystemExit(f"{clock} has {len(arcs)} {timing_type} arcs")
             clock_slews = clock_axes[(clock, late)]
-            clock_order = sorted(grid.clocks, key=lambda driver: clock_slews[driver])
+            clock_order = clock_clusters[(clock, late)]
             targets = {}
             for driver in grid.clocks:
                 values = set()
@@ -311,18 +344,21 @@ def build(args):
             groups = tables_of(arcs[0], ("cell_rise", "cell_fall"))
             if set(groups) != {"cell_rise", "cell_fall"}:
                 raise SystemExit(f"{clock} {timing_type} lacks a table")
-            rise = [targets[driver] for driver in clock_order]
-            index = [clock_slews[driver] for driver in clock_order]
+            rise = [mean(targets[driver] for driver in cluster) for cluster in clock_order]
+            index = [mean(clock_slews[driver] for driver in cluster) for cluster in clock_order]
             fall = [at(groups["cell_fall"], slew) - at(groups["cell_rise"], slew) + value
                     for slew, value in zip(index, rise)]
+            for name, values in (("cell_rise", rise), ("cell_fall", fall)):
+                steep(f"{clock} {timing_type} {name}", index, values)
             new = {name: table_text(name, f"range_tree_{len(index)}", [index], [values])
                    for name, values in (("cell_rise", rise), ("cell_fall", fall))}
+            clock_shapes.add(len(index))
             replacements.append((arcs[0].start, arcs[0].end, group_text(text, arcs[0], new)))
             report.append(f"{clock} {timing_type}: {min(rise):.1f} to {max(rise):.1f} ps over the points")
 
     # Every output's early arc must stay below its late one
     written = liberty_views.apply(text, replacements)
-    written = add_templates(written, len(grid.clocks), shapes, len(grid.loads))
+    written = add_templates(written, clock_shapes, shapes, len(grid.loads))
     check_order(written)
     with open(args.out, "w") as stream:
         stream.write(written)
@@ -334,15 +370,17 @@ def build(args):
     return 0
 
 
-def add_templates(text, clocks, shapes, loads):
+def add_templates(text, clock_shapes, shapes, loads):
     def index(count):
         return ",".join(str(value) for value in range(1, count + 1))
     templates = [(f"range_check_{clocks}x{data}", ["related_pin_transition", "constrained_pin_transition"],
-                  [clocks, data]) for data in sorted(shapes)]
-    templates += [
-        (f"range_output_{clocks}x{loads}", ["input_net_transition", "total_output_net_capacitance"], [clocks, loads]),
-        (f"range_tree_{clocks}", ["input_net_transition"], [clocks]),
-    ]
+                  [clocks, data]) for clocks, data in sorted(shapes)]
+    for clocks in sorted(clock_shapes):
+        templates += [
+            (f"range_output_{clocks}x{loads}", ["input_net_transition", "total_output_net_capacitance"],
+             [clocks, loads]),
+            (f"range_tree_{clocks}", ["input_net_transition"], [clocks]),
+        ]
     lines = []
     for name, variables, counts in templates:
         lines.append(f"  lu_table_template({name}) {{")

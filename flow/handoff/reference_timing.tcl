@@ -51,6 +51,28 @@ if {$flat} {
   # The engine's port nets belong to the parent, and their networks come
   # from the engine's SPEF renamed for it.
   read_spef $::env(READBACK_BOUNDARY_SPEF)
+
+  # Every one of them must have its network there. Behind the clock entry
+  # buffers a clock pin's net is too small for its loss to move the
+  # arrivals checked below, so the file is checked for each net.
+  set given {}
+  set channel [open $::env(READBACK_BOUNDARY_SPEF)]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\*D_NET (\S+) } $line -> name]} {
+      dict set given [string map {\\ ""} $name] 1
+    }
+  }
+  close $channel
+  set missing {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni {core_branch_clk ring_branch_clk} && ![dict exists $given $name]} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "[llength $missing] port nets of the engine without their network: [lrange $missing 0 4]"
+  }
 }
 
 read_sdc $::env(READBACK_SDC)
