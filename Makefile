@@ -321,6 +321,8 @@ $(BUILD)/synth_top/mrl_top.v: $(BUILD)/synth_top/inputs.sha
 include flow/handoff.mk
 include flow/eco/eco.mk
 include flow/grade/grade.mk
+include flow/entry/entry.mk
+include flow/common/clock_entry.mk
 
 # Pictures of the routed levels
 
@@ -385,15 +387,17 @@ ir-sum:
 	python3 scripts/ir_sum.py $(BUILD)/signoff/mrl_top/report.json $(BUILD)/signoff/mrl_level/report.json
 
 # Sign-off from a clean checkout: each level to GDS with its whole run of the
-# sign-off command, partition first, then the top of release 1.0.1 and its
-# ECO of release 1.1, then the project's own checks of the routed designs.
-# The speed grade of release 1.2 (flow/grade/grade.mk) runs the same way
-# beside it, each with its own log. Every step runs; the target fails if any
-# of them failed.
+# sign-off command, partition first, then the top of release 1.0.1, its ECO
+# of release 1.1 and release 1.3's top with the clock entry buffers (the last
+# two judged side by side), then the project's own checks of the routed
+# designs. The speed grade of release 1.2 (flow/grade/grade.mk) and its top
+# with the entry buffers run the same way beside it, each with its own log.
+# Every step runs; the target fails if any of them failed.
 
-SIGNOFF_STEPS := views-level signoff-level views-level-signoff final-top signoff-top final-eco signoff-eco \
-                 scan-shift-level scan-shift-top scan-shift-eco reset-x reset-x-eco flat-timing flat-timing-eco \
-                 ir-sum ir-sum-eco check-targets-eco
+SIGNOFF_STEPS := views-level signoff-level views-level-signoff final-top signoff-top final-eco entry-final-entry \
+                 signoff-eco-entry scan-shift-level scan-shift-top scan-shift-eco scan-shift-entry reset-x reset-x-eco \
+                 flat-timing flat-timing-eco flat-timing-entry ir-sum ir-sum-eco ir-sum-entry check-targets-eco \
+                 check-targets-entry
 
 .PHONY: signoff signoff-steps signoff-level signoff-top
 # Each whole run records its figures in runs/signoff.csv; a release run is
@@ -470,8 +474,14 @@ ci-mutants: eco-src synth-eco
 ci-early: $(LEVEL)/place/place.def $(BUILD)/synth_top/mrl_top.v
 	$(call signoff_pair,early,--early $(LEVEL)/place/place.def,--early $(BUILD)/synth_top/mrl_top.v)
 
-ci: tools-present ci-model test-checks test-eco-cone ci-function bench-4state bench-4state-eco reset-x test-reset-x ci-mutants ci-flow check-targets ci-early ci-grade
+ci: tools-present ci-model test-checks test-eco-cone ci-function bench-4state bench-4state-eco reset-x test-reset-x ci-mutants ci-flow check-targets ci-early ci-grade ci-entry
 	@echo "ci passed"
+
+# The configurations of release 1.3's two tops, read without a run
+.PHONY: ci-entry
+ci-entry:
+	signoff validate signoff/mrl_top_entry.toml
+	signoff validate signoff/mrl_top_1333_entry.toml
 
 # The bench's runs in four states (unknown values kept, where the bench of
 # the sign-off command runs in two); each must end on BENCH PASS.

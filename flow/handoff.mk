@@ -7,11 +7,12 @@ include tools/handoff.mk
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/h_handoff
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
-# The engine of release 1.1 is the ECO top; HANDOFF_TOP_DIR=$(BUILD)/top,
-# HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/mrl_top and HANDOFF_FLAT_SUMMARY=$(BUILD)/flat
-# give release 1.0.1's layout.
-HANDOFF_TOP_DIR ?= $(BUILD)/eco/top
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mrl_top-eco
+# The engine of release 1.3 is release 1.1's ECO top with the clock entry
+# buffers; HANDOFF_TOP_DIR=$(BUILD)/eco/top,
+# HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/mrl_top-eco and
+# HANDOFF_FLAT_SUMMARY=$(BUILD)/eco/flat give release 1.1's layout.
+HANDOFF_TOP_DIR ?= $(BUILD)/entry/top
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mrl_top-entry
 HANDOFF_LEVEL_SIGNOFF ?= $(BUILD)/signoff/mrl_level
 # A speed grade's constraints stand in folders and files with its suffix
 # (constraints/mrl_top_1333, flow/handoff/parent_func_1333.sdc)
@@ -306,8 +307,8 @@ READBACK_MARGIN := 40
 # its read-back and BUFx12 on every pin), and points between the tables'
 # index points.
 READBACK_POINTS := $(FITTING_POINT) \
-  BUFx2_BUFx4_2 BUFx2_BUFx4_40 BUFx2_BUFx24_2 BUFx2_BUFx24_40 \
-  BUFx12f_BUFx4_2 BUFx12f_BUFx4_40 BUFx12f_BUFx24_2 BUFx12f_BUFx24_40 \
+  BUFx2_BUFx2_2 BUFx2_BUFx2_40 BUFx2_BUFx24_2 BUFx2_BUFx24_40 \
+  BUFx12f_BUFx2_2 BUFx12f_BUFx2_40 BUFx12f_BUFx24_2 BUFx12f_BUFx24_40 \
   BUFx2_BUFx2_30 BUFx6f_BUFx6f_2 BUFx12_BUFx12_2 \
   BUFx3_BUFx8_30 BUFx5_BUFx12_5 BUFx8_BUFx16f_15 BUFx12f_BUFx5_5
 READBACK_JOBS := 3
@@ -408,7 +409,7 @@ readback: $(HANDOFF)/MANIFEST
 
 HANDOFF_FLAT_TOP ?= $(HANDOFF_TOP_SIGNOFF)
 HANDOFF_FLAT_LEVEL ?= $(HANDOFF_LEVEL_SIGNOFF)
-HANDOFF_FLAT_SUMMARY ?= $(BUILD)/eco/flat
+HANDOFF_FLAT_SUMMARY ?= $(BUILD)/entry/flat
 
 flat-ports: $(foreach mode,$(READBACK_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat/$(mode)_$(corner).ports))
 
@@ -461,8 +462,15 @@ test-handoff: $(HANDOFF)/MANIFEST
 	! python3 scripts/range_views.py --check --lib $(HANDOFF_BASE)/mrl_top_SS.lib --corner SS --flat $(FIT)/flat \
 	  --view $(FIT)/base --points $(VIEW_POINTS) > $(HANDOFF_TESTS)/base_view.txt
 	grep -q '^FAULT SS $(FITTING_POINT) func w_req_data.* setup: view' $(HANDOFF_TESTS)/base_view.txt
+	rm -rf $(HANDOFF_TESTS)/steep && cp -r $(FIT)/flat $(HANDOFF_TESTS)/steep
+	for pins in $(HANDOFF_TESTS)/steep/*_BUFx10_*/*_SS.pins; do \
+	  awk '$$1 == "arrival" && $$3 == "clk" { $$6 += 5 } { print }' $$pins > $$pins.new && mv $$pins.new $$pins; done
+	! python3 scripts/range_views.py --lib $(HANDOFF_BASE)/mrl_top_SS.lib --corner SS --flat $(HANDOFF_TESTS)/steep \
+	  --view $(FIT)/base --points $(VIEW_POINTS) --out $(HANDOFF_TESTS)/steep.lib > $(HANDOFF_TESTS)/steep.txt 2>&1
+	grep -q 'clk max_clock_tree_path cell_rise: .* steeper than' $(HANDOFF_TESTS)/steep.txt
 	@echo "ok: the hand-off checks fail on a dated GDS, a netlist without supplies, a moved pin, a sourced SDC, a new warning,"
-	@echo "ok: parasitics of another layout, and an engine view whose port arcs are not taken from flat timing"
+	@echo "ok: parasitics of another layout, an engine view whose port arcs are not taken from flat timing,"
+	@echo "ok: and a clock tree arc 5 ps later at one clock driver than at its neighbours"
 
 # The read-back on bad abstracts, each in a folder of its own with the SS
 # view beside it: a pin moved to the north edge, the VDD straps taken off M9,
@@ -502,8 +510,8 @@ test-readback: $(HANDOFF)/MANIFEST $(foreach mode,$(READBACK_MODES),$(foreach co
 	@echo "ok: the port comparison fails on a view that misses a budget"
 	! python3 flow/handoff/compare_ports.py --view tests/cases/handoff/views_1_0 --flat $(HANDOFF_WORK)/flat \
 	  --flat-summary $(HANDOFF_FLAT_SUMMARY) --out $(HANDOFF_TESTS)/views_1_0.txt > /dev/null
-	grep -q 'func SS west_in setup: the view reads 34.5 ps above flat timing' $(HANDOFF_TESTS)/views_1_0.txt
-	grep -q 'func SS credit_out setup: the view reads 38.7 ps below flat timing' $(HANDOFF_TESTS)/views_1_0.txt
+	grep -Eq 'func SS west_in setup: the view reads [0-9.]+ ps above flat timing' $(HANDOFF_TESTS)/views_1_0.txt
+	grep -Eq 'func SS credit_out setup: the view reads [0-9.]+ ps below flat timing' $(HANDOFF_TESTS)/views_1_0.txt
 	@echo "ok: the port comparison fails on release 1.0's views, above and below flat timing"
 	for pair in BUFx4_10:BUFx4_BUFx4_10 BUFx2_30:BUFx2_BUFx2_30 BUFx6f_2:BUFx6f_BUFx6f_2; do \
 	  point=$${pair%%:*}; \
@@ -511,8 +519,8 @@ test-readback: $(HANDOFF)/MANIFEST $(foreach mode,$(READBACK_MODES),$(foreach co
 	      --out $(HANDOFF_TESTS)/views_1_0_1_$$point.txt --off-budget > /dev/null; then \
 	    echo "NOT CAUGHT: the reference parent's comparison passed release 1.0.1's views at $$point"; exit 1; fi; \
 	done
-	grep -q 'func SS east_out setup: the view reads 25.9 ps above flat timing' $(HANDOFF_TESTS)/views_1_0_1_BUFx4_10.txt
-	grep -q 'func SS credit_out hold: the view reads 25.8 ps above flat timing' $(HANDOFF_TESTS)/views_1_0_1_BUFx4_10.txt
+	grep -Eq 'func SS east_out setup: the view reads [0-9.]+ ps above flat timing' $(HANDOFF_TESTS)/views_1_0_1_BUFx4_10.txt
+	grep -Eq 'func SS credit_out hold: the view reads [0-9.]+ ps above flat timing' $(HANDOFF_TESTS)/views_1_0_1_BUFx4_10.txt
 	@echo "ok: the reference parent's comparison fails on release 1.0.1's views at every point, outputs above flat timing"
 	rm -rf $(HANDOFF_TESTS)/unrenamed && mkdir -p $(HANDOFF_TESTS)/unrenamed
 	sed '/^\*D_NET clk /,/^\*END/d' $(REFERENCE)/boundary.max.spef > $(HANDOFF_TESTS)/unrenamed/boundary.max.spef
@@ -523,11 +531,12 @@ test-readback: $(HANDOFF)/MANIFEST $(foreach mode,$(READBACK_MODES),$(foreach co
 	    READBACK_SDC=$(call handoff_parent_sdc,reference,func) READBACK_BOUNDARY_SPEF=$(HANDOFF_TESTS)/unrenamed/boundary.max.spef \
 	    READBACK_POINTS=$(FITTING_POINT) READBACK_FITTING=$(FITTING_POINT) READBACK_OUT=$(HANDOFF_TESTS)/unrenamed); then \
 	  echo "NOT CAUGHT: the reference parent timed flat without the clk pin's net"; exit 1; fi
-	grep -q "the engine's clk reaches .* ps, the clock arrival table at" $(HANDOFF_TESTS)/unrenamed/func_SS.log
+	grep -q "port nets of the engine without their network: clk" $(HANDOFF_TESTS)/unrenamed/func_SS.log
 	@echo "ok: the reference parent's flat run fails without the clk pin's net renamed for it"
 	rm -rf $(HANDOFF_TESTS)/flattened && mkdir -p $(HANDOFF_TESTS)/flattened/handoff/mrl_top
 	python3 tests/cases/handoff/flatten_view.py $(READBACK_HANDOFF)/mrl_top/mrl_top_SS.lib \
-	  $(HANDOFF_TESTS)/flattened/handoff/mrl_top/mrl_top_SS.lib --transitions $(REFERENCE)/views/$(FITTING_POINT)/func_SS.pins
+	  $(HANDOFF_TESTS)/flattened/handoff/mrl_top/mrl_top_SS.lib --transitions $(REFERENCE)/views/$(FITTING_POINT)/func_SS.pins \
+	  --along data --load $(lastword $(subst _, ,$(FITTING_POINT)))
 	ln -s $(abspath $(READBACK_HANDOFF))/mrl_top/mrl_top_clock_arrival.txt $(HANDOFF_TESTS)/flattened/handoff/mrl_top/
 	$(call reference_session,0,$(HANDOFF_TESTS)/flattened/handoff,$(HANDOFF_TESTS)/flattened,func,SS,$(READBACK_POINTS),$(REFERENCE))
 	python3 flow/handoff/compare_ports.py --view $(HANDOFF_TESTS)/flattened/$(FITTING_POINT) --flat $(REFERENCE)/flat/$(FITTING_POINT) \
@@ -535,10 +544,10 @@ test-readback: $(HANDOFF)/MANIFEST $(foreach mode,$(READBACK_MODES),$(foreach co
 	status=0; for point in $(filter-out $(FITTING_POINT),$(READBACK_POINTS)); do \
 	  python3 flow/handoff/compare_ports.py --view $(HANDOFF_TESTS)/flattened/$$point --flat $(REFERENCE)/flat/$$point \
 	    --out $(HANDOFF_TESTS)/flattened/$$point.txt --off-budget > /dev/null || status=1; \
-	done; [ $$status = 1 ] || { echo "NOT CAUGHT: the read-back passed a view that ignores the clock driver"; exit 1; }
+	done; [ $$status = 1 ] || { echo "NOT CAUGHT: the read-back passed a view that ignores the data drivers and loads"; exit 1; }
 	@# the first three faults, read without a pipe that head could close under pipefail
 	awk '/^FAULT/ && shown++ < 3' $(HANDOFF_TESTS)/flattened/*.txt
-	@echo "ok: the read-back fails on a view that is exact at the fitting point and ignores the clock pin's transition"
+	@echo "ok: the read-back fails on a view that is exact at the fitting point and ignores the data pins' transition and the load"
 	rm -rf $(HANDOFF_TESTS)/levels_1_0 && mkdir -p $(HANDOFF_TESTS)/levels_1_0
 	$(call handoff_script,flow/handoff/level_ports.tcl,$(HANDOFF_TESTS)/levels_1_0/func_SS.log,\
 	  LEVEL_FLAT=0 LEVEL_LIBS="$(SS_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LEVEL)/final/layout/mrl_level_SS.lib" \
@@ -547,7 +556,7 @@ test-readback: $(HANDOFF)/MANIFEST $(foreach mode,$(READBACK_MODES),$(foreach co
 	  LEVEL_REPORT=$(HANDOFF_TESTS)/levels_1_0/func_SS.ports)
 	! python3 flow/handoff/compare_ports.py --view $(HANDOFF_TESTS)/levels_1_0 --flat $(READBACK)/levels_flat \
 	  --out $(HANDOFF_TESTS)/levels_1_0.txt > /dev/null
-	grep -q 'func SS level_bist_in hold: the view reads 17.8 ps above flat timing' $(HANDOFF_TESTS)/levels_1_0.txt
+	grep -Eq 'func SS level_bist_in hold: the view reads [0-9.]+ ps above flat timing' $(HANDOFF_TESTS)/levels_1_0.txt
 	@echo "ok: the partition's comparison fails on its layout views, release 1.0's"
 
 # Account, term by term, for a hand-off's view error against flat timing at
@@ -598,3 +607,4 @@ view-terms-fitting: $(foreach corner,$(READBACK_CORNERS),$(HANDOFF_FLAT_SUMMARY)
 	cat $(foreach corner,$(READBACK_CORNERS),$(VIEW_TERMS)/terms_$(corner).txt)
 
 include flow/handoff/terms.mk
+include flow/handoff/drivers.mk

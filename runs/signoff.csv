@@ -61,6 +61,22 @@ mrl_top-eco,setup_slack_ns,0.034477
 mrl_top-eco,synth_cells,7875
 mrl_top-eco,timed_endpoints,17618
 mrl_top-eco,wire_length_um,146603
+mrl_top-entry,bench_bist_cycles,10420
+mrl_top-entry,bench_lookup_latency_cycles,12
+mrl_top-entry,bench_lookups_per_kcycle,977.3
+mrl_top-entry,cell_area_um2,1775.99
+mrl_top-entry,core_area_um2,53533.8
+mrl_top-entry,die_area_um2,93911.6
+mrl_top-entry,excepted_endpoints,816
+mrl_top-entry,exceptions,23
+mrl_top-entry,hold_slack_ns,0.008627
+mrl_top-entry,max_delays_ns,0.8
+mrl_top-entry,period_ns,0.8
+mrl_top-entry,power_mw,188.154
+mrl_top-entry,setup_slack_ns,0.032442
+mrl_top-entry,synth_cells,7875
+mrl_top-entry,timed_endpoints,17618
+mrl_top-entry,wire_length_um,146604
 mrl_top_1333,bench_bist_cycles,10405
 mrl_top_1333,bench_lookup_latency_cycles,12
 mrl_top_1333,bench_lookups_per_kcycle,978.7
@@ -77,3 +93,19 @@ mrl_top_1333,setup_slack_ns,0.024664
 mrl_top_1333,synth_cells,7820
 mrl_top_1333,timed_endpoints,17618
 mrl_top_1333,wire_length_um,143253
+mrl_top_1333-entry,bench_bist_cycles,10405
+mrl_top_1333-entry,bench_lookup_latency_cycles,12
+mrl_top_1333-entry,bench_lookups_per_kcycle,978.7
+mrl_top_1333-entry,cell_area_um2,1768.2
+mrl_top_1333-entry,core_area_um2,53533.8
+mrl_top_1333-entry,die_area_um2,93911.6
+mrl_top_1333-entry,excepted_endpoints,816
+mrl_top_1333-entry,exceptions,23
+mrl_top_1333-entry,hold_slack_ns,0.004272
+mrl_top_1333-entry,max_delays_ns,0.75
+mrl_top_1333-entry,period_ns,0.75
+mrl_top_1333-entry,power_mw,200.468
+mrl_top_1333-entry,setup_slack_ns,0.023295
+mrl_top_1333-entry,synth_cells,7820
+mrl_top_1333-entry,timed_endpoints,17618
+mrl_top_1333-entry,wire_length_um,143255

@@ -190,6 +190,8 @@ def main():
     parser.add_argument('--level', choices=sorted(LEVELS), required=True)
     parser.add_argument('--settings', action='append', required=True, help="the level's flow settings (make syntax)")
     parser.add_argument('--partition-master', default='mrl_level')
+    parser.add_argument('--entry-foot', type=float, default=0.0,
+                        help='height in um at the south edge where the clock entry row may stand')
     arguments = parser.parse_args()
 
     design = load_design(arguments.def_file, arguments.lef)
@@ -208,7 +210,7 @@ def main():
     add(sram_orientation_checks(design, 2.0), 'SRAM orientation')
     if arguments.level == 'top':
         add(top_floorplan_checks(design, arguments.partition_master), 'floorplan')
-        add(check_channels.evaluate(design, CHANNEL, 2, arguments.partition_master), 'channels')
+        add(check_channels.evaluate(design, CHANNEL, 2, arguments.partition_master, arguments.entry_foot), 'channels')
     else:
         add(partition_pin_checks(design), 'pins')
     add(layer_checks(design, arguments.level, settings), 'layers')

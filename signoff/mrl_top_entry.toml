@@ -1,0 +1,128 @@
+# Sign-off configuration of release 1.1's top with the clock entry buffers
+# of release 1.3
+include = ["signoff/mrl_top.limits.toml", "signoff/mrl_top_bumps.toml"]
+name = "mrl_top-entry"
+design = "designs/mrl_top_eco.json"
+
+# The layouts under judgement; -D layout=FOLDER and -D level=FOLDER point at
+# trial builds
+[vars]
+layout = "build/entry/top"
+level = "build/level"
+
+[files]
+synth = "build/eco/synth_top/mrl_top.v"
+def = "$layout/final/mrl_top.def"
+gds = "$layout/final/mrl_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mrl_top/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/mrl_top/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrl_top/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/src/tb/models/fakeram_256x64.sv", "build/eco/src/tb/models/mrl_model_stuck.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["build/eco/src/tb/models/fakeram7_64x256.sv", "build/eco/src/tb/models/mrl_model_stuck.sv"]
+
+# The hardened level partition, from its own build
+[[macro]]
+name = "mrl_level"
+lef = "$level/final/mrl_level.lef"
+gds = "$level/final/mrl_level.gds"
+lib = { slow = "$level/final/mrl_level_SS.lib", typical = "$level/final/mrl_level_TT.lib", fast = "$level/final/mrl_level_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Ring-side inputs are sampled by two-flop synchronisers in the ring domain;
+# the resets by their own synchronisers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "reset pins, asynchronous at the pins, each synchronised in its own domain by two flops"
+modes = ["func", "bist"]
+
+# The ring and core domains exchange register transfers by four-phase
+# handshakes: each request and acknowledge, and the core's reset level seen
+# from the ring, enter the other domain through a two-flop synchroniser.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.core_reset_level_q", "u_control.u_regs.u_reply.req_q", "u_control.u_regs.u_xfer.ack_q", "u_control.u_ring_node.u_reply.ack_q", "u_control.u_ring_node.u_xfer.req_q"]
+reason = "four-phase handshake request and acknowledge, and the core reset level, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.u_ring_reset_sync.second_stage"]
+reason = "the ring domain's synchronised reset reaches the core domain only through the core's own synchroniser"
+
+# Handshake words stay stable from before the request rises until the
+# acknowledge returns, and are taken only on the synchronised request.
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_regs.u_reply.data_q"]
+to = ["u_control.u_ring_node.u_reply.data_q"]
+reason = "reply word held while its request is high, loaded on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ring_node.u_xfer.data_q"]
+to = ["u_control.u_regs.u_xfer.data_q"]
+reason = "transfer word held while its request is high, loaded on the synchronised request"
+
+# Spare cells: the instances spare_<cluster>_* (two NAND2, two NOR2, two
+# inverters, a buffer and the cluster's TIELO cell), placed by
+# flow/common/spares.tcl for metal-only fixes (plan, section Spare cells).
+# Their inputs are tied low and their outputs are open. The structure check
+# counts no constant output or unread input among them, so they need no
+# [[allow]] entry.
+
+
+# The entry buffers go into the routed top of release 1.1 (the ECO top).
+# They stand in a row of their own at the foot of the south channel, with
+# its end taps and fill, and the two clock pins' nets and the trunks behind
+# them are routed again. No cell of the start layout moves, and the tree
+# below each root is not touched. The outline is not kept, since the core
+# is taken as the rows' extent, which the entry row takes down from 129.6 to
+# 2.16 um; the die and the pins stay, as the size check and the pins items
+# show.
+[frozen]
+start = "build/eco/top/final/mrl_top.def"
+keep = ["ports", "pins", "pin_order", "placement", "logic"]
+reason = "clock entry buffers added on the routed top"
+
+# The two buffers; the new row's taps and fill count as physical cells
+[[goal]]
+figure = "cells_added"
+max = 2
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The two pin nets and the two trunks change their pins, and the supply
+# nets take the new row's rails and vias.
+[[goal]]
+figure = "nets_rerouted"
+max = 6
