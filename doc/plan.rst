@@ -389,6 +389,39 @@ so they see nearly the same insertion delay from the top. That is what lets
 one partition constraint set hold in all four positions, and sign-off checks
 the skew at the port registers.
 
+Since release 1.3 each clock pin drives a single clock entry buffer, a
+BUFx8_ASAP7_75t_R placed about 3 um from the pin, and the buffer drives the
+trunk up the channel to the root of the tree (``clkbuf_0_clk``, a BUFx10, and
+``clkbuf_0_ring_clk``, a BUFx5). Without it the pin carries the trunk's wire,
+14.7 fF on ``clk`` and 17.8 fF on ``ring_clk``, and the engine's arrival from
+the pin to its registers moved by up to 31 ps at SS between a BUFx2 and a
+BUFx24 on the pin, and by up to 34 ps on the grade. The buffer stands in a row of its own at the foot of the
+south channel, the only cells in a plain channel.
+
+The trunk is about 130 um of M5, whose resistance sets the transition at the
+root: even a BUFx24 at the pin leaves 72 ps there at SS. The tree was built
+and signed off with the budgets' BUFx4 on the pin, so the transition that
+this gives at each root is the tree's own target, and the entry buffer must
+stay within it at every corner. Among the cells that do, the one with the
+least input capacitance changes its own delay least with the router's
+driver. ``make entry-choice`` reads both on release 1.1's signed-off top:
+
+==========  ===========  ========================  ==========================  =================
+cell        input, SS    root of ``clk``, ps       root of ``ring_clk``, ps    own delay, BUFx2
+                         SS / TT / FF              SS / TT / FF                to BUFx24, SS
+==========  ===========  ========================  ==========================  =================
+BUFx4       0.51 fF      104.9 / 87.1 / 79.4       99.9 / 76.2 / 65.3          (target)
+BUFx6f      1.12 fF      87.9 / 77.9 / 73.8        77.9 / 64.1 / 57.9          2.0 ps
+BUFx8       0.80 fF      84.3 / 75.9 / 72.6        72.8 / 61.6 / 56.6          1.3 ps
+BUFx10      1.12 fF      79.7 / 73.5 / 71.1        67.0 / 58.5 / 54.7          2.2 ps
+BUFx12f     2.18 fF      76.1 / 71.5 / 70.0        62.3 / 55.9 / 53.2          4.1 ps
+==========  ===========  ========================  ==========================  =================
+
+BUFx8 keeps both roots 20 to 27 ps inside the target at SS and moves least,
+so we use it for both clocks. The buffer adds its own delay, about 44 ps at
+SS, to every register's arrival, which the port budgets follow since they
+count from the mean arrival.
+
 =====  ===========  ============  ==========================================
 mode   ``scan_en``  BIST muxes    use
 =====  ===========  ============  ==========================================

@@ -102,6 +102,13 @@ views.
 85    flat timing, 82 with 83      flat         +5.6       0         +11.0      n/a       n/a    as run 65
 86    hand-off 1.1, release 1.2.1  views        +29.2      0         +11.6      n/a       n/a    as run 77
 87    hand-off grade, rel. 1.2.1   views        +5.6       0         +11.0      n/a       n/a    as run 78
+88    clock arrival over drivers   views        n/a        n/a       n/a        n/a       n/a    spread up to 33.8 ps at SS
+89    1.1 top, entry buffers       sign-off     +32.4      0         +8.6       0         0, 0   ECO on run 81; PASS
+90    grade top, entry buffers     sign-off     +23.3      0         +4.3       0         0, 0   ECO on run 83; PASS
+91    flat timing, 79 with 89      flat         +27.2      0         +10.4      n/a       n/a    every mode
+92    flat timing, 82 with 90      flat         +4.3       0         +11.0      n/a       n/a    every mode
+93    hand-off 1.3, read-back      views        +27.2      0         +10.4      n/a       n/a    16 points, -1.2 to +1.0 ps
+94    hand-off 1.3 grade           views        +4.3       0         +11.0      n/a       n/a    16 points, -1.0 to +0.9 ps
 ====  ===========================  ===========  =========  ========  =========  ========  =====  =============================
 
 The top's WNS is the worse of func and bist; shift had at least +370 ps in
@@ -124,7 +131,10 @@ read-back in a reference parent (``views.rst``). Runs 54 to 58 are the release r
 which rebuilt the partition, the top of 1.0.1 and the ECO top from a clean
 checkout and repeated their figures (``release.rst``). Runs 67 to 75 are
 the release run of 1.2 and runs 79 to 87 that of 1.2.1, which repeated
-them with the engine's new views. In runs 35 and 50, eco marks
+them with the engine's new views. Runs 88 to 94 are release 1.3's clock
+entry buffers on both tops: the arrival over the router's clock drivers
+before them, the two new tops' sign-off runs, their flat timing and their
+hand-offs with the arrival after them (``entry.rst``). In runs 35 and 50, eco marks
 the router's own timer on the extraction that the ECO made. ``signoff.csv`` holds the
 figures that each whole sign-off run recorded (written by the sign-off
 command's ``--record``).

@@ -501,3 +501,197 @@ What was not checked
   ``clk`` and ``ring_clk``.
 * The parent's branch is one buffer with its delay set, as before. A router's
   tree arrives with its own spread.
+
+
+Release 1.2.1's figures, before the clock entry buffers
+-------------------------------------------------------
+
+Release 1.3 puts a clock entry buffer behind ``clk`` and ``ring_clk`` of
+both tops (integration notes, section Clocks), which moves the engine's
+clock arrival and every port arc of its views. The integration notes now
+give only release 1.3's figures, and the figures that they gave for release
+1.2.1's hand-offs stand here. The layouts are release 1.1's (runs 38, 39,
+50 and 51) and the grade's (runs 62 and 64).
+
+Clock arrival
+~~~~~~~~~~~~~
+
+Without the entry buffer the router's driver charged the clock pin's whole
+wire up to the first tree buffer, 15.9 fF on ``clk`` and 18.4 fF on
+``ring_clk`` in the TT view. The table gives the views' clock tree arcs at
+a 20 ps transition, what the fitting parent read with a BUFx4_ASAP7_75t_R
+on the pin (its pin arrival, early and late, plus the two arcs at its
+transition), the reference register's early and late arrival and the mean
+over all registers in flat timing, and the mean that the sign-off command
+measured in the top alone in run 39. The figures are those of the release
+run of 1.2.1 (run 86), in ps, and the clock arrival table is the same file
+as in release 1.2.
+
+============  ======  ============  =============  =============  ========  ========
+clock         corner  views at      parent, with   reference,     mean,     mean,
+                      20 ps         the buffer     early to late  flat      run 39
+============  ======  ============  =============  =============  ========  ========
+``clk``       SS      281.7-332.7   313.2-367.7    313.0-367.7    340.4     336.6
+``clk``       TT      208.7-243.8   226.7-263.7    226.6-263.7    245.2     241.3
+``clk``       FF      164.7-193.5   176.6-206.9    176.6-206.9    191.8     188.1
+``ring_clk``  SS      138.0-166.7   179.6-212.8    179.5-212.8    196.1     196.1
+``ring_clk``  TT      103.7-123.7   126.4-149.0    126.4-149.0    137.7     137.7
+``ring_clk``  FF      82.1-97.7     96.5-113.7     96.5-113.7     105.1     105.1
+============  ======  ============  =============  =============  ========  ========
+
+The parent's reading lay within 0.2 ps of the reference register's early
+and late arrival at every corner. The reference register on ``clk`` was
+``u_input.g_store[6].data_q[8]`` at SS, ``u_input.g_store[1].data_q[50]``
+at TT and a partition's register at FF
+(``u_level4/u_stash.g_entry[15].tag[14]``), and
+``u_control.u_ring_node.payload_q[78]`` on ``ring_clk`` at SS. The
+stand-alone SDC files' register on ``clk``, ``u_key.key_fs_select[11]``,
+arrives at 311.8 to 361.0 ps at SS.
+
+From the pin the insertion delay was 282 to 333 ps at SS in the views, and
+flat timing's means, which also count the buffer driving the pin, were
+340 ps at SS, 245 ps at TT and 192 ps at FF. A tree balanced to the clock
+pin would have sent the east outputs and ``w_req_credit`` out 282 to 333 ps
+later at SS, leaving only 27 to 78 ps of the 360 ps east budget, and the
+west inputs would have had to hold for up to 255 ps after the edge at the
+pin at SS (147 ps at FF, in the views).
+
+The grade's arrival beside release 1.1's, in ps, from flat timing (run 65
+for the grade, the hand-off of run 86 for 1.1). The grade's reference
+register on ``clk`` is a partition's at every corner
+(``u_level3/read_tag[22]`` at SS).
+
+============  ======  =============  ========  =============  ========
+clock         corner  reference,     mean,     reference,     mean,
+                      early to late  grade     early to late  1.1
+============  ======  =============  ========  =============  ========
+``clk``       SS      316.1-370.5    343.3     313.0-367.7    340.4
+``clk``       TT      224.7-263.2    244.0     226.6-263.7    245.2
+``clk``       FF      173.7-202.5    188.1     176.6-206.9    191.8
+``ring_clk``  SS      207.0-243.1    225.1     179.5-212.8    196.1
+``ring_clk``  TT      145.7-171.3    158.5     126.4-149.0    137.7
+``ring_clk``  FF      111.3-130.5    120.9     96.5-113.7     105.1
+============  ======  =============  ========  =============  ========
+
+Port arcs
+~~~~~~~~~
+
+The worst arc of each group at a 20 ps transition on clock and data and a
+10 fF load, in release 1.2.1's views of 1.1 (run 86):
+
+======================  ==========================  ========  ========  ========
+ports                   arc                         SS (ps)   TT (ps)   FF (ps)
+======================  ==========================  ========  ========  ========
+west inputs             setup                       -116.6    -98.2     -79.1
+west inputs             hold                        255.2     188.3     147.2
+``w_req_credit``        clock to output, late       484.6     346.2     266.0
+``w_req_credit``        clock to output, early      413.2     297.8     230.2
+east outputs            clock to output, late       612.2     431.6     328.7
+east outputs            clock to output, early      421.2     305.5     238.3
+``s_ring_in``           setup                       440.5     286.4     206.0
+``s_ring_in``           hold                        87.7      64.9      52.6
+``s_ring_out``          clock to output, late       384.9     273.4     209.3
+``s_ring_out``          clock to output, early      299.8     212.8     161.5
+======================  ==========================  ========  ========  ========
+
+The outputs' slack as a router reads it is that of the reference parent at
+its fitting point, timed flat. The table sets it beside flat timing with
+the block's constraints (run 40), which counts the common clock path credit
+as sign-off does, and gives the credit itself. The parent's flops captured
+at the clock's mean arrival under the parent's own derate, 323.4 ps early
+and 357.4 ps late on ``clk`` at SS, where the reference register arrived at
+313.0 and 367.7 ps, so the parent won back 10.4 ps of the credit in setup
+and 10.3 ps in hold. All figures are in ps.
+
+=====  ======  ==================  ========  ======  ========  ======  ==============
+mode   corner  ports               sign-off  parent  sign-off  parent  credit, setup
+                                   setup     setup   hold      hold    and hold
+=====  ======  ==================  ========  ======  ========  ======  ==============
+func   SS      ``w_req_credit``    75.1      59.6    94.9      79.3    25.8, 25.9
+func   SS      east outputs        105.7     90.2    110.2     94.6    25.8, 25.9
+func   SS      ``s_ring_out``      2112.8    2100.3  168.5     156.1   19.4, 19.3
+func   FF      ``w_req_credit``    160.5     158.7   34.6      32.8    7.4, 7.4
+func   FF      east outputs        257.0     255.2   46.8      45.0    7.4, 7.4
+func   FF      ``s_ring_out``      2229.8    2223.1  89.2      82.5    10.1, 10.1
+shift  SS      ``scan_out``        2614.3    2611.0  145.5     129.9   13.6, 25.8
+shift  FF      ``scan_out``        2773.6    2771.8  71.0      69.2    7.4, 7.4
+=====  ======  ==================  ========  ======  ========  ======  ==============
+
+Every output met its budget in the parent, the thinnest being
+``w_req_credit`` at SS with 59.6 ps of setup. Summed over its nets, the ECO
+top's SPEF holds 22.97 pF (22.86 pF before the ECO) and the partition's
+31.19 pF.
+
+The fitting point
+~~~~~~~~~~~~~~~~~
+
+Every figure at the fitting point, in func and shift mode at SS and FF
+(run 86, release 1.2.1's views of 1.1):
+
+=====  ======  ==================  ======  ======  ======  ======  ======  ======
+mode   corner  ports               setup   flat    error   hold    flat    error
+=====  ======  ==================  ======  ======  ======  ======  ======  ======
+func   SS      west inputs         39.5    39.5    0.0     37.9    37.9    0.0
+func   SS      ``w_req_credit``    59.6    59.6    0.0     79.3    79.3    0.0
+func   SS      east outputs        90.2    90.2    0.0     94.6    94.6    0.0
+func   SS      ``s_ring_in``       1736.7  1736.7  0.0     73.9    73.9    0.0
+func   SS      ``s_ring_out``      2100.3  2100.3  0.0     156.1   156.1   0.0
+func   FF      west inputs         142.5   142.5   0.0     17.5    17.5    0.0
+func   FF      ``w_req_credit``    158.7   158.7   0.0     32.8    32.8    0.0
+func   FF      east outputs        255.2   255.2   0.0     45.0    45.0    0.0
+func   FF      ``s_ring_in``       2060.5  2060.5  0.0     34.2    34.2    0.0
+func   FF      ``s_ring_out``      2223.1  2223.1  0.0     82.5    82.5    0.0
+shift  SS      ``scan_in``         2599.9  2599.9  0.0     43.2    43.2    0.0
+shift  SS      ``scan_out``        2611.0  2611.0  0.0     129.9   129.9   0.0
+shift  FF      ``scan_in``         2779.3  2779.3  0.0     28.0    28.0    0.0
+shift  FF      ``scan_out``        2771.8  2771.8  0.0     69.2    69.2    0.0
+=====  ======  ==================  ======  ======  ======  ======  ======  ======
+
+The west inputs read 10.3 ps more setup and hold here than in sign-off,
+because the parent's flops launch at 323.4 to 357.4 ps where the reference
+register arrives at 313.0 to 367.7 ps. Release 1.1's views read the
+fitting point to 0.1 ps too, and the weak and strong points within 3.6 ps
+below and 2.5 ps above flat timing. At release 1.2's weak point
+``w_req_credit`` missed its budget at SS by 11.5 ps in flat timing, which
+is the port's own timing with a weaker driver and a heavier load than the
+budgets assume.
+
+The grade at the fitting point (run 87, release 1.2.1's views; the flat
+columns are those of run 66):
+
+=====  ======  ==================  ======  ======  ======  ======  ======  ======
+mode   corner  ports               setup   flat    error   hold    flat    error
+=====  ======  ==================  ======  ======  ======  ======  ======  ======
+func   SS      west inputs         15.6    15.6    0.0     43.6    43.6    0.0
+func   SS      ``w_req_credit``    47.5    47.5    0.0     48.1    48.1    0.0
+func   SS      east outputs        114.9   114.9   0.0     54.3    54.3    0.0
+func   SS      ``s_ring_in``       1777.6  1777.6  0.0     75.0    75.0    0.0
+func   SS      ``s_ring_out``      2085.8  2085.9  -0.1    153.2   153.2   0.0
+func   FF      west inputs         97.1    97.1    0.0     21.3    21.3    0.0
+func   FF      ``w_req_credit``    126.0   126.0   0.0     20.5    20.5    0.0
+func   FF      east outputs        244.2   244.2   0.0     19.0    19.0    0.0
+func   FF      ``s_ring_in``       2074.8  2074.8  0.0     36.3    36.3    0.0
+func   FF      ``s_ring_out``      2227.4  2227.4  0.0     79.6    79.6    0.0
+shift  SS      ``scan_in``         2635.3  2635.3  0.0     45.2    45.2    0.0
+shift  SS      ``scan_out``        2611.2  2611.2  0.0     124.7   124.7   0.0
+shift  FF      ``scan_in``         2789.9  2789.9  0.0     21.8    21.8    0.0
+shift  FF      ``scan_out``        2778.0  2778.0  0.0     59.9    59.9    0.0
+=====  ======  ==================  ======  ======  ======  ======  ======  ======
+
+The west inputs kept 15.6 ps of setup in a 206 ps share and
+``w_req_credit`` 47.5 ps. At the weak point (BUFx2_ASAP7_75t_R on every
+pin, 30 fF) ``w_req_credit`` missed its budget at SS by 33.7 ps in flat
+timing, the east outputs by 2.8 ps and the west inputs' hold by 2.8 ps,
+and the ring input kept 52.2 ps of hold. With BUFx6f_ASAP7_75t_R and 2 fF
+the west inputs' setup at SS was 0.1 ps in flat timing.
+
+The ring link
+~~~~~~~~~~~~~
+
+The notes gave the link between two engines from release 1.0's views: at
+SS it left 4,000 - 363.8 - 409.3 = 3,227 ps of the ring period for the
+wire, the ``ring_clk`` skew between the two pins and the router's
+uncertainty and derate, and for hold at FF the earliest output (167.7 ps)
+exceeded the largest hold (41.3 ps) by 126.4 ps, less the skew. Those views
+read the ring input's setup up to 34.6 ps optimistic, which that margin
+covers many times over.
