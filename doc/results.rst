@@ -211,7 +211,7 @@ Each release is named by its commit.
   Liberty files change: the release run (runs 79 to 87) signed off every
   level as in 1.2, the GDS files keep their SHA-256, and both hand-offs'
   manifests differ from 1.2's only in ``mrl_top_{SS,TT,FF}.lib``.
-* Release 1.3 (prepared, release run not yet made): one clock entry
+* Release 1.3, commit 230243c: one clock entry
   buffer at ``clk`` and at ``ring_clk`` of release 1.1's ECO top and of the
   grade's top, as an ECO on both routed tops. Each buffer stands within
   10 um of its pin, is the pin's only load and drives the trunk up the

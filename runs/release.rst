@@ -469,3 +469,124 @@ mrl_level.gds (grade)       24,184,452   4f445f503f3424d9afa2eb76096f1382afaf613
 ``signoff lock`` in the working checkout passed after the release run
 (``LOCK PASS``). What this release leaves open is listed in the integration
 notes (section Open items).
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 230243c. It adds one clock entry buffer at each clock
+pin of release 1.1's ECO top and of the grade's top, as an ECO on both
+routed tops (``entry.rst``), and hands both engines over from the new tops.
+The release run was made in a fresh clone of that commit beside the working
+checkout with an empty build folder::
+
+    make signoff SIGNOFF_RUN=--release
+    make handoff readback test-handoff test-readback
+    make handoff-1333 readback-1333 lef-pins-1333 test-lef-pins
+    make clock-drivers DRIVER_MAX_SPREAD=3
+    make clock-drivers-1333 DRIVER_MAX_SPREAD=3
+    make test-clock-entry test-entry-foot
+
+``make signoff`` took 113 min (6,785 s), the hand-offs 6 min 9 s and
+5 min 11 s, and the arrival over drivers 7 s and 5 s; the whole run took
+2 h 5 min (7,477 s). For 18 of the first 60 minutes the continuous
+integration of the same commit ran beside it on the same machine (it
+passed). The entry check's and the channel foot's tests, which need the
+routed tops and so are not part of CI, passed after the run. The seven
+whole sign-off runs ran with ``--release``, so that the check ``record``
+compared every main figure with ``signoff.csv`` as committed. In the run
+table the partition of 1.1 is run 95, the top of 1.0.1 run 96, the ECO top
+run 97, the new top of 1.1 run 98, the grade's partition run 99, its top
+run 100 and its new top run 101, flat timing of the ECO top, the new top,
+the grade's top and its new top runs 102 to 105, and the hand-offs runs 106
+and 107. The ECO top and the new top of 1.1 were judged side by side::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mrl_level: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mrl_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  frozen       7 of 7 items passed, 169 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mrl_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  frozen       5 of 5 items passed, 156 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mrl_top-entry: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mrl_level_1333: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mrl_top_1333: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  frozen       5 of 5 items passed, 160 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mrl_top_1333-entry: 31 passed; not applicable: antenna, rebuilt, faults
+    sign-off steps passed
+
+Every run passed ``lock``. The own checks repeated runs 84, 85, 91 and 92:
+scan shift through all 32 chains of every top and the grade partition's 6,
+the four-state reset check on the frozen and the patched sources, the IR
+sums (1.1: VDD 1.575%, VSS 1.860%; grade: VDD 1.871%, VSS 2.007%, for both
+tops of each), the floorplan targets and the clock entry check of both new
+tops, the grade's SLVT shares, BIST mux distances and path classes, and
+flat timing, in ps:
+
+==================  ==========  ==========  ==========  ==========
+top                 setup SS    hold SS     setup FF    hold FF
+==================  ==========  ==========  ==========  ==========
+1.1 ECO top         +29.2       +27.6       +137.0      +11.6
+1.1 new top         +27.2       +25.5       +135.5      +10.4
+grade top           +5.6        +32.5       +92.1       +11.0
+grade new top       +4.3        +32.2       +90.5       +11.0
+==================  ==========  ==========  ==========  ==========
+
+(func and bist alike; shift +463.9 and +413.3 ps of setup at SS.) Both
+hand-offs passed with their tests. The read-back placed and routed the
+engine in R0 and MX without violations and joined its supply, repeated flat
+timing from the hand-off, read the partitions' views within -6.4 and +2.1
+ps (grade -3.9 and +1.8 ps) and the reference parent at all sixteen points
+in every mode and corner without a fault. The grade engine keeps 1.1's
+pins. The views' worst error per group over the sixteen points, every mode,
+SS, TT and FF, in ps:
+
+==================  ============  ============
+ports               1.1 (106)     grade (107)
+==================  ============  ============
+west inputs         -0.3 to +0.3  -0.1 to +0.1
+``w_req_credit``    -0.5 to +0.4  -0.2 to +0.2
+east outputs        -0.2 to +0.6  -0.3 to +0.2
+``s_ring_in``       -0.9 to +0.8  -1.0 to +0.9
+``s_ring_out``      -0.1 to +0.1  -0.2 to +0.1
+``scan_in``         -1.2 to +1.0  -0.5 to +0.7
+``scan_out``        -0.2 to +0.1  -0.2 to +0.1
+==================  ============  ============
+
+The arrival from each clock pin to its reference register moved by at most
+0.7 ps early and 1.0 ps late between BUFx2 and BUFx24 at SS, 0.6 ps at TT and
+0.4 ps at FF, on both clocks of both engines, to the tenth as in runs 93 and
+94 (the table is in ``entry.rst``). The hand-offs' manifests have the
+SHA-256 values da70c2fbbbe09f15495a275d7412bc8d3cf590d073f0c41beef264c46f5e97b8
+(1.1) and aef5ad91197e3f87b4d6a7a704a67a7e7c1f6858ee6c13987773e46bc247bf14
+(grade). They were not compared file for file with those of runs 93 and
+94 or of release 1.2.1, whose build folders are no longer at hand; their
+GDS entries are those of the table below, and the partitions' GDS files
+there are 1.2.1's.
+
+The GDS files of the partitions and of the two frozen tops keep their
+SHA-256 values, and the two new tops gave the same bytes as in runs 89
+and 90:
+
+==============================  ===========  ================================================================
+file                            bytes        SHA-256
+==============================  ===========  ================================================================
+mrl_level.gds (1.1 hand-off)    24,003,392   84cf30753160440008ad0a35954c746e38c62b01a06fa7587994ea97ae9d8b2d
+mrl_level.gds (grade hand-off)  24,184,452   4f445f503f3424d9afa2eb76096f1382afaf613c713429171176b35eec8f7f64
+mrl_top.gds (1.1 ECO stage)     45,895,174   760a2808d53489e64b4cdf773af6730cb4265dc81818043631ebd5e0d39a6fc2
+mrl_top.gds (grade top stage)   45,832,566   73cf36b05928abb9ca8237ed24630e7b294f1dc88aca07eb5f356d98411b884e
+mrl_top.gds (1.1 new top)       45,901,340   a555a4c81aac1f1966d798bfe1b48b639256bb937c7ac2d7f588b66fb17d2584
+mrl_top.gds (grade new top)     45,837,768   cc45473ef6d642e6272db66b4669dfdd56922ce0f32555287bb4ffc5619ad712
+mrl_top.gds (1.1 hand-off)      45,901,340   1ccc6ce30ef21045191d9e4a5b49e3ba8e5dfbee175c27cde3b618d65e097125
+mrl_top.gds (grade hand-off)    45,837,768   5697c893b42c00ec0d3428061f4dd22c1577d2ed6c8301d1b6a97c224bbcb2f7
+==============================  ===========  ================================================================
+
+The partitions' stage GDS files (``build/level/final``,
+``build/g1333/level/final``) also equal 1.2.1's (16db0d44... and
+e920f0a9...). ``signoff lock`` in the working checkout passed after the
+release run (``LOCK PASS``). What this release leaves open is listed in the
+integration notes (section Open items).

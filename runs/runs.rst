@@ -109,6 +109,19 @@ views.
 92    flat timing, 82 with 90      flat         +4.3       0         +11.0      n/a       n/a    every mode
 93    hand-off 1.3, read-back      views        +27.2      0         +10.4      n/a       n/a    16 points, -1.2 to +1.0 ps
 94    hand-off 1.3 grade           views        +4.3       0         +11.0      n/a       n/a    16 points, -1.0 to +0.9 ps
+95    level, release run 1.3       sign-off     +40.8      0         +11.7      0         0, 0   as run 79; PASS, release
+96    top 1.0.1, release 1.3       sign-off     +34.5      0         +10.1      0         0, 0   as run 80; PASS, release
+97    ECO top, release 1.3         sign-off     +34.5      0         +10.1      0         0, 0   as run 81; PASS, release
+98    1.1 new top, release 1.3     sign-off     +32.4      0         +8.6       0         0, 0   as run 89; PASS, release
+99    grade level, release 1.3     sign-off     +38.4      0         +9.2       0         0, 0   as run 82; PASS, release
+100   grade top, release 1.3       sign-off     +24.7      0         +5.4       0         0, 0   as run 83; PASS, release
+101   grade new top, release 1.3   sign-off     +23.3      0         +4.3       0         0, 0   as run 90; PASS, release
+102   flat timing, 95 with 97      flat         +29.2      0         +11.6      n/a       n/a    as run 84
+103   flat timing, 95 with 98      flat         +27.2      0         +10.4      n/a       n/a    as run 91
+104   flat timing, 99 with 100     flat         +5.6       0         +11.0      n/a       n/a    as run 85
+105   flat timing, 99 with 101     flat         +4.3       0         +11.0      n/a       n/a    as run 92
+106   hand-off 1.1, release 1.3    views        +27.2      0         +10.4      n/a       n/a    as run 93
+107   hand-off grade, release 1.3  views        +4.3       0         +11.0      n/a       n/a    as run 94
 ====  ===========================  ===========  =========  ========  =========  ========  =====  =============================
 
 The top's WNS is the worse of func and bist; shift had at least +370 ps in
@@ -134,7 +147,8 @@ the release run of 1.2 and runs 79 to 87 that of 1.2.1, which repeated
 them with the engine's new views. Runs 88 to 94 are release 1.3's clock
 entry buffers on both tops: the arrival over the router's clock drivers
 before them, the two new tops' sign-off runs, their flat timing and their
-hand-offs with the arrival after them (``entry.rst``). In runs 35 and 50, eco marks
+hand-offs with the arrival after them (``entry.rst``), and runs 95 to 107
+the release run of 1.3, which repeated them and 1.2.1's (``release.rst``). In runs 35 and 50, eco marks
 the router's own timer on the extraction that the ECO made. ``signoff.csv`` holds the
 figures that each whole sign-off run recorded (written by the sign-off
 command's ``--record``).
