@@ -95,11 +95,7 @@ buffer of the top's tree (``clkbuf_0_clk``, ``clkbuf_0_ring_clk``). ``clk``
 then spreads from the centre of the band and goes on into the four
 partitions' own trees.
 
-Up to release 1.2.1 the router's driver charged the whole wire up to the
-first tree buffer, 15.8 to 16.0 fF on ``clk`` and 18.4 to 18.5 fF on
-``ring_clk`` from SS to FF, and the engine's own clock arrival from the pin
-to its registers moved with the strength of that driver. With the entry
-buffer the router drives one gate input through a few um of wire, and the
+The router thus drives one gate input through a few um of wire, and the
 buffer sets the edge on the trunk whatever drives the pin. The target is an
 arrival from the pin that moves by at most 3 ps between a BUFx2 and a BUFx24
 driver (section Insertion delay).
@@ -248,7 +244,11 @@ plane brings an engine up as follows:
 
 A later core reset needs steps 3 to 5 again, and the parser's credit count
 must be cleared with it (interface specification, section Resets of one
-domain alone). Every crossing between the two clocks inside the block is a
+domain alone). A ring reset alone keeps the core's tables and state in use.
+It may lose, without a count, a write or operation whose check byte came less
+than 8 ring cycles before ``ring_rst_n`` fell, so the control plane sends such
+frames again, which leaves the same state. One whose check byte came earlier
+has been acted on. Every crossing between the two clocks inside the block is a
 two-flop synchroniser or a four-phase handshake, which the block's
 constraints cover, so the router needs no crossing constraint of its own.
 

@@ -29,9 +29,11 @@ least four cycles.
 
 Each domain's reset state also crosses to the other domain as a one-bit level
 through a two-flop synchroniser, so the other domain sees a change from its
-second clock edge after the change. The core holds its level for 16 core
-cycles after its own reset ends, which is longer than three ring periods, so
-the ring side always sees a core reset however short it is. ``RING_STATUS``
+second clock edge after the change. The core's level is high through its
+reset, which lasts at least four cycles, and for the 16 cycles after it, so
+for at least 20 core cycles in all. That is longer than three ring periods at
+either grade, so the ring side always sees a core reset however short it is.
+``RING_STATUS``
 shows the ring side's view, and a read returns the value at the ring edge
 that samples the read's check byte on ``s_ring_in``. For example, when
 ``rst_n`` rises at a falling ``clk`` edge, the core leaves reset at the second
@@ -245,7 +247,8 @@ valid as the hop count falls. Its reply is 0x180, 0x082, 0x000, 0x04D, 0x052,
 An engine acts on a frame that it takes only when the check byte matches, the
 command is one it knows, and no byte with bit 8 set arrives before the frame's
 length is reached. Any other taken frame is dropped and counted in
-``FRAME_ERRORS``.
+``FRAME_ERRORS``. Engines only send read replies, so a taken frame with
+command 0x82 counts as one with an unknown command.
 
 Reads and the master's pacing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,9 +298,11 @@ addr     name              access  content
 0x00     ``ID``            RO      0x4D524C01
 0x01     ``CONTROL``       RW      [0] ``LOOKUP_EN``. Cleared by a core reset and by a BIST
                                    start. A write that sets it while BIST is busy is ignored.
-0x02     ``BIST_CMD``      WO      writing 1 to bit 0 starts a BIST run; reads 0
+0x02     ``BIST_CMD``      WO      writing 1 to bit 0 starts a BIST run, and is ignored
+                                   while ``BIST_BUSY`` is set; reads 0
 0x03     ``STATUS``        RO      [0] ``OP_BUSY`` (an operation is queued or in flight),
-                                   [3:1] ``QUEUE_LEVEL`` (0 to 4), [4] ``BIST_BUSY``,
+                                   [3:1] ``QUEUE_LEVEL`` (operations waiting in the queue,
+                                   0 to 4, without the one in flight), [4] ``BIST_BUSY``,
                                    [5] ``BIST_DONE``, [6] ``BIST_FAIL``,
                                    [11:8] ``LAST_OP`` (code of the last finished operation)
 0x04     ``STICKY``        RW1C    [0] ``INSERT_FAIL``, [1] ``QUEUE_FULL`` (an operation met
@@ -307,12 +312,15 @@ addr     name              access  content
 0x06     ``OP_COUNT``      RO      [15:0] operations finished since the core reset, wrapping
 0x40     ``RING_STATUS``   RO      [0] the core is in reset, as the ring side sees it
 0x41     ``FRAME_ERRORS``  RW1C    [7:0] taken frames dropped for a bad check byte, command or
-                                   length, saturating at 255
+                                   length, and frames lost while the engine sends a reply,
+                                   whether they were for this engine or not, saturating at 255
 0x42     ``CORE_DROPS``    RW1C    [7:0] transfers and frames for the core dropped, saturating
 =======  ================  ======  ==========================================================
 
-RW1C bits are cleared by writing 1. Counters in RW1C registers are cleared by
-writing any non-zero value.
+Bits that the table does not name read 0, and writes to them are ignored (for
+example ``CONTROL`` [31:1], and ``STATUS`` [7] and [31:12]). RW1C bits are
+cleared by writing 1. Counters in RW1C registers are cleared by writing any
+non-zero value.
 
 ``LAST_OP`` codes:
 
@@ -488,8 +496,12 @@ port                  dir    bits   content
 ====================  =====  =====  =========================================================
 
 A probe that enters the partition at edge 3 has its result on ``lr_*`` in the
-cycle after edge 8. An update step's write falls at the edge at which a probe
-in the same slot would read the same SRAM. In the cycle in which
+cycle after edge 8, and so has a leaf write or node write step that enters at
+edge 3, with ``lr_done`` and its ``lr_status``. An update step's write falls
+at the edge at which a probe in the same slot would read the same SRAM.
+Update steps reach a partition at least 32 cycles apart, one per bubble, and
+the partition relies on it. Steps that come closer, for example two cycles
+apart, corrupt its results. In the cycle in which
 ``bist_done`` first rises, ``bist_status`` carries the fail bit of SRAM 0, and
 in the five cycles after it those of SRAMs 1 to 5, then 0. A partition holds
 the results while ``bist_start`` stays high, and returns its SRAMs to
