@@ -115,3 +115,9 @@ define simulate
 	poppy sim -f $1 --top mrl_tb --seed 1 --timescale 1ns/1ps --build-threads $(THREADS) \
 	  --cache $2/cache $3 > $4 2>&1
 endef
+
+# A bench of its own: $(call simulate_bench,FILE_LIST,TOP,WORK_DIR,PLUSARGS,LOG)
+define simulate_bench
+	poppy sim -f $1 --top $2 --seed 1 --timescale 1ns/1ps --build-threads $(THREADS) \
+	  --cache $3/cache $4 > $5 2>&1
+endef
