@@ -322,6 +322,8 @@ include flow/handoff.mk
 include flow/eco/eco.mk
 include flow/grade/grade.mk
 include flow/entry/entry.mk
+include flow/reset/reset.mk
+include tests/core_reset.mk
 include flow/common/clock_entry.mk
 
 # Pictures of the routed levels
@@ -474,7 +476,7 @@ ci-mutants: eco-src synth-eco
 ci-early: $(LEVEL)/place/place.def $(BUILD)/synth_top/mrl_top.v
 	$(call signoff_pair,early,--early $(LEVEL)/place/place.def,--early $(BUILD)/synth_top/mrl_top.v)
 
-ci: tools-present ci-model test-checks test-eco-cone ci-function bench-4state bench-4state-eco reset-x test-reset-x ci-mutants ci-flow check-targets ci-early ci-grade ci-entry
+ci: tools-present ci-model test-checks test-eco-cone bench-core-reset test-core-reset ci-function bench-4state bench-4state-eco reset-x test-reset-x ci-mutants ci-flow check-targets ci-early ci-grade ci-entry
 	@echo "ci passed"
 
 # The configurations of release 1.3's two tops, read without a run

@@ -3,7 +3,7 @@
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rpf_any_rtl.patch $(filter-out eco/rpf_any_rtl.patch,$(sort $(wildcard eco/*.patch)))
+ECO_PATCHES := eco/rpf_any_rtl.patch eco/rpf_any_bench.patch
 
 .PHONY: eco-src
 
@@ -13,8 +13,9 @@ ECO_PATCHES := eco/rpf_any_rtl.patch $(filter-out eco/rpf_any_rtl.patch,$(sort $
 
 eco-src: $(ECO_SRC)/done
 
+# The core reset bench runs from the checkout, so it is left out of the copy's inputs
 $(ECO_SRC)/inputs.sha: FORCE
-	$(call stamp,$@,$(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py)))
+	$(call stamp,$@,$(ECO_PATCHES) $(sort $(filter-out tb/mrl_core_reset_tb.sv,$(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py))))
 
 $(ECO_SRC)/done: $(ECO_SRC)/inputs.sha
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
