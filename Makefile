@@ -348,12 +348,17 @@ FLAT_TOP ?= $(BUILD)/signoff/mrl_top
 FLAT_LEVEL ?= $(BUILD)/signoff/mrl_level
 FLAT_SDC_DIR ?= constraints/mrl_top
 
+FLAT_MODES ?= func bist shift
+FLAT_CORNERS ?= SS FF
+
 .PHONY: flat-timing
 
+# Each mode and corner must meet setup and hold
 flat-timing:
 	@mkdir -p $(FLAT)
-	for corner in SS FF; do \
-	  for mode in func bist shift; do \
+	rm -f $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).txt))
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
 	    $(call layout_script,flow/common/flat_timing.tcl,$(FLAT)/$${mode}_$$corner.log,\
 	      FLAT_LIBS="$$(if [ $$corner = SS ]; then echo $(SS_LIBS); else echo $(FF_LIBS); fi) $(SRAM_LIBS)" \
 	      FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_LEVEL_NETLIST=$(FLAT_LEVEL)/layout/final.v \
@@ -362,7 +367,7 @@ flat-timing:
 	      FLAT_REPORT=$(abspath $(FLAT))/$${mode}_$$corner); \
 	  done; \
 	done
-	cat $(FLAT)/*.txt
+	python3 scripts/check_flat_slack.py $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).txt))
 
 # The flat timing check on a bad input: a partition SPEF cut down to its
 # first net must fail the check of annotated nets.
@@ -381,6 +386,60 @@ test-flat-timing:
 	  echo "NOT CAUGHT: flat timing passed with one partition net annotated"; exit 1; fi
 	grep -q 'loaded nets without parasitics' $(FLAT)/bad/func_SS.log
 	@echo "ok: flat timing fails on a partition SPEF without its nets"
+	mkdir -p $(FLAT)/bad/sdc
+	sed 's/^create_clock -name clk -period [0-9]*/create_clock -name clk -period 400/' $(FLAT_SDC_DIR)/func.sdc > $(FLAT)/bad/sdc/func.sdc
+	sed 's/^set_clock_uncertainty -hold [0-9]*/set_clock_uncertainty -hold 400/' $(FLAT_SDC_DIR)/bist.sdc > $(FLAT)/bad/sdc/bist.sdc
+	! cmp -s $(FLAT_SDC_DIR)/func.sdc $(FLAT)/bad/sdc/func.sdc && ! cmp -s $(FLAT_SDC_DIR)/bist.sdc $(FLAT)/bad/sdc/bist.sdc
+	if $(MAKE) --no-print-directory flat-timing FLAT=$(FLAT)/bad/setup FLAT_SDC_DIR=$(FLAT)/bad/sdc \
+	    FLAT_MODES=func FLAT_CORNERS=SS > $(FLAT)/bad/setup.log 2>&1; then \
+	  echo "NOT CAUGHT: flat timing passed with the core clock at 400 ps"; exit 1; fi
+	grep 'FAIL flat func SS: negative setup slack' $(FLAT)/bad/setup.log
+	if $(MAKE) --no-print-directory flat-timing FLAT=$(FLAT)/bad/hold FLAT_SDC_DIR=$(FLAT)/bad/sdc \
+	    FLAT_MODES=bist FLAT_CORNERS=FF > $(FLAT)/bad/hold.log 2>&1; then \
+	  echo "NOT CAUGHT: flat timing passed with 400 ps of hold uncertainty"; exit 1; fi
+	grep 'FAIL flat bist FF: negative hold slack' $(FLAT)/bad/hold.log
+	@echo "ok: flat timing fails on a negative setup slack and on a negative hold slack"
+
+# scan_en in shift mode at SS and FF: on the partition alone and flat with
+# the partitions in place, every SE pin timed from the port and met
+
+SCAN_ENABLE = $(BUILD)/scan_enable
+SCAN_ENABLE_CORNERS := SS FF
+
+.PHONY: scan-enable test-scan-enable
+
+# $(call scan_enable,NAME,CORNER,NETLISTS,TOP,SPEF,SDC[,PARTITION_SPEF])
+define scan_enable
+	$(call layout_script,flow/common/scan_enable.tcl,$(SCAN_ENABLE)/$(strip $1)_$(strip $2).log,\
+	  SCAN_LIBS="$($(strip $2)_LIBS) $(SRAM_LIBS)" SCAN_NETLISTS="$(strip $3)" SCAN_TOP=$(strip $4) \
+	  SCAN_SPEF=$(strip $5) SCAN_SDC=$(strip $6) $(if $(strip $7),SCAN_LEVEL_SPEF=$(strip $7)) SCAN_CORNER=$(strip $2) \
+	  SCAN_REPORT=$(abspath $(SCAN_ENABLE))/$(strip $1)_$(strip $2))
+endef
+
+scan-enable:
+	@mkdir -p $(SCAN_ENABLE)
+	$(foreach corner,$(SCAN_ENABLE_CORNERS),\
+	  $(call scan_enable,level,$(corner),$(FLAT_LEVEL)/layout/final.v,mrl_level,$(FLAT_LEVEL)/parasitics/$(corner).spef,\
+	    $(SCAN_LEVEL_SDC)) && \
+	  $(call scan_enable,flat,$(corner),$(FLAT_LEVEL)/layout/final.v $(FLAT_TOP)/layout/final.v,mrl_top,\
+	    $(FLAT_TOP)/parasitics/$(corner).spef,$(FLAT_SDC_DIR)/shift.sdc,$(FLAT_LEVEL)/parasitics/$(corner).spef) && ) true
+	cat $(foreach corner,$(SCAN_ENABLE_CORNERS),$(SCAN_ENABLE)/level_$(corner).txt $(SCAN_ENABLE)/flat_$(corner).txt)
+
+SCAN_LEVEL_SDC ?= constraints/mrl_level/shift.sdc
+
+# The check on a bad input: shift constraints that hold scan_en at 1 leave
+# every SE pin untimed
+test-scan-enable:
+	@mkdir -p $(SCAN_ENABLE)/bad
+	sed 's/^set_driving_cell /set_case_analysis 1 [get_ports scan_en]\nset_driving_cell /' $(SCAN_LEVEL_SDC) > $(SCAN_ENABLE)/bad/shift.sdc
+	grep -q 'set_case_analysis 1 \[get_ports scan_en\]' $(SCAN_ENABLE)/bad/shift.sdc
+	if $(call layout_script_status,flow/common/scan_enable.tcl,$(SCAN_ENABLE)/bad/level_SS.log,\
+	    SCAN_LIBS="$(SS_LIBS) $(SRAM_LIBS)" SCAN_NETLISTS=$(FLAT_LEVEL)/layout/final.v SCAN_TOP=mrl_level \
+	    SCAN_SPEF=$(FLAT_LEVEL)/parasitics/SS.spef SCAN_SDC=$(SCAN_ENABLE)/bad/shift.sdc SCAN_CORNER=SS \
+	    SCAN_REPORT=$(abspath $(SCAN_ENABLE))/bad/level_SS); then \
+	  echo "NOT CAUGHT: scan_en held at 1 passed"; exit 1; fi
+	grep 'scan_en shift SS: setup no path' $(SCAN_ENABLE)/bad/level_SS.log
+	@echo "ok: the scan_en check fails when scan_en is held at 1"
 
 # Static IR drop per rail, the top's and a partition's added
 

@@ -54,7 +54,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "reset pins, asynchronous at the pins, each synchronised in its own domain by two flops"
-modes = ["func", "bist"]
+modes = ["func", "bist", "shift"]
 
 # The ring and core domains exchange register transfers by four-phase
 # handshakes: each request and acknowledge, and the core's reset level seen

@@ -12,16 +12,16 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
 
-# Mode
-# Every scan flop takes SI and every clock gate passes the clock.
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Ports
 # The tester drives and strobes every pin at 40% of the shift period.
+# scan_en has no case value in this mode, so that its paths to every scan
+# flop and clock gate are timed from its input delay; the functional paths
+# are then timed at the shift period too, as in a capture at the tester's
+# speed.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [get_ports {rst_n lk_* bist_start scan_en scan_in*}]

@@ -8,7 +8,8 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_pins {u_bist.start_q$*/QN}]
 
 # scan_en changes only between shift and capture, with the clocks stopped,
-# and the shift mode signs its paths off at 5 ns. Here only its hold is
-# checked, so that repair builds its tree across the die without chasing the
-# 750 ps of the core clock or the bound of the ring crossing.
+# and the shift mode times its setup at the 5 ns shift period from the pin's
+# input delay of 40%. Here only its hold is checked, so that repair builds
+# its tree across the die without chasing the 750 ps of the core clock or
+# the bound of the ring crossing.
 set_false_path -setup -from [get_ports scan_en]

@@ -16,10 +16,6 @@ set_timing_derate -net_delay -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
-# Mode
-# Every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -50,7 +46,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {s_ring_out[*]}]
 # Scan pins, at 40% of their chain's clock period
 # Chain 7 holds the ring domain's flops and every other chain is on clk.
 set ring_chains {7}
-set core_scan_inputs [list scan_en]
+set core_scan_inputs {}
 set core_scan_outputs {}
 set ring_scan_inputs {}
 set ring_scan_outputs {}
@@ -71,6 +67,23 @@ set_input_delay {*}$ring_outside -max 2000 [get_ports $ring_scan_inputs]
 set_input_delay {*}$ring_outside -min 0 [get_ports $ring_scan_inputs]
 set_output_delay {*}$ring_outside -max 2000 [get_ports $ring_scan_outputs]
 set_output_delay {*}$ring_outside -min 0 [get_ports $ring_scan_outputs]
+
+# scan_en has no case value in this mode, so that its paths to every scan
+# flop and clock gate are timed from its input delay; the functional paths
+# are then timed at the shift period too, as in a capture at the tester's
+# speed. It reaches the flops of both domains, and the tester sets it at 40%
+# of the period before the next edge of either clock, so it has a delay
+# against each clock.
+set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+# Paired with the other clock's delay, scan_en would fall under the
+# crossing bound below, which it does not cross. It keeps the shift period
+# there, as against its own clock.
+set_max_delay 5000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# The same in the other direction.
+set_max_delay 5000 -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Reset pins
 # The input delays only name each reset's own clock. Both resets are

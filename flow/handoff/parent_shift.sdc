@@ -10,7 +10,13 @@ create_clock -name clk_outside -period 5000
 create_clock -name ring_outside -period 5000
 set_clock_uncertainty -setup 24 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
-set_clock_groups -asynchronous -group {clk clk_outside} -group {ring_clk ring_outside}
+# The tester runs both clocks at 200 MHz, so a pin timed against one clock
+# meets the other domain's flops a period later, as the engine's own shift
+# constraints take it. Only scan_en reaches both domains. No hold check
+# between the clocks, as in the engine's constraints.
+set_false_path -hold -from [get_clocks {clk clk_outside}] -to [get_clocks {ring_clk ring_outside}]
+# The same in the other direction.
+set_false_path -hold -from [get_clocks {ring_clk ring_outside}] -to [get_clocks {clk clk_outside}]
 
 # Derates
 set_timing_derate -early 0.95
@@ -18,9 +24,6 @@ set_timing_derate -late 1.05
 # The engine's views carry its own derate, so its arcs take none here.
 set_timing_derate -cell_delay -early 1.0 [get_cells u_engine]
 set_timing_derate -cell_delay -late 1.0 [get_cells u_engine]
-
-# Mode
-set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -48,6 +51,12 @@ set_input_delay -clock ring_outside -max 2000 $ring_scan_inputs
 set_input_delay -clock ring_outside -min 0 $ring_scan_inputs
 set_output_delay -clock ring_outside -max 2000 $ring_scan_outputs
 set_output_delay -clock ring_outside -min 0 $ring_scan_outputs
+# scan_en has no case value, as in the engine's own shift constraints, and
+# the tester sets it against each clock
+set_input_delay -clock clk_outside -max 2000 [get_ports scan_en]
+set_input_delay -clock clk_outside -min 0 [get_ports scan_en]
+set_input_delay -clock ring_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay -clock ring_outside -min 0 -add_delay [get_ports scan_en]
 
 # Functional ports, strobed as the scan pins
 set_input_delay -clock clk_outside -max 2000 [get_ports {w_req_valid w_req_data[*]}]

@@ -11,7 +11,7 @@ import argparse
 import os
 import sys
 
-GROUPS = ("west_in", "credit_out", "east_out", "ring_in", "ring_out", "scan_in", "scan_out")
+GROUPS = ("west_in", "credit_out", "east_out", "ring_in", "ring_out", "scan_in", "scan_en", "scan_out")
 
 
 def main():
@@ -36,6 +36,8 @@ def main():
             if len(words) != 9:
                 raise SystemExit(f"{path}: line not read: {line}")
             mode, corner, group = words[:3]
+            if group not in GROUPS:
+                raise SystemExit(f"{path}: unknown group {group}")
             seen.add((mode, corner))
             for check, error in (("setup", words[5]), ("hold", words[8])):
                 if error == "-":

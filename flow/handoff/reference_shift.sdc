@@ -10,14 +10,17 @@ create_clock -name ring_clk -period 5000 [get_ports {ring_clk ring_branch_clk}]
 set_propagated_clock [get_clocks {clk ring_clk}]
 set_clock_uncertainty -setup 24 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
-set_clock_groups -asynchronous -group clk -group ring_clk
+# The tester runs both clocks at 200 MHz, so a pin timed against one clock
+# meets the other domain's flops a period later, as the engine's own shift
+# constraints take it. Only scan_en reaches both domains. No hold check
+# between the clocks, as in the engine's constraints.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# The same in the other direction.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-
-# Mode
-set_case_analysis 1 [get_ports scan_en]
 
 # The parent's flops
 set core_launch [list -clock clk -reference_pin [get_pins core_launch/CLK]]
@@ -43,6 +46,13 @@ set_input_delay {*}$ring_launch -max 2000 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_launch -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_capture -max 2000 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_capture -min 0 [get_ports {scan_out[7]}]
+
+# scan_en has no case value, as in the engine's own shift constraints, and
+# the tester sets it against each clock
+set_input_delay {*}$core_launch -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_launch -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_launch -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_launch -min 0 -add_delay [get_ports scan_en]
 
 # Functional ports, strobed as the scan pins
 set_input_delay {*}$core_launch -max 2000 [get_ports {w_req_valid w_req_data[*]}]
