@@ -449,16 +449,17 @@ ir-sum:
 
 # Sign-off from a clean checkout: each level to GDS with its whole run of the
 # sign-off command, partition first, then the top of release 1.0.1, its ECO
-# of release 1.1 and release 1.3's top with the clock entry buffers (the last
-# two judged side by side), then the project's own checks of the routed
-# designs. The speed grade of release 1.2 (flow/grade/grade.mk) and its top
+# of release 1.1, release 1.3's top with the clock entry buffers (the last
+# two judged side by side) and the top with the core reset hold, then the
+# project's own checks of the routed designs. The speed grade of release 1.2 (flow/grade/grade.mk) and its top
 # with the entry buffers run the same way beside it, each with its own log.
 # Every step runs; the target fails if any of them failed.
 
 SIGNOFF_STEPS := views-level signoff-level views-level-signoff final-top signoff-top final-eco entry-final-entry \
-                 signoff-eco-entry scan-shift-level scan-shift-top scan-shift-eco scan-shift-entry reset-x reset-x-eco \
-                 flat-timing flat-timing-eco flat-timing-entry ir-sum ir-sum-eco ir-sum-entry check-targets-eco \
-                 check-targets-entry
+                 final-reset signoff-eco-entry signoff-reset scan-shift-level scan-shift-top scan-shift-eco \
+                 scan-shift-entry scan-shift-reset reset-x reset-x-eco reset-x-reset flat-timing flat-timing-eco \
+                 flat-timing-entry flat-timing-reset scan-enable-reset test-flat-timing test-scan-enable test-reset-cone \
+                 ir-sum ir-sum-eco ir-sum-entry ir-sum-reset check-targets-eco check-targets-entry check-targets-reset
 
 .PHONY: signoff signoff-steps signoff-level signoff-top
 # Each whole run records its figures in runs/signoff.csv; a release run is
@@ -538,11 +539,13 @@ ci-early: $(LEVEL)/place/place.def $(BUILD)/synth_top/mrl_top.v
 ci: tools-present ci-model test-checks test-eco-cone bench-core-reset test-core-reset ci-function bench-4state bench-4state-eco reset-x test-reset-x ci-mutants ci-flow check-targets ci-early ci-grade ci-entry
 	@echo "ci passed"
 
-# The configurations of release 1.3's two tops, read without a run
+# The configurations of the tops of releases 1.3 and 1.4, read without a run
 .PHONY: ci-entry
 ci-entry:
 	signoff validate signoff/mrl_top_entry.toml
 	signoff validate signoff/mrl_top_1333_entry.toml
+	signoff validate signoff/mrl_top_reset.toml
+	signoff validate signoff/mrl_top_1333_reset.toml
 
 # The bench's runs in four states (unknown values kept, where the bench of
 # the sign-off command runs in two); each must end on BENCH PASS.

@@ -7,12 +7,12 @@ include tools/handoff.mk
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/h_handoff
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
-# The engine of release 1.3 is release 1.1's ECO top with the clock entry
-# buffers; HANDOFF_TOP_DIR=$(BUILD)/eco/top,
-# HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/mrl_top-eco and
-# HANDOFF_FLAT_SUMMARY=$(BUILD)/eco/flat give release 1.1's layout.
-HANDOFF_TOP_DIR ?= $(BUILD)/entry/top
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mrl_top-entry
+# The engine is release 1.1's ECO top with the clock entry buffers and the
+# core reset hold; HANDOFF_TOP_DIR=$(BUILD)/entry/top,
+# HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/mrl_top-entry and
+# HANDOFF_FLAT_SUMMARY=$(BUILD)/entry/flat give release 1.3's layout.
+HANDOFF_TOP_DIR ?= $(BUILD)/reset/top
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mrl_top-reset
 HANDOFF_LEVEL_SIGNOFF ?= $(BUILD)/signoff/mrl_level
 # A speed grade's constraints stand in folders and files with its suffix
 # (constraints/mrl_top_1333, flow/handoff/parent_func_1333.sdc)
@@ -409,7 +409,7 @@ readback: $(HANDOFF)/MANIFEST
 
 HANDOFF_FLAT_TOP ?= $(HANDOFF_TOP_SIGNOFF)
 HANDOFF_FLAT_LEVEL ?= $(HANDOFF_LEVEL_SIGNOFF)
-HANDOFF_FLAT_SUMMARY ?= $(BUILD)/entry/flat
+HANDOFF_FLAT_SUMMARY ?= $(BUILD)/reset/flat
 
 flat-ports: $(foreach mode,$(READBACK_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat/$(mode)_$(corner).ports))
 

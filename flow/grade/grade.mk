@@ -100,8 +100,8 @@ path-classes-1333:
 
 GRADE_HANDOFF := $(GRADE)/handoff
 GRADE_HANDOFF_VARS = $(GRADE_VARS) HANDOFF=$(GRADE_HANDOFF) HANDOFF_WORK=$(GRADE)/h_handoff \
-  HANDOFF_TOP_DIR=$(GRADE)/entry/top HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/mrl_top_1333-entry \
-  HANDOFF_LEVEL_SIGNOFF=$(GRADE_LEVEL_SIGNOFF) HANDOFF_SUFFIX=_1333 HANDOFF_FLAT_SUMMARY=$(GRADE)/entry/flat
+  HANDOFF_TOP_DIR=$(GRADE)/reset/top HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/mrl_top_1333-reset \
+  HANDOFF_LEVEL_SIGNOFF=$(GRADE_LEVEL_SIGNOFF) HANDOFF_SUFFIX=_1333 HANDOFF_FLAT_SUMMARY=$(GRADE)/reset/flat
 
 .PHONY: handoff-1333 readback-1333 lef-pins-1333 test-lef-pins
 
@@ -122,9 +122,11 @@ test-lef-pins: $(HANDOFF)/mrl_top/mrl_top.lef
 # The grade's part of 'make signoff'
 
 SIGNOFF_STEPS_1333 := grade-views-level signoff-level-1333 grade-views-level-signoff grade-final-top signoff-top-1333 \
-                      entry-1333-final-entry signoff-entry-1333 scan-shift-level-1333 scan-shift-top-1333 \
-                      scan-shift-entry-1333 flat-timing-1333 flat-timing-entry-1333 ir-sum-1333 ir-sum-entry-1333 \
-                      check-targets-1333 check-targets-entry-1333 path-classes-1333
+                      entry-1333-final-entry signoff-entry-1333 final-reset-1333 signoff-reset-1333 \
+                      scan-shift-level-1333 scan-shift-top-1333 scan-shift-entry-1333 scan-shift-reset-1333 \
+                      flat-timing-1333 flat-timing-entry-1333 flat-timing-reset-1333 scan-enable-reset-1333 ir-sum-1333 \
+                      ir-sum-entry-1333 ir-sum-reset-1333 check-targets-1333 check-targets-entry-1333 \
+                      check-targets-reset-1333 path-classes-1333
 
 # Continuous integration of the grade: both configurations' lock and design
 # checks, the grade partition through global placement with its proof, and

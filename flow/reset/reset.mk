@@ -137,14 +137,15 @@ $(RESET_TOP)/final/mrl_top.def: $(RESET_TOP)/final/inputs.sha
 
 # Sign-off of both new tops, each by its whole run, and the project's own
 # checks on them: scan shift through all 32 chains, the four-state reset
-# check on the patched RTL, flat timing with the partitions in place, the IR
-# sum per rail, the floorplan targets and the entry buffers at the pins
+# check on the patched RTL, flat timing with the partitions in place, scan_en
+# in shift on the partition and flat, the IR sum per rail, and the floorplan
+# targets with the entry buffers at the pins
 
 RESET_SIGNOFF := $(BUILD)/signoff/mrl_top-reset
 RESET_1333_SIGNOFF := $(BUILD)/signoff/mrl_top_1333-reset
 
 .PHONY: signoff-reset signoff-reset-1333 scan-shift-reset scan-shift-reset-1333 reset-x-reset \
-        flat-timing-reset flat-timing-reset-1333 ir-sum-reset ir-sum-reset-1333 \
+        flat-timing-reset flat-timing-reset-1333 scan-enable-reset scan-enable-reset-1333 ir-sum-reset ir-sum-reset-1333 \
         check-targets-reset check-targets-reset-1333
 
 signoff-reset: $(RESET_SRC)/done $(RESET)/synth_top/mrl_top.v
@@ -173,6 +174,13 @@ flat-timing-reset-1333:
 	$(MAKE) --no-print-directory flat-timing FLAT=$(GRADE)/reset/flat FLAT_TOP=$(RESET_1333_SIGNOFF) \
 	  FLAT_LEVEL=$(GRADE_LEVEL_SIGNOFF) FLAT_SDC_DIR=constraints/mrl_top_1333
 
+scan-enable-reset:
+	$(MAKE) --no-print-directory scan-enable SCAN_ENABLE=$(RESET)/scan_enable FLAT_TOP=$(RESET_SIGNOFF)
+
+scan-enable-reset-1333:
+	$(MAKE) --no-print-directory scan-enable SCAN_ENABLE=$(GRADE)/reset/scan_enable FLAT_TOP=$(RESET_1333_SIGNOFF) \
+	  FLAT_LEVEL=$(GRADE_LEVEL_SIGNOFF) FLAT_SDC_DIR=constraints/mrl_top_1333 SCAN_LEVEL_SDC=constraints/mrl_level_1333/shift.sdc
+
 ir-sum-reset:
 	python3 scripts/ir_sum.py $(RESET_SIGNOFF)/report.json $(BUILD)/signoff/mrl_level/report.json
 
@@ -189,7 +197,10 @@ check-targets-reset-1333: $(GRADE)/reset/top/final/mrl_top.def
 	python3 scripts/check_slvt.py $<
 	python3 scripts/check_bist_mux.py $< $(TARGET_LEFS) --lef $(GRADE_LEVEL)/final/mrl_level.lef
 
-# Picture of the spare gates and the nets that the ECO routed again
+# Picture of the spare gates and the nets that the ECO routed again, in um
+# around the two spares and the handshake logic
+
+RESET_PICTURE_AREA ?= 124 136 148 156
 
 .PHONY: picture-reset picture-reset-1333
 picture-reset: $(RESET_TOP)/final/mrl_top_reset.png
@@ -197,7 +208,8 @@ picture-reset: $(RESET_TOP)/final/mrl_top_reset.png
 picture-reset-1333: $(RESET_SRC)/done
 	$(MAKE) --no-print-directory picture-reset $(RESET_1333_VARS)
 
-$(RESET_TOP)/final/mrl_top_reset.png: $(RESET_TOP)/final/mrl_top.def flow/eco/picture.tcl
+$(RESET_TOP)/final/mrl_top_reset.png: $(RESET_TOP)/final/mrl_top.def flow/reset/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(LEVEL_LEF)" PICTURE_DEF=$< \
 	  PICTURE_NETS=$(RESET_TOP)/eco/nets.txt PICTURE_AREA="$(RESET_PICTURE_AREA)" PICTURE_PNG=$(abspath $@) \
-	  openroad -gui -no_splash -exit flow/eco/picture.tcl > $(dir $@)picture_reset.log 2>&1
+	  openroad -gui -no_splash -exit flow/reset/picture.tcl > $(dir $@)picture_reset.log 2>&1
+	convert $@ -resize 800x -colors 64 $@
