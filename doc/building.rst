@@ -11,7 +11,9 @@ RTL freeze
 The RTL is frozen at commit fc60964, the last change to ``rtl/``. Release
 1.1's function change stands as a patch in ``eco/`` that make applies to a
 copy under ``build/eco/src``, so that ``rtl/`` and the frozen scripts still
-rebuild release 1.0.1's layouts byte for byte.
+rebuild release 1.0.1's layouts byte for byte. Release 1.4's core reset hold
+is a second patch, ``eco/core_reset_rtl.patch``, applied on top of that copy
+under ``build/reset/src``.
 
 Testing
 -------
@@ -21,7 +23,8 @@ The test command, which ``.ci/run`` calls on a clean checkout::
     make ci
 
 It runs the reference model's self-tests, the project's own checks on bad
-inputs, the sign-off command's lock, design, bench and coverage checks of
+inputs, the core reset sweep on the mended RTL and on release 1.1's, the
+sign-off command's lock, design, bench and coverage checks of
 the partition, the top and the ECO top, the bench's twelve runs again in
 four states on the frozen and the patched sources, the four-state reset
 check, the mutant checks of all three configurations, the partition's flow
@@ -32,10 +35,11 @@ grade partition through global placement with its proof, and the early
 check of both grade levels.
 
 ``make signoff`` builds both levels to GDS from a clean checkout, applies
-release 1.1's ECO and release 1.3's clock entry buffers to the routed top,
-runs the four whole sign-off runs and the project's own checks of the
-routed designs, and beside them does the same for both levels of the grade
-and its top with the entry buffers. It runs outside CI.
+release 1.1's ECO, release 1.3's clock entry buffers and release 1.4's core
+reset hold to the routed top, runs the five whole sign-off runs and the
+project's own checks of the routed designs, and beside them does the same
+for both levels of the grade and its tops with the entry buffers and the
+core reset hold. It runs outside CI.
 
 Make targets
 ------------
@@ -55,7 +59,9 @@ command                      what it does
 ``make signoff``             both levels to GDS, both sign-off runs and the own checks
 ``make scan-shift-top``      shift through all 32 chains of the routed netlists
 ``make reset-x``             four-state check of the control outputs after reset
-``make flat-timing``         flat timing of both levels from the sign-off runs' SPEF
+``make flat-timing``         flat timing of both levels from the sign-off runs' SPEF,
+                             which fails on a negative slack
+``make scan-enable``         ``scan_en`` in shift to every SE pin, partition and flat
 ``make ir-sum``              static IR drop of both levels, summed per rail
 ``make handoff``             the hand-off views of both levels, from the routed layouts
 ``make readback``            the engine placed in a parent from the hand-off views alone
@@ -75,13 +81,20 @@ command                      what it does
 ``make clock-drivers``       the engine's clock arrival over four router drivers
                              (``clock-drivers-1333`` on the grade)
 ``make check-clock-entry``   the buffers at the clock pins of a routed DEF
+``make bench-core-reset``    the core reset sweep on the mended RTL (``test-core-reset``
+                             on release 1.1's, where it must fail)
+``make final-reset``         the core reset hold on release 1.3's top, to GDS
+                             (``final-reset-1333`` on the grade's)
+``make signoff-reset``       sign-off of release 1.4's top (``signoff-reset-1333``)
+``make picture-reset``       the spares and rerouted nets of the core reset hold
 ===========================  ============================================================
 
 Hand-off views
 --------------
 
 After ``make signoff``, ``make handoff`` writes the views of the engine
-(release 1.1's ECO top with the clock entry buffers) and of ``mrl_level`` into ``build/handoff/``, and ``make
+(release 1.1's ECO top with the clock entry buffers and the core reset
+hold) and of ``mrl_level`` into ``build/handoff/``, and ``make
 handoff-1333`` those of the grade into ``build/g1333/handoff/``. ``make
 readback`` and ``readback-1333`` read only that folder and the kit, and
 ``make lef-pins-1333`` checks that the grade engine's abstract has release
@@ -95,7 +108,7 @@ Folders
 folder                 contents
 =====================  =========================================================
 ``rtl/``               SystemVerilog RTL, one module per file
-``eco/``               patches of the RTL, model and bench for the ECO of 1.1
+``eco/``               patches of the RTL, model and bench for the ECOs
 ``tb/``                the testbench and the SRAM simulation models
 ``model/``             the Python reference model and the bench's case generator
 ``tests/cases/``       generated bench cases and bad inputs of the own checks

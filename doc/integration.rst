@@ -12,18 +12,17 @@ and registers are specified in the interface specification (Rhyolite-MRL
 interface), and the floorplan and budgets are derived in the plan
 (Rhyolite-MRL plan).
 
-These notes describe the engine of release 1.3, in two grades with the
+These notes describe the engine of release 1.4, in two grades with the
 same function, pins and outline: release 1.1's engine with its core clock at
-1.25 GHz, and the 1333 MHz grade. Release 1.3 puts one clock entry buffer
-behind each clock pin of both, as an ECO on their routed tops (runs
-89 and 90). The layouts are otherwise
+1.25 GHz, and the 1333 MHz grade. Release 1.3 put one clock entry buffer
+behind each clock pin of both, and release 1.4 keeps the core's handshakes
+idle while the core's own reset level is high, each as an ECO on the routed
+tops (runs 116 and 117). The layouts are otherwise
 release 1.1's (partition run 38, top run 39 with the any-port RPF routes of
 runs 50 and 51) and the grade's (runs 62 and 64), since the buffers add
-only their own row and split the two clock nets. Every figure names its
-run in the run table (Runs) or the view it was read from. Only release
-1.3's views describe the engine with its entry buffers, and the views of
-earlier releases and how they erred are recorded in Timing views against
-flat timing.
+only their own row and split the two clock nets, and the reset hold rewires
+one net through two spare gates. Every figure names its
+run in the run table (Runs) or the view it was read from.
 
 .. image:: pictures/mrl_top_routed.png
    :width: 320
@@ -114,14 +113,12 @@ chosen by flat timing at each corner among all registers of the engine. The
 hand-off's clock arrival table (``mrl_top/mrl_top_clock_arrival.txt``) names
 it and gives its early and late arrival and the mean arrival at SS, TT and
 FF, with a BUFx4_ASAP7_75t_R on the clock pin and the block's derates (0.95
-early, 1.05 late). In run 39 the 107 registers on ``clk`` port paths lie
-within 10.2 ps of their mean at every corner, and the 21 on ``ring_clk``
-port paths within 1.0 ps.
+early, 1.05 late).
 
 The table gives the arrival from the clock pin to the reference register of
 release 1.1's engine, early to late, in ps, with one driver on both clock
 pins, from flat timing of the reference parent (section Read-back in a
-parent, run 93, ``make clock-drivers``).
+parent, run 120, ``make clock-drivers``).
 
 ============  ======  ===========  ===========  ===========  ===========  ========
 clock         corner  BUFx2        BUFx4        BUFx12       BUFx24       spread
@@ -130,16 +127,14 @@ clock         corner  BUFx2        BUFx4        BUFx12       BUFx24       spread
 ``clk``       TT      237.3-278.3  237.7-278.6  237.2-278.0  237.2-278.0  0.4, 0.6
 ``clk``       FF      186.7-218.3  186.9-218.5  186.6-218.1  186.7-218.2  0.3, 0.4
 ``ring_clk``  SS      175.4-209.0  176.0-209.3  175.3-208.4  175.3-208.4  0.7, 1.0
-``ring_clk``  TT      127.2-150.6  127.6-150.9  127.2-150.3  127.2-150.3  0.4, 0.6
+``ring_clk``  TT      127.3-150.4  127.7-150.7  127.3-150.2  127.3-150.2  0.4, 0.6
 ``ring_clk``  FF      99.3-117.2   99.6-117.4   99.3-117.0   99.4-117.1   0.3, 0.4
 ============  ======  ===========  ===========  ===========  ===========  ========
 
 The spread is that of the early and the late arrival over the four
-drivers, against 22 to 31 ps at SS before the entry buffers (run 88). The
-arrival moves with the pin's transition alone, 6 to 15 ps from any driver,
-so the clock tree arcs vary by less than 3 ps. Fewer fitting points along the clock axis
-would do, but the views keep the twenty, and drivers that give a pin
-transitions within 0.5 ps of each other share one index point.
+drivers. The arrival moves with the pin's transition alone, 6 to 15 ps from
+any driver, so the clock tree arcs vary by less than 3 ps. Drivers that give
+a pin transitions within 0.5 ps of each other share one index point.
 
 The router's tree must deliver the edge to the engine's clock pin this much
 earlier than to its own flops (section Port budgets). The stand-alone SDC
@@ -181,21 +176,23 @@ router's data may change as early as the mean clock arrival inside the block
 and no earlier. The budgets assume a BUFx4_ASAP7_75t_R driving each input
 and 10 fF on each output. A router that drives the pins from weaker cells
 or loads the outputs beyond 10 fF must budget those ports for it. The block
-meets its share in the top's sign-off and in flat timing (release 1.3):
+meets its share in the top's sign-off and in flat timing (release 1.4):
 
 =================================  ==================================  ======
 result                             figure                              run
 =================================  ==================================  ======
-setup, SS, func and bist           +32.4 ps, ``w_req_data[30]`` to     89
+setup, SS, func and bist           +32.4 ps, ``w_req_data[30]`` to     116
                                    its input flop
-hold, FF, every mode               +8.6 ps, ``w_req_data[15]`` to      89
+hold, FF, every mode               +8.6 ps, ``w_req_data[15]`` to      116
                                    its input flop
-output setup, SS                   +98.7 ps, ``w_req_credit``          89
-output hold, FF                    +59.5 ps, ``w_req_credit``          89
-setup, SS, shift                   +463.9 ps                           89
-flat setup, func and bist          +27.2 ps at SS, +135.5 ps at FF     91
-flat setup, shift                  +463.9 ps at SS, +638.0 ps at FF    91
-flat hold, every mode              +25.5 ps at SS, +10.4 ps at FF      91
+output setup, SS                   +98.7 ps, ``w_req_credit``          116
+output hold, FF                    +59.5 ps, ``w_req_credit``          116
+setup, SS, shift                   +463.9 ps                           116
+flat setup, func and bist          +27.2 ps at SS, +135.5 ps at FF     118
+flat setup, shift                  +463.9 ps at SS, +637.9 ps at FF    118
+flat hold, every mode              +25.5 ps at SS, +10.4 ps at FF      118
+flat ``scan_en``, shift            +1,548.7 ps setup at SS, +37.0 ps   118
+                                   hold at FF
 =================================  ==================================  ======
 
 Port arcs of the views
@@ -255,17 +252,10 @@ constraints cover, so the router needs no crossing constraint of its own.
 Register ring
 -------------
 
-The eight engines and the ring master form one chain. Each engine registers
-``s_ring_in`` once and drives ``s_ring_out``, so every engine adds one ring
-cycle.
-
-=============================  =============================
-from                           to
-=============================  =============================
-master ring output             ``s_ring_in`` of engine 0
-``s_ring_out`` of engine n     ``s_ring_in`` of engine n+1
-``s_ring_out`` of engine 7     master ring input
-=============================  =============================
+The ring master and the eight engines form one chain, from the master's
+ring output through engines 0 to 7 and back to its ring input. Each engine
+registers ``s_ring_in`` once and drives ``s_ring_out``, so every engine adds
+one ring cycle.
 
 The engines have no address pins. The master reaches engine n with the hop
 count n in the frame's first byte, and after a register read it waits for
@@ -338,8 +328,12 @@ There are 32 scan chains, on ``scan_in[31:0]`` and ``scan_out[31:0]``, with
 and chain 8 + 6(k-1) + c is chain c of partition k. To shift, hold
 ``scan_en`` high and both resets high, and run both clocks at 200 MHz with
 any relative phase. The tester drives and strobes every pin within 40% of
-the period. The shift check passed through all 32 chains of the routed
-netlists of runs 38 and 89. A chain with an odd number of inversions gives
+the period. ``scan_en`` changes between shift and capture. It reaches every
+scan flop and clock gate within 1.1 ns of its pin at SS (1.5 ns in the
+grade, runs 118 and 119), and the constraints time it from 2.0 ns after an
+edge of either clock to the next edge of both, which holds while the clocks
+run in phase or stand still. The shift check passed through all 32 chains
+of the routed netlists of runs 38 and 116. A chain with an odd number of inversions gives
 out the complement of what was shifted in.
 
 =============================  ============  =========  ==========
@@ -455,13 +449,13 @@ The read-back fails where a port group's slack on the views lies more than
 3 ps above flat timing's or more than 10 ps below it at any point, or where
 the views miss a budget at the fitting point. Off the fitting point a
 negative slack is the port's own timing with that driver and load, and is
-only reported. Release 1.3's views read every group within -1.2 and +1.0 ps of
-flat timing (run 93), and the grade's within -1.0 and +0.9 ps (run 94).
+only reported. Release 1.4's views read every group within -1.2 and +1.0 ps of
+flat timing (run 120), and the grade's within -1.0 and +0.9 ps (run 121).
 
 The partition's views are read the same way, with the four copies on their
 views against flat timing of the partition's netlist and SPEF. They are
-not fitted, and read within -6.4 and +2.1 ps of flat timing (run 93; the
-grade's within -3.9 and +1.8 ps, run 94).
+not fitted, and read within -6.4 and +2.1 ps of flat timing (run 120; the
+grade's within -3.9 and +1.8 ps, run 121).
 
 The 1333 MHz grade
 ------------------
@@ -495,7 +489,7 @@ register, which flat timing takes from a partition at every corner in the
 grade. The grade's ``ring_clk`` tree is about 29 ps longer at SS than 1.1's.
 Its arrival from the pin to the reference register, as in section
 Insertion delay, is 321.0-376.3 ps with a BUFx2 and 320.9-375.7 ps with a BUFx24 on ``clk`` at SS, and 212.6-249.8 ps with a BUFx2 and 212.5-249.3 ps with a BUFx24 on ``ring_clk`` at SS, and moves by at most 1.0 ps
-over the four drivers at any corner (run 94).
+over the four drivers at any corner (run 121).
 
 Open items
 ----------
@@ -505,7 +499,7 @@ Nothing is pending at sign-off, and these items remain open.
 * The SRAM views are typical only, so paths through the SRAMs, power and IR
   drop are estimates (section Inside the block).
 * The DRC deck ran on a sample of windows, as the sign-off command draws
-  them, on 193 of the die's 961 windows at the top (runs 39 and 89) and on
+  them, on 193 of the die's 961 windows at the top (runs 39 and 116) and on
   39 of 195 in the partition (run 38). The other windows were not checked.
 * ASAP7 has no LVS deck and no antenna rules. Sign-off traced the GDS's
   metal and vias to the cells' pins and extracted no device.
@@ -529,8 +523,12 @@ Nothing is pending at sign-off, and these items remain open.
   timing's, which arrive a few ps apart (6.7 ps late at SS in release 1.1).
 * Release 1.1's ECO, the bench and the mutants leave the items listed in
   Rhyolite-MRL results (section Status).
+* The core reset sweep (``make bench-core-reset``) drives engine 0 alone,
+  without lookups or other ring traffic, and every transfer in its window
+  was dropped and counted, so it reaches no transfer carried across a
+  short core reset.
 * In the grade, flat timing takes a partition's register as the reference
   and reads the west inputs' setup about 16 ps below the top alone. Their
   hold is padded only to 3 ps in the top alone for that reason, so the top
-  alone keeps +4.3 ps of hold and flat timing +4.3 ps of setup (runs 90
-  and 92).
+  alone keeps +4.1 ps of hold and flat timing +4.3 ps of setup (runs 117
+  and 119).

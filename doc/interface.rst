@@ -282,9 +282,12 @@ for the core and frames for the core, and counts each in ``CORE_DROPS``. A
 transfer that the core had already taken when its reset began is counted
 too, so the count is an upper bound on what was lost. It
 starts a new transfer only once both resets have ended. Ring-side registers
-(0x40 and above) stay readable throughout. While the core sees the ring in
-reset, it drops a read reply that it holds for the ring, and it takes only a
-req that rises after both resets have ended.
+(0x40 and above) stay readable throughout. The core takes transfers and
+sends replies only while it sees the ring out of reset and its own level is
+low, so from 16 cycles after its own reset ends. Otherwise it drops a read
+reply that it holds for the ring, and it takes only a req that rises after
+that, so a transfer that the ring side dropped for a core reset is never
+taken.
 
 Registers
 ---------

@@ -430,6 +430,12 @@ bist   0            test          March C- at 1.25 GHz
 shift  1            not held      scan load and unload, both clocks 5.0 ns
 =====  ===========  ============  ==========================================
 
+The shift constraints leave ``scan_en`` free rather than at 1, so that its
+paths to every scan flop and clock gate are timed from its pin at 40% of
+the 5.0 ns period. The functional paths are then timed at 5.0 ns as well.
+At the top ``scan_en`` has a delay against each clock and meets the flops
+of each domain against its own clock.
+
 Only the ring node's handshake and the reset levels cross between ``clk`` and
 ``ring_clk``, following the reference "Zweistufiger Synchronisierer vs.
 Toggle-Synchronisierer vs. Handshake vs. asynchrones FIFO" (its comparison
@@ -444,8 +450,11 @@ req can arrive.
 Each reset pin is active low and asynchronous, and is synchronised by two
 flops in its own domain. Behind it the flops that hold control state have a
 synchronous reset, and none has an asynchronous one, because the kit's scan
-flops have none. What a reset of one domain alone does is set out in the
-interface specification (section Resets of one domain alone).
+flops have none. Each side's handshakes stay idle while it sees the other
+side's reset level, and the core's also while its own level is high, so
+that both sides agree on when a core reset ends. What a reset of one domain
+alone does is set out in the interface specification (sections Crossing to
+the core and Resets of one domain alone).
 
 Port budgets
 ------------

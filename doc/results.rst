@@ -87,6 +87,33 @@ most 3 ps between a BUFx2 and a BUFx24 driver on the pin, and the pin's
 load is one buffer input with at most 10 um of wire. The integration notes
 give the figures (sections Clocks and Insertion delay).
 
+Core reset hold
+~~~~~~~~~~~~~~~
+
+Release 1.4 keeps the core's handshakes idle while the core's own reset
+level is high, as a metal-only ECO on release 1.3's tops of both grades
+(run record Core reset hold). Its targets and the figures of its own
+sign-off runs (116 and 117), flat timing (118 and 119) and sweep bench
+(108):
+
+=======================================  ======================  =======================  =================
+target                                   bound                   measured                 run
+=======================================  ======================  =======================  =================
+reads answered and writes acting after   every point             396 of 396 points, both  108
+a core reset of 4 to 12 cycles                                   periods
+counted transfers that act after it      none                    none                     108
+ECO: cells added, removed, resized,      0                       0, both grades           116, 117
+moved
+ECO: nets routed again                   at most 8               5, both grades           116, 117
+top setup SS, hold FF                    at least 0              +31.5 ps, +8.6 ps        116
+at 0.75 ns: top setup SS, hold FF        at least 0              +23.3 ps, +4.1 ps        117
+flat setup SS, hold FF, every mode       at least 0              +27.2 ps, +10.4 ps       118
+at 0.75 ns: flat setup SS, hold FF       at least 0              +4.3 ps, +11.0 ps        119
+flat ``scan_en`` in shift, setup SS,     at least 0              +1,548.7 ps, +37.0 ps    118
+hold FF
+at 0.75 ns: flat ``scan_en``             at least 0              +1,324.0 ps, +60.3 ps    119
+=======================================  ======================  =======================  =================
+
 Status
 ------
 

@@ -122,6 +122,20 @@ views.
 105   flat timing, 99 with 101     flat         +4.3       0         +11.0      n/a       n/a    as run 92
 106   hand-off 1.1, release 1.3    views        +27.2      0         +10.4      n/a       n/a    as run 93
 107   hand-off grade, release 1.3  views        +4.3       0         +11.0      n/a       n/a    as run 94
+108   core reset sweep             bench        n/a        n/a       n/a        n/a       n/a    396 points: 84 fail, then 0
+109   level, scan_en in shift      sign-off     +40.8      0         +11.7      0         0, 0   shift +2,582.0; PASS
+110   top 1.0.1, scan_en in shift  sign-off     +34.5      0         +10.1      0         0, 0   shift +463.9; PASS
+111   ECO top, scan_en in shift    sign-off     +34.5      0         +10.1      0         0, 0   shift +463.9; PASS
+112   1.1 entry top, scan_en       sign-off     +32.4      0         +8.6       0         0, 0   shift +463.9; PASS
+113   grade level, scan_en         sign-off     +38.4      0         +9.2       0         0, 0   shift +2,614.1; PASS
+114   grade top, scan_en           sign-off     +24.7      0         +5.4       0         0, 0   shift +413.2; PASS
+115   grade entry top, scan_en     sign-off     +23.3      0         +4.3       0         0, 0   shift +413.2; PASS
+116   1.1 top, core reset hold     sign-off     +31.5      0         +8.6       0         0, 0   ECO on run 112; PASS
+117   grade top, core reset hold   sign-off     +23.3      0         +4.1       0         0, 0   ECO on run 115; PASS
+118   flat timing, 109 with 116    flat         +27.2      0         +10.4      n/a       n/a    every mode; scan_en
+119   flat timing, 113 with 117    flat         +4.3       0         +11.0      n/a       n/a    every mode; scan_en
+120   hand-off 1.4, read-back      views        +27.2      0         +10.4      n/a       n/a    16 points, -1.2 to +1.0 ps
+121   hand-off 1.4 grade           views        +4.3       0         +11.0      n/a       n/a    16 points, -1.0 to +0.9 ps
 ====  ===========================  ===========  =========  ========  =========  ========  =====  =============================
 
 The top's WNS is the worse of func and bist; shift had at least +370 ps in
@@ -148,7 +162,11 @@ them with the engine's new views. Runs 88 to 94 are release 1.3's clock
 entry buffers on both tops: the arrival over the router's clock drivers
 before them, the two new tops' sign-off runs, their flat timing and their
 hand-offs with the arrival after them (``entry.rst``), and runs 95 to 107
-the release run of 1.3, which repeated them and 1.2.1's (``release.rst``). In runs 35 and 50, eco marks
+the release run of 1.3, which repeated them and 1.2.1's (``release.rst``).
+Runs 108 to 121 are release 1.4's core reset hold: the sweep bench before
+and after the mend, every earlier level signed off again with ``scan_en``
+timed in shift, the two new tops' sign-off runs, their flat timing and
+their hand-offs (``reset.rst``). In runs 35 and 50, eco marks
 the router's own timer on the extraction that the ECO made. ``signoff.csv`` holds the
 figures that each whole sign-off run recorded (written by the sign-off
 command's ``--record``).
