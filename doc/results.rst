@@ -245,3 +245,10 @@ Each release is named by its commit.
   south channel, so that the engine's own clock arrival from the pin moves
   by at most 3 ps between a BUFx2 and a BUFx24 clock driver (integration
   notes, sections Clocks and Insertion delay).
+* Release 1.4, commit 82abda3: the core's handshakes stay idle while the
+  core's own reset level is high, as a metal-only ECO on release 1.3's tops
+  of both grades, so that a short core reset no longer hangs the path from
+  the ring to the core (run record Core reset hold). ``scan_en`` is timed in
+  shift at every level and read back, and flat timing fails on any
+  negative slack. The release run (runs 122 to 134) repeated every figure,
+  and every earlier layout keeps its SHA-256.

@@ -590,3 +590,90 @@ The partitions' stage GDS files (``build/level/final``,
 e920f0a9...). ``signoff lock`` in the working checkout passed after the
 release run (``LOCK PASS``). What this release leaves open is listed in the
 integration notes (section Open items).
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 82abda3. It adds the core reset hold to release 1.3's
+tops of both grades as a metal-only ECO (``reset.rst``), times ``scan_en``
+in shift at every level, bounds the flat timing step, and hands both
+engines over from the new tops. The release run was made in a fresh clone
+of that commit with an empty build folder, with the commands of release
+1.3's run and ``make picture-reset picture-reset-1333`` after them.
+
+``make signoff`` took 79 min (4,751 s), the hand-offs 2 min 51 s and
+2 min 34 s, and the arrival over drivers 4 s and 3 s; the whole run took
+1 h 25 min (5,095 s). For its first 11 minutes the continuous integration
+of the same commit ran beside it (it passed). The nine whole sign-off runs
+ran with ``--release``, so that ``record`` compared every main figure with
+``signoff.csv`` as committed. The clone stood outside the project's
+folder, where the locked files are not, so ``lock`` had nothing to compare
+there; ``signoff lock`` passed in the working checkout. In the run table the
+partition of 1.1 is run 122, the top of 1.0.1 run 123, the ECO top run 124,
+the 1.3 top run 125 and the 1.4 top run 126, the grade's partition run 127,
+its top run 128, its 1.3 top run 129 and its 1.4 top run 130, flat timing
+of the two 1.4 tops runs 131 and 132, and the hand-offs runs 133 and 134::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mrl_level: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mrl_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mrl_top-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS mrl_top-entry: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    PASS  frozen       7 of 7 items passed, 38 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mrl_top-reset: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS mrl_level_1333: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mrl_top_1333: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mrl_top_1333-entry: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    PASS  frozen       7 of 7 items passed, 34 s
+    SIGNOFF PASS mrl_top_1333-reset: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    sign-off steps passed
+
+Every run's ``record`` passed. The own checks repeated those of runs 109
+to 121: scan shift through all 32 chains of every top and the partitions'
+6, the four-state reset check on the frozen, the patched and the mended
+sources, the IR sums (1.1: VDD 1.575%, VSS 1.860%; grade: VDD 1.871%, VSS
+2.007%, for every top), the floorplan targets and the clock entry check,
+the grade's SLVT shares, BIST mux distances and path classes, the tests of
+the flat timing bound, the ``scan_en`` check and the cone check on their
+bad inputs, and flat timing with its bound, in ps:
+
+==================  ==========  ==========  ==========  ==========
+top                 setup SS    hold SS     setup FF    hold FF
+==================  ==========  ==========  ==========  ==========
+1.1 top 1.0.1       +29.2       +27.6       +136.9      +11.6
+1.1 ECO top         +29.2       +27.6       +137.0      +11.6
+1.1 top 1.3         +27.2       +25.5       +135.5      +10.4
+1.1 top 1.4         +27.2       +25.5       +135.5      +10.4
+grade top           +5.6        +32.5       +92.1       +11.0
+grade top 1.3       +4.3        +32.2       +90.5       +11.0
+grade top 1.4       +4.3        +32.2       +90.5       +11.0
+==================  ==========  ==========  ==========  ==========
+
+(func and bist alike; shift +463.9 and +413.3 ps of setup at SS.)
+``scan_en`` met in shift as in runs 118 and 119, with every SE pin timed:
++1,548.7 ps setup at SS and +37.0 ps hold at FF flat in 1.1, +1,324.0 and
++60.3 ps in the grade. Both hand-offs passed with their tests and read
+every group as runs 120 and 121, ``scan_en`` within -0.5 and +0.5 ps (grade
+-0.8 and +0.8 ps), the partitions' views within -6.4 and +2.1 ps (grade
+-3.9 and +1.8 ps), and gave the same arrival over drivers, to the tenth.
+Each hand-off's ``MANIFEST`` equals that of runs 120 and 121, byte for
+byte.
+
+GDS SHA-256, first eight digits:
+
+===========================  ==========  ==========
+layout                       1.1         grade
+===========================  ==========  ==========
+partition (stage)            16db0d44    e920f0a9
+partition (hand-off)         84cf3075    4f445f50
+ECO top, or grade top        760a2808    73cf36b0
+top 1.3                      a555a4c8    cc45473e
+top 1.4                      ff3b2d77    f1bfeef5
+engine (hand-off)            7d69597d    742ebfcc
+``MANIFEST``                 d204535b    671b87b5
+===========================  ==========  ==========
+
+Every layout that release 1.3 made keeps its SHA-256, and the 1.4 tops
+equal runs 116 and 117.

@@ -47,8 +47,18 @@ the reset starting 1 to 6 core edges before the sampling edge (fewer as the
 reset lengthens). ``make test-core-reset`` runs the bench on release 1.1's
 ECO RTL and passes only when it fails with the core unreachable. On the
 mended RTL every swept transfer was dropped and counted, so the bench does
-not reach a carried transfer inside the window, and it uses engine 0
-alone, without lookups or other ring traffic.
+not reach a carried transfer inside the window. It uses engine 0 alone,
+without lookups or other ring traffic, and the sampling ring edge stands at
+one place in the core cycle for each period (0.4 ns after a core edge at
+0.8 ns, 0.35 ns at 0.75 ns).
+
+The mend does not rest on the hold being longer than the ring side's view
+of it. The core's receiver arms only after it has seen req low while its
+own level is low and the ring is out of reset, so a req that the ring side
+raised before it saw the reset is never taken, even where it is still high
+when the level falls. At 0.75 ns the level lasts at least 20 core cycles
+(15 ns), more than three ring periods, so the ring side always sees it and
+drops what it holds.
 
 The ECO
 -------

@@ -136,6 +136,19 @@ views.
 119   flat timing, 113 with 117    flat         +4.3       0         +11.0      n/a       n/a    every mode; scan_en
 120   hand-off 1.4, read-back      views        +27.2      0         +10.4      n/a       n/a    16 points, -1.2 to +1.0 ps
 121   hand-off 1.4 grade           views        +4.3       0         +11.0      n/a       n/a    16 points, -1.0 to +0.9 ps
+122   level, release run 1.4       sign-off     +40.8      0         +11.7      0         0, 0   as run 109; PASS, release
+123   top 1.0.1, release 1.4       sign-off     +34.5      0         +10.1      0         0, 0   as run 110; PASS, release
+124   ECO top, release 1.4         sign-off     +34.5      0         +10.1      0         0, 0   as run 111; PASS, release
+125   1.1 entry top, release 1.4   sign-off     +32.4      0         +8.6       0         0, 0   as run 112; PASS, release
+126   1.1 reset top, release 1.4   sign-off     +31.5      0         +8.6       0         0, 0   as run 116; PASS, release
+127   grade level, release 1.4     sign-off     +38.4      0         +9.2       0         0, 0   as run 113; PASS, release
+128   grade top, release 1.4       sign-off     +24.7      0         +5.4       0         0, 0   as run 114; PASS, release
+129   grade entry top, rel. 1.4    sign-off     +23.3      0         +4.3       0         0, 0   as run 115; PASS, release
+130   grade reset top, rel. 1.4    sign-off     +23.3      0         +4.1       0         0, 0   as run 117; PASS, release
+131   flat timing, 122 with 126    flat         +27.2      0         +10.4      n/a       n/a    as run 118
+132   flat timing, 127 with 130    flat         +4.3       0         +11.0      n/a       n/a    as run 119
+133   hand-off 1.1, release 1.4    views        +27.2      0         +10.4      n/a       n/a    as run 120
+134   hand-off grade, release 1.4  views        +4.3       0         +11.0      n/a       n/a    as run 121
 ====  ===========================  ===========  =========  ========  =========  ========  =====  =============================
 
 The top's WNS is the worse of func and bist; shift had at least +370 ps in
@@ -166,7 +179,8 @@ the release run of 1.3, which repeated them and 1.2.1's (``release.rst``).
 Runs 108 to 121 are release 1.4's core reset hold: the sweep bench before
 and after the mend, every earlier level signed off again with ``scan_en``
 timed in shift, the two new tops' sign-off runs, their flat timing and
-their hand-offs (``reset.rst``). In runs 35 and 50, eco marks
+their hand-offs (``reset.rst``), and runs 122 to 134 the release run of
+1.4, which repeated them (``release.rst``). In runs 35 and 50, eco marks
 the router's own timer on the extraction that the ECO made. ``signoff.csv`` holds the
 figures that each whole sign-off run recorded (written by the sign-off
 command's ``--record``).
